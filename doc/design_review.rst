@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+case worked through the plan that failed, with its fix and the test or run
+that covers it. A second review of the plan added the cases S1 to S5. The
+bench runs named here are those of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A kernel loop of 16 entries spends a slot on its back edge and two
+       bubbles on a branch resolved in EX, so an FMA issues in at most 15 of
+       16 cycles and the links carry fewer than 1,000 words per 1,000 cycles.
+     - serious
+     - IF folds a ``jal`` whose target is in the store and predicts backward
+       branches taken, and each routing instruction carries its next address.
+     - ``workload``: an FMA every cycle and ``link_words_per_kcycle``
+   * - R2
+     - Two streams on the N static link use every access of a single-port
+       64-bit bank, so dynamic requests get no slot and sub-word stores need
+       two.
+     - serious
+     - A bank access budget: dynamic requests and the register port go ahead
+       of the streams and wait at most two cycles. Two saturating runs, and
+       the higher-power one is the full-load reference.
+     - ``workload``, ``dyn_load``, bank arbiter unit bench
+   * - R3
+     - A request from tile 0 to bank 2 enters idle tile 1, whose gated
+       dynamic router drops it, and credits run out.
+     - serious
+     - Link input FIFOs and credit counters on the free clock, the dynamic
+       router's gate opened by activity.
+     - ``two_tiles``
+   * - R4
+     - Ten block writes issued before any completion is read fill the
+       completion queue, the arbiter's reply slot and then the arbiter, and
+       the tile stalls on an x30 push.
+     - serious
+     - One load or block transfer outstanding per tile, reply space reserved
+       before sending.
+     - message model, ``ordering``
+   * - R5
+     - An extra register stage each way at the array edge makes the credit
+       loop six cycles, so 4 words in 6 cycles.
+     - serious
+     - Each boundary relay is a full link stage with its own FIFO and credit
+       counter.
+     - ``workload`` over the edge links
+   * - R6
+     - ``rst_n`` alone during a read clears the held read data after the
+       acknowledge has entered the synchronizer, so ``rp_ack`` returns zeros
+       with no error, and ``rp_rst_n`` alone lets the next request take the
+       old acknowledge.
+     - serious
+     - Each reset synchronized into the other domain, no request taken while
+       either side is in reset, ``rp_err`` for an access that overlaps a
+       reset.
+     - ``reset_core``, ``reset_rp``, register port unit bench
+   * - R7
+     - The gate enables of a tile with no kernel are low through reset, so
+       gated flops never see a reset edge.
+     - serious
+     - Each gate's enable is ORed with its unit's reset, and ``rst_n`` is held
+       for at least 8 cycles.
+     - four-state reset simulation, gate-level simulation from random starts
+   * - R8
+     - Stitching by location mixes ``rp_clk`` and ``clk`` flops in one chain,
+       so shift hold fails by about 400 ps.
+     - serious
+     - No chain mixes clock domains, and lockup latches sit between trees.
+     - scan shift simulation on the final netlist, shift-mode hold
+   * - R9
+     - Counted from the producer's EX, an FMA result reaches the neighbor
+       after 7 cycles, and a worst case over the workload counts queueing.
+     - minor
+     - The figure counts from the cycle the result is produced, with the
+       consumer waiting and the routers free.
+     - ``hop_latency_cycles`` for ALU and FMA producers
+   * - R10
+     - Ungated SRAM clocks draw 2.15 mW per bank in idle banks, so the
+       two-tile power stays near 90% of full load.
+     - serious
+     - Each SRAM wrapper gates its macro's clock with the access enable.
+     - two-tile power ratio
+   * - R11
+     - With whole M6 straps as the tile's supply pins, the drop along the
+       tile's M6 between M7 straps is in neither level's figure.
+     - serious
+     - M7 straps at most 20 um apart over the tiles, and the tile's pins as
+       short patches at the crossings.
+     - ``ir`` at both levels
+   * - R12
+     - Rows in the 12 um channel and beside the macros get no taps and no
+       rails.
+     - minor
+     - Rails in the channels and strips tied to M7, taps placed by script.
+     - the top's early check of taps, CI's unconnected-supply check
+   * - R13
+     - The SRAMs' typical-only timing view needs a 10% derate that the
+       budget omitted.
+     - minor
+     - 240 ps clock-to-output in the budget, derate in the constraints.
+     - the top's setup and hold
+   * - R14
+     - With all-or-nothing firing, two neighbors that exchange words across
+       one link each wait for the other's word.
+     - serious
+     - Each route fires on its own, multicasts atomically, and the
+       instruction retires when all routes have fired.
+     - ``exchange``, ``workload`` from an empty network, static router unit
+       bench
+   * - R15
+     - A fall-through fetch past a loop's last entry refills a kernel that
+       fits, twice per iteration.
+     - serious
+     - Only a fetch on the retiring path starts a refill.
+     - ``refill``: a loop runs 1,000 times with no refill, in both stores
+   * - R16
+     - A partly sent block write holds the mesh while its sender waits on the
+       static network, or a second block read waits for space only the
+       program's own later pops free.
+     - serious
+     - x30 fills a buffer and x31 sends the block whole, and commands queue
+       two deep.
+     - port model, ``ordering``
+   * - R17
+     - Posted stores give ``fence`` nothing to wait for, so a token sent after
+       a store can reach a reader before the store.
+     - serious
+     - Stores are acknowledged, at most four are outstanding, and ``fence``
+       waits for them.
+     - message model, ``ordering``
+   * - R18
+     - Streams in separate regions end after 256 cycles, and odd starts or
+       lengths overwrite a neighboring word.
+     - minor
+     - Rings over aligned regions of even length, and a read behind a write
+       over one region acts as a FIFO.
+     - ``workload``, ``streams``
+   * - R19
+     - The 4-word FIFOs give one word per cycle only if a returned credit is
+       spent in the next cycle.
+     - minor
+     - The four-cycle credit loop and FIFOs of at least four words are
+       specified.
+     - ``link_words_per_kcycle``, link unit bench
+   * - S1
+     - A reset of the array alone leaves the outside DMA block's credit
+       counter out of step with the relay, and the link never moves again.
+     - serious
+     - The top drives its synchronized core reset out at each edge, the
+       outside link logic is reset with it, and the first cycle in which
+       either side may send is specified.
+     - ``reset_core``
+   * - S2
+     - A tile's store to a word of a block it is still block-reading can
+       change the data that the read returns.
+     - serious
+     - A program must receive the last word of a block read before it stores
+       to that block. DMA blocks follow the same rule.
+     - message model, ``ordering``
+   * - S3
+     - A load behind queued block commands either hangs the tile or
+       overtakes a queued block write and reads old data.
+     - serious
+     - Loads and stores pass queued block commands, and a program must pop a
+       block write's completion before it accesses the words written.
+     - port and message models, ``ordering``
+   * - S4
+     - Neither saturating run loads every dynamic link, so the drop limit is
+       judged below the required full load.
+     - serious
+     - Open. The drop analysis is to add the dynamic routers' and links'
+       power at one word per cycle to ``workload``, and to tighten both
+       levels' limits by that ratio.
+     - ``ir`` at both levels, not yet run
+   * - S5
+     - A single word in a write stream waits forever for its pair, so a
+       read stream following it hangs, and a stream that stops after an odd
+       count leaves a word outside the bank.
+     - serious
+     - A lone word is written by read-modify-write, and a following read
+       stream advances by single words.
+     - ``streams``
