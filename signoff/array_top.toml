@@ -1,0 +1,49 @@
+# Trumpeter-TILE array top, sign-off configuration
+include = "signoff/array_top.limits.toml"
+design = "designs/array_top.json"
+patience = 3
+
+[files]
+synth = "build/array_top/synth.v"
+def = "build/array_top/final.def"
+gds = "build/array_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/array_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/array_top_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/array_top_bist.sdc"]
+
+# The hardened tile, from its own run
+[[macro]]
+name = "tile"
+lef = "build/tile/views/tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/views/tile_slow.lib", fast = "build/tile/views/tile_fast.lib", typical = "build/tile/views/tile_typical.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Asynchronous resets at the pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rp_rst_n"]
+reason = "asynchronous resets at the top's pins, each synchronized into its domain"
+
+# Scan is added after synthesis and checked by the project's own shift simulation
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and scan_mode low"
