@@ -6,12 +6,13 @@ BENCH_JOBS ?= 2
 BENCH_RUNS := workload dyn_load idle two_tiles reset_core reset_rp reg_port streams ordering refill bist exchange
 TILE_BENCH_RUNS := alu memory fpu_arith fpu_misc fpu_divsqrt network
 
-# Sources come from the design files, so these runs build what sign-off builds
+# Sources come from the design files, so these runs build what sign-off builds; their patterns
+# are expanded in the order given, which keeps the package first
 design_field = $(shell python3 -c "import json; d = json.load(open('$(1)')); print(' '.join($(2)))" 2>/dev/null)
 
-ARRAY_RTL ?= $(call design_field,designs/array_top.json,d['files'])
+ARRAY_RTL ?= $(wildcard $(call design_field,designs/array_top.json,d['files']))
 ARRAY_INC ?= $(call design_field,designs/array_top.json,d.get('inc') or [])
-TILE_RTL ?= $(call design_field,designs/tile.json,d['files'])
+TILE_RTL ?= $(wildcard $(call design_field,designs/tile.json,d['files']))
 TILE_INC ?= $(call design_field,designs/tile.json,d.get('inc') or [])
 
 # Cell and SRAM models stand in for the kit's

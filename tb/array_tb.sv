@@ -165,42 +165,42 @@ module array_tb;
   assign link_rst_n[7] = e1_rst_n;
 
   edge_link u_w0_sn (
-    .clk(clk), .link_rst_n(link_rst_n[0]), .link_number(3'd0), .window(window),
+    .clk(clk), .link_rst_n(link_rst_n[0]), .link_number(4'd0), .window(window),
     .in_data(link_in_data[0]), .in_valid(link_in_valid[0]), .in_credit(link_in_credit[0]),
     .out_data(link_out_data[0]), .out_valid(link_out_valid[0]), .out_credit(link_out_credit[0])
   );
   edge_link u_w0_dn (
-    .clk(clk), .link_rst_n(link_rst_n[1]), .link_number(3'd1), .window(window),
+    .clk(clk), .link_rst_n(link_rst_n[1]), .link_number(4'd1), .window(window),
     .in_data(link_in_data[1]), .in_valid(link_in_valid[1]), .in_credit(link_in_credit[1]),
     .out_data(link_out_data[1]), .out_valid(link_out_valid[1]), .out_credit(link_out_credit[1])
   );
   edge_link u_w1_sn (
-    .clk(clk), .link_rst_n(link_rst_n[2]), .link_number(3'd2), .window(window),
+    .clk(clk), .link_rst_n(link_rst_n[2]), .link_number(4'd2), .window(window),
     .in_data(link_in_data[2]), .in_valid(link_in_valid[2]), .in_credit(link_in_credit[2]),
     .out_data(link_out_data[2]), .out_valid(link_out_valid[2]), .out_credit(link_out_credit[2])
   );
   edge_link u_w1_dn (
-    .clk(clk), .link_rst_n(link_rst_n[3]), .link_number(3'd3), .window(window),
+    .clk(clk), .link_rst_n(link_rst_n[3]), .link_number(4'd3), .window(window),
     .in_data(link_in_data[3]), .in_valid(link_in_valid[3]), .in_credit(link_in_credit[3]),
     .out_data(link_out_data[3]), .out_valid(link_out_valid[3]), .out_credit(link_out_credit[3])
   );
   edge_link u_e0_sn (
-    .clk(clk), .link_rst_n(link_rst_n[4]), .link_number(3'd4), .window(window),
+    .clk(clk), .link_rst_n(link_rst_n[4]), .link_number(4'd4), .window(window),
     .in_data(link_in_data[4]), .in_valid(link_in_valid[4]), .in_credit(link_in_credit[4]),
     .out_data(link_out_data[4]), .out_valid(link_out_valid[4]), .out_credit(link_out_credit[4])
   );
   edge_link u_e0_dn (
-    .clk(clk), .link_rst_n(link_rst_n[5]), .link_number(3'd5), .window(window),
+    .clk(clk), .link_rst_n(link_rst_n[5]), .link_number(4'd5), .window(window),
     .in_data(link_in_data[5]), .in_valid(link_in_valid[5]), .in_credit(link_in_credit[5]),
     .out_data(link_out_data[5]), .out_valid(link_out_valid[5]), .out_credit(link_out_credit[5])
   );
   edge_link u_e1_sn (
-    .clk(clk), .link_rst_n(link_rst_n[6]), .link_number(3'd6), .window(window),
+    .clk(clk), .link_rst_n(link_rst_n[6]), .link_number(4'd6), .window(window),
     .in_data(link_in_data[6]), .in_valid(link_in_valid[6]), .in_credit(link_in_credit[6]),
     .out_data(link_out_data[6]), .out_valid(link_out_valid[6]), .out_credit(link_out_credit[6])
   );
   edge_link u_e1_dn (
-    .clk(clk), .link_rst_n(link_rst_n[7]), .link_number(3'd7), .window(window),
+    .clk(clk), .link_rst_n(link_rst_n[7]), .link_number(4'd7), .window(window),
     .in_data(link_in_data[7]), .in_valid(link_in_valid[7]), .in_credit(link_in_credit[7]),
     .out_data(link_out_data[7]), .out_valid(link_out_valid[7]), .out_credit(link_out_credit[7])
   );

@@ -3,7 +3,7 @@
 module edge_link (
   input  logic        clk,
   input  logic        link_rst_n,
-  input  logic [2:0]  link_number,
+  input  logic [3:0]  link_number,
   input  logic        window,
 
   output logic [31:0] in_data,
@@ -42,14 +42,22 @@ module edge_link (
 
   always_comb begin
     case (link_number)
-      3'd0: name = "w0_sn";
-      3'd1: name = "w0_dn";
-      3'd2: name = "w1_sn";
-      3'd3: name = "w1_dn";
-      3'd4: name = "e0_sn";
-      3'd5: name = "e0_dn";
-      3'd6: name = "e1_sn";
-      default: name = "e1_dn";
+      4'd0: name = "w0_sn";
+      4'd1: name = "w0_dn";
+      4'd2: name = "w1_sn";
+      4'd3: name = "w1_dn";
+      4'd4: name = "e0_sn";
+      4'd5: name = "e0_dn";
+      4'd6: name = "e1_sn";
+      4'd7: name = "e1_dn";
+      4'd8: name = "n_sn";
+      4'd9: name = "n_dn";
+      4'd10: name = "e_sn";
+      4'd11: name = "e_dn";
+      4'd12: name = "s_sn";
+      4'd13: name = "s_dn";
+      4'd14: name = "w_sn";
+      default: name = "w_dn";
     endcase
   end
 
