@@ -18,7 +18,7 @@ TILE_INC ?= $(call design_field,designs/tile.json,d.get('inc') or [])
 # Cell and SRAM models stand in for the kit's
 BENCH_MODELS := $(wildcard tb/models/*.sv)
 ARRAY_BENCH_FILES := tb/edge_link.sv tb/reg_port_host.sv tb/array_tb.sv
-TILE_BENCH_FILES := tb/tile_tb.sv
+TILE_BENCH_FILES := tb/edge_link.sv tb/tile_tb.sv
 
 VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS)
 
