@@ -90,7 +90,7 @@ tile-place: build/tile/place.odb
 # Abstract of the placed tile for the top
 build/tile/stamps/abstract: build/tile/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
-build/tile/tile.lef: build/tile/stamps/abstract
+build/tile/views/tile.lef: build/tile/stamps/abstract
 	$(call layout,tile,abstract)
 
 # Equivalence of the placed netlist with the RTL, scan outputs aside
@@ -106,7 +106,7 @@ tile-pictures: build/tile/place.odb
 # ---------------------------------------------------------------- array top
 
 TOP_SYNTH_SETTINGS := top=array_top keep=400 macros=tile
-TOP_MACRO_LIBS := $(KIT)/lib/fakeram_256x64.lib $(KIT)/lib/fakeram_256x128.lib
+TOP_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram_256x128.lib
 
 build/array_top/stamps/synth: $(TOP_RTL) constraints/array_top_func.sdc tools/synth.tcl flow/platform.tcl FORCE
 	$(call stamp,$(TOP_SYNTH_SETTINGS))
@@ -120,7 +120,7 @@ build/array_top/synth.v: build/array_top/stamps/synth
 		|| { tail -40 build/array_top/logs/synth.log; exit 1; }
 	@grep -h -E "FLOW-040" build/array_top/logs/synth.log || true
 
-TOP_FLOW := $(FLOW_COMMON) flow/array_top.tcl constraints/array_top_func.sdc build/tile/tile.lef
+TOP_FLOW := $(FLOW_COMMON) flow/array_top.tcl constraints/array_top_func.sdc build/tile/views/tile.lef
 
 build/array_top/stamps/floorplan: build/array_top/synth.v $(TOP_FLOW) flow/array_top/floorplan.tcl flow/scan_swap.tcl FORCE
 	$(call stamp)
@@ -164,3 +164,6 @@ ci: ci-flow
 
 clean-flow:
 	rm -rf build/tile build/array_top
+
+# Rules of the bench and the simulator, kept beside the flow's
+-include $(sort $(wildcard mk/*.mk)) tools/sim.mk

@@ -43,6 +43,9 @@ set unit_boxes {
 }
 set place_density 0.70
 
+# Every endpoint must be timed
+set macros_timed 1
+
 # Scan: chains stitched by location after the first global placement
 set scan_chains 8
 set chain_limit 1600

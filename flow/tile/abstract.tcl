@@ -5,4 +5,5 @@ source flow/common.tcl
 source flow/tile.tcl
 load_stage $build/place.odb $func_sdc
 
-write_abstract_lef -bloat_occupied_layers $build/tile.lef
+file mkdir $build/views
+write_abstract_lef -bloat_occupied_layers $build/views/tile.lef

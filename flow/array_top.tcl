@@ -1,0 +1,49 @@
+# Array top settings, by stage of the flow
+
+set design array_top
+set build build/array_top
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram_256x128.lef build/tile/views/tile.lef]
+set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
+set func_sdc constraints/array_top_func.sdc
+
+# Routing layers: signals up to M7 over the tiles, which close M1 to M6
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan (um). Tiles of a row stand apart by the gap that their facing E
+# and W pins need, and the rows meet S edge to S edge across the channel.
+# The strips hold the arbiters and refill engines (N and S), the register
+# port, BIST, reset synchronizers and W relays (W) and the E relays (E).
+set column_gap 2.184
+set channel 5.4
+set strip_height 14.04
+set west_strip 30.24
+set east_strip 15.12
+set edge_margin 1.08
+set sram_halo 1.08
+set tap_distance 25
+
+# Instances, found by cell; the first number in a name is the tile or bank
+set tile_cell tile
+set data_bank_cell fakeram_256x64
+set code_bank_cell fakeram_256x128
+
+# Power grid (um): M7 straps over each tile column, with the tile's own
+# supply columns, and at the same pitch over the strips; an M8 and M9 mesh
+# with each net's straps 50 um apart, half a pitch from the other net's
+set m7_width 0.544
+set mesh_width 1.6
+set mesh_pitch 50.0
+set sram_strap {width 0.288 spacing 0.096 pitch 2.16}
+
+# Pins on M4 at the W and E edges
+set ew_pin_layer M4
+set pin_pitch 0.288
+
+set place_density 0.60
+
+# Paths through the tiles are untimed until the tile has a timing view, so
+# unconstrained endpoints do not stop the flow here yet
+set macros_timed 0
+set scan_chains 40
+set chain_limit 1600
