@@ -227,6 +227,8 @@ class Program:
         if signed_fits(signed, 12):
             self.emit("addi", rd, 0, signed)
             return
+        if register(rd) >= 28:
+            raise ValueError(f"li of {value:#x} into port x{register(rd)} takes two instructions")
         upper = ((value + 0x800) >> 12) & 0xFFFFF
         lower = value - (upper << 12)
         lower = ((lower + 0x800) & 0xFFF) - 0x800

@@ -64,7 +64,8 @@ def write_lines(path, lines, end):
         handle.write(HEADER + "\n")
         for line in lines:
             handle.write(line + "\n")
-        handle.write(end + "\n")
+        if end:
+            handle.write(end + "\n")
 
 
 def write_run(folder, run, arrays):
@@ -89,13 +90,13 @@ def write_run(folder, run, arrays):
                  for word in words], END_EDGE)
     watchdog = run.watchdog or max(WATCHDOG_MINIMUM, WATCHDOG_FACTOR * max(a.cycles for a in arrays))
     params = [watchdog, array.port_read(STATUS), run.window[0], run.window[1]] + list(run.extra_params)
-    write_lines(os.path.join(folder, "params.hex"), [f"{value:08X}" for value in params], "")
+    write_lines(os.path.join(folder, "params.hex"), [f"{value:08X}" for value in params], None)
 
 
 def report(run, arrays):
     array = arrays[0]
     line = f"{run.name}: {array.cycles} cycles, status {array.port_read(STATUS):04x}, {len(run.checks)} checks"
-    if run.window[1]:
+    if run.window[1] and run.edge_in:
         line += f", window {array.edge_rate(*run.window)} words per {run.window[1]} cycles"
     refills = sum(t.core.refills + t.router.refills for t in array.tiles)
     line += f", {refills} refills"
