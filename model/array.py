@@ -393,6 +393,7 @@ class Array:
         self.events = []
         self.sequence = 0
         self.arrivals = {}
+        self.dynamic_words = {}
         self.tiles = [Tile(self, t, port_depth, result_slots) for t in range(8)]
         self.edges = {name: Edge(name, run.edge_in.get(name, [])) for name in ("w0_sn", "w1_sn", "e0_sn", "e1_sn")}
         self.wire()
@@ -491,9 +492,28 @@ class Array:
         hops = abs(tile.x - bank % 4) + (tile.y != bank // 4) + 1
         return 2 + 2 * hops + words
 
+    def count_path(self, tile, bank, words, reply):
+        """Adds a message's words to every dynamic link on its path, X then Y."""
+        x, y = tile.x, tile.y
+        bank_x, bank_y = bank % 4, bank // 4
+        start, end = ((bank_x, bank_y), (x, y)) if reply else ((x, y), (bank_x, bank_y))
+        links = [f"bank {bank} to tile {bank}"] if reply else []
+        column, row = start
+        while column != end[0]:
+            step = 1 if end[0] > column else -1
+            links.append(f"row {row} {column} to {column + step}")
+            column += step
+        if row != end[1]:
+            links.append(f"column {column} row {row} to {end[1]}")
+        if not reply:
+            links.append(f"tile {bank} to bank {bank}")
+        for name in links:
+            self.dynamic_words[name] = self.dynamic_words.get(name, 0) + words
+
     def request(self, tile, kind, address, payload, now):
         bank = (address >> 11) & 7
         words = {"load": 2, "store": 3, "block_read": 2}.get(kind) or 2 + len(payload[1])
+        self.count_path(tile, bank, words, False)
         key = (tile.number, bank)
         arrival = max(now + self.latency(tile, bank, words), self.arrivals.get(key, 0) + 1)
         self.arrivals[key] = arrival
@@ -525,6 +545,7 @@ class Array:
             values = [memory[(word + i) % BANK_WORDS] for i in range(count)]
             words = 1 + count
             callback, arguments = net_if.block_done, (command, values)
+        self.count_path(tile, bank, words, True)
         arrival = max(self.now + self.latency(tile, bank, words), self.arrivals.get(reply_key, 0) + 1)
         self.arrivals[reply_key] = arrival
         self.schedule(arrival, lambda *a: callback(*a, arrival), *arguments)

@@ -1,46 +1,56 @@
-"""Block transfers on every dynamic link, with the banks shared between them and the streams.
+"""Block transfers on every dynamic link, with the banks shared between them and the read streams.
 
 Each tile (x, y) works with bank ((x + 2) mod 4, 1 - y), so its requests
-cross two or three row links and the S links, and the replies come back the
-other way. Tiles 0, 2, 5 and 7 block-write their read stream's words, eight
-at a time, into a ring of blocks in that bank, with two commands queued.
-Tiles 1, 3, 4 and 6 block-read eight words at a time from a fixed region of
-that bank and add each word to one from their read stream into their write
-stream. Each loop fills one store block, so no refill interrupts it.
+cross two row links, an S link and that bank's N link, and the replies come
+back over the other row and the other column's S link. Every tile alternates
+two loops, each filling one store block. The write loop block-writes its read
+stream's words, eight at a time, into a ring of blocks in that bank with two
+commands queued. The read loop block-reads eight words at a time from a fixed
+region of that bank and sums them. So each link carries 10-word requests and
+9-word replies in turn, and the refills between the loops use the N links.
 """
 
 from ..encode import Program, RouteProgram
-from ..image import Run, STORE_DEPTH, RD_BASE, RD_LEN, RD_CTL, WR_BASE, WR_LEN, WR_CTL, block_command
+from ..image import Run, STORE_DEPTH, RD_BASE, RD_LEN, RD_CTL, block_command, data_byte_address
 from .common import pattern
 
-ITERATIONS = 100
-WRITERS = (0, 2, 5, 7)
+ROUNDS = 4
+BLOCKS_PER_LOOP = 12
 RING_BLOCKS = 8
 WRITE_WORD = 256
 READ_WORD = 384
 READ_BLOCKS = 8
 STREAM_WORD = 0
+RESULT_WORD = 480
 WINDOW = (500, 1000)
 CORE_WORD = 128
 ROUTER_WORD = 512
+MASK = 0xFFFFFFFF
 
 
 def target(tile):
     return (tile % 4 + 2) % 4 + 4 * (1 - tile // 4)
 
 
-def writer(tile):
+def core_program(tile):
     program = Program(CORE_WORD * (tile % 4))
     program.li(7, tile)
     program.li(13, block_command(True, 8, target(tile), WRITE_WORD))
+    program.li(14, block_command(False, 8, target(tile), READ_WORD))
     program.li(11, 0)
-    program.li(20, ITERATIONS - 1)
+    program.li(12, 0)
+    program.li(15, 0)
+    program.li(21, ROUNDS)
+
+    # write loop: the first block, then each later one pops the completion before it
+    program.label("round")
+    program.li(20, BLOCKS_PER_LOOP - 1)
     for _ in range(8):
         program.add(30, 28, 7)
     program.add(31, 13, 11)
-    program.j("loop")
+    program.j("write")
     program.align(STORE_DEPTH)
-    program.label("loop")
+    program.label("write")
     program.addi(11, 11, 32)
     program.andi(11, 11, 32 * RING_BLOCKS - 1)
     for _ in range(8):
@@ -48,58 +58,58 @@ def writer(tile):
     program.add(31, 13, 11)
     program.add(9, 31, 0)
     program.addi(20, 20, -1)
-    program.bne(20, 0, "loop")
-    program.add(9, 31, 0)
-    program.ecall()
-    return program
-
-
-def reader(tile):
-    program = Program(CORE_WORD * (tile % 4))
-    program.li(14, block_command(False, 8, target(tile), READ_WORD))
-    program.li(11, 0)
-    program.li(20, ITERATIONS)
-    program.j("loop")
-    program.align(STORE_DEPTH)
-    program.label("loop")
-    program.add(31, 14, 11)
-    for _ in range(8):
-        program.add(28, 30, 28)
+    program.bne(20, 0, "write")
     program.add(9, 31, 0)
     program.addi(11, 11, 32)
-    program.andi(11, 11, 32 * READ_BLOCKS - 1)
+    program.andi(11, 11, 32 * RING_BLOCKS - 1)
+    program.li(20, BLOCKS_PER_LOOP)
+    program.j("read")
+
+    # read loop
+    program.align(STORE_DEPTH)
+    program.label("read")
+    program.add(31, 14, 12)
+    for _ in range(8):
+        program.add(15, 15, 30)
+    program.add(9, 31, 0)
+    program.addi(12, 12, 32)
+    program.andi(12, 12, 32 * READ_BLOCKS - 1)
     program.addi(20, 20, -1)
-    program.bne(20, 0, "loop")
+    program.bne(20, 0, "read")
+    program.addi(21, 21, -1)
+    program.bne(21, 0, "round")
+
+    program.li(27, data_byte_address(tile, RESULT_WORD))
+    program.sw(15, 0, 27)
+    program.sw(9, 4, 27)
+    program.fence()
     program.ecall()
     return program
 
 
 def build():
     run = Run("dyn_load")
-    run.description = "every dynamic link busy with block transfers, banks shared with streams"
+    run.description = "every dynamic link busy with block transfers, banks shared with read streams"
+    streams = [pattern(600 + bank, 16) for bank in range(8)]
+    regions = [pattern(700 + bank, 8 * READ_BLOCKS) for bank in range(8)]
     for tile in range(8):
-        program = writer(tile) if tile in WRITERS else reader(tile)
+        program = core_program(tile)
+        if len(program.items) > CORE_WORD:
+            raise ValueError(f"tile {tile}'s program is {len(program.items)} words")
         run.place(tile // 4, program.words())
         router = RouteProgram(ROUTER_WORD + 16 * (tile % 4))
         router.label("loop")
-        if tile in WRITERS:
-            router.route("loop", P0="N")
-        else:
-            router.route("loop", P0="N", N="P0")
+        router.route("loop", P0="N")
         run.place(tile // 4, router.words())
 
     for bank in range(8):
-        for index, value in enumerate(pattern(600 + bank, 16)):
+        for index, value in enumerate(streams[bank]):
             run.set_data(bank, STREAM_WORD + index, value)
-        for index, value in enumerate(pattern(700 + bank, 8 * READ_BLOCKS)):
+        for index, value in enumerate(regions[bank]):
             run.set_data(bank, READ_WORD + index, value)
         run.stream(bank, RD_BASE, STREAM_WORD)
         run.stream(bank, RD_LEN, 16)
         run.stream(bank, RD_CTL, 1)
-        if bank not in WRITERS:
-            run.stream(bank, WR_BASE, 128)
-            run.stream(bank, WR_LEN, 64)
-            run.stream(bank, WR_CTL, 1)
 
     for tile in range(8):
         run.start_router(tile, ROUTER_WORD + 16 * (tile % 4))
@@ -107,11 +117,14 @@ def build():
         run.start_core(tile, CORE_WORD * (tile % 4) * 4)
     run.window = WINDOW
 
+    # each ring holds its last lap of stream words plus the tile number; read sums are fixed
+    written = ROUNDS * BLOCKS_PER_LOOP * 8
     for tile in range(8):
-        if tile in WRITERS:
-            for word in range(0, 8 * RING_BLOCKS, 7):
-                run.check_data(target(tile), WRITE_WORD + word)
-        else:
-            for word in range(0, 64, 5):
-                run.check_data(tile, 128 + word)
+        for position in range(0, 8 * RING_BLOCKS, 3):
+            last = position + (written - 1 - position) // (8 * RING_BLOCKS) * (8 * RING_BLOCKS)
+            run.check_data(target(tile), WRITE_WORD + position, (streams[tile][last % 16] + tile) & MASK)
+        blocks = [(block % READ_BLOCKS) for block in range(ROUNDS * BLOCKS_PER_LOOP)]
+        total = sum(sum(regions[target(tile)][8 * b:8 * b + 8]) for b in blocks) & MASK
+        run.check_data(tile, RESULT_WORD, total)
+        run.check_data(tile, RESULT_WORD + 1, block_command(False, 8, target(tile), READ_WORD + 8 * blocks[-1]))
     return run
