@@ -4,7 +4,8 @@
 file mkdir $build/reports
 set block [ord::get_db_block]
 
-# Slack, with the worst path of each pair of units
+# Slack, with the worst path of each pair of units among the ends within a
+# tenth of the period
 report_wns
 report_tns
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $build/reports/place_paths.txt
@@ -21,7 +22,7 @@ proc unit_of {pin} {
     return top
 }
 set worst {}
-foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 125] {
     set key "[unit_of [$path startpoint]] -> [unit_of [$path pin]]"
     if {![dict exists $worst $key]} {
         dict set worst $key [list [$path slack] [get_full_name [$path startpoint]] [get_full_name [$path pin]] 1]

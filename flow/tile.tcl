@@ -31,16 +31,17 @@ set ns_pin_layer M5
 set ew_pin_layer M4
 set pin_pitch 0.288
 
-# Placement guidance: boxes as shares of the core {x0 y0 x1 y1}, one for each unit
-set unit_boxes {
-    u_sw_router  {0.30 0.30 0.70 0.70}
-    u_dyn_router {0.30 0.30 0.70 0.70}
-    u_rstore     {0.15 0.30 0.45 0.70}
-    u_core       {0.10 0.55 0.90 1.00}
-    u_istore     {0.00 0.60 0.35 1.00}
-    u_fpu        {0.45 0.55 1.00 1.00}
-    u_net_if     {0.30 0.15 0.80 0.55}
+# Placement guidance. Global placement holds each region's units in its box
+# (shares of the core {x0 y0 x1 y1}), and the boxes go before legalization.
+# The routers sit in the middle where the links meet, the core with its
+# instruction store to the NW and the FPU to the NE, and the link FIFOs and
+# the rest fill the space around them.
+set unit_regions {
+    routers {u_sw_router u_dyn_router u_rstore} {0.27 0.20 0.73 0.52}
+    core    {u_core u_istore}                   {0.00 0.52 0.55 1.00}
+    fpu     {u_fpu}                             {0.55 0.52 1.00 1.00}
 }
+set region_fill 0.85
 set place_density 0.70
 
 # Every endpoint must be timed
