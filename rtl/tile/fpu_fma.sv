@@ -36,7 +36,9 @@ module fpu_fma (
   localparam logic [31:0] CANONICAL_NAN = 32'h7fc0_0000;
   localparam logic [2:0] RDN = 3'd2;
 
-  // Operand choice
+  // Operand choice. The multiplier takes b as it stands so that no mode
+  // select sits in front of its tree, and the product rows are replaced
+  // after it for fadd, fsub and the conversions.
   logic [31:0] mul_b;
   logic [31:0] addend;
 
@@ -47,6 +49,7 @@ module fpu_fma (
   logic [7:0]  exp_a;
   logic [7:0]  exp_b;
   logic [7:0]  exp_c;
+  logic [7:0]  exp_addend;
   logic [23:0] sig_a;
   logic [23:0] sig_b;
   logic [23:0] sig_c;
@@ -55,39 +58,67 @@ module fpu_fma (
   logic        subtract;
 
   assign exp_a = {a[30:24], a[23] | (a[30:23] == 8'd0)};
-  assign exp_b = {mul_b[30:24], mul_b[23] | (mul_b[30:23] == 8'd0)};
-  assign exp_c = mul_mode ? 8'd1 : {addend[30:24], addend[23] | (addend[30:23] == 8'd0)};
+  assign exp_b = {b[30:24], b[23] | (b[30:23] == 8'd0)};
+  assign exp_c = {c[30:24], c[23] | (c[30:23] == 8'd0)};
+  assign exp_addend = add_mode ? exp_b : exp_c;
   assign sig_a = {a[30:23] != 8'd0, a[22:0]};
-  assign sig_b = {mul_b[30:23] != 8'd0, mul_b[22:0]};
+  assign sig_b = {b[30:23] != 8'd0, b[22:0]};
   assign sig_c = mul_mode ? 24'd0 : {addend[30:23] != 8'd0, addend[22:0]};
   assign product_sign = a[31] ^ mul_b[31] ^ negate_product;
   assign addend_sign = mul_mode ? product_sign : (addend[31] ^ negate_addend);
   assign subtract = !int_mode && (product_sign != addend_sign);
 
   // Product
+  logic [47:0] tree_sum;
+  logic [47:0] tree_carry;
   logic [47:0] product_sum;
   logic [47:0] product_carry;
 
   fpu_multiplier u_multiplier (
     .x    (sig_a),
     .y    (sig_b),
-    .sum  (product_sum),
-    .carry(product_carry)
+    .sum  (tree_sum),
+    .carry(tree_carry)
   );
+
+  always_comb begin
+    if (add_mode) begin
+      product_sum = {1'b0, sig_a, 23'b0};
+      product_carry = '0;
+    end else if (int_mode) begin
+      product_sum = '0;
+      product_carry = '0;
+    end else begin
+      product_sum = tree_sum;
+      product_carry = tree_carry;
+    end
+  end
 
   // Alignment. The product sits at window bits 49:2 and the addend starts at
   // bits 75:52. The window's exponent limit is the biased exponent that puts
   // the window's top bit at 2^-126, which works out to max(ea + eb - 100, ec).
+  // Both modes' sums are formed at once so that the mode select comes late;
+  // fadd and fsub multiply by 1.0, whose exponent is 127.
+  logic signed [10:0] fma_limit;
+  logic signed [10:0] add_limit;
+  logic signed [10:0] fma_shift;
+  logic signed [10:0] add_shift;
   logic signed [10:0] product_limit;
   logic signed [10:0] shift_signed;
+  logic               clamped;
   logic [6:0]         shift;
   logic [99:0]        addend_wide;
   logic [99:0]        addend_shifted;
   logic [75:0]        addend_window;
   logic               addend_sticky;
 
-  assign product_limit = 11'(exp_a) + 11'(exp_b) - 11'sd100;
-  assign shift_signed = product_limit - 11'(exp_c);
+  assign fma_limit = 11'(exp_a) + 11'(exp_b) - 11'sd100;
+  assign add_limit = 11'(exp_a) + 11'sd27;
+  assign fma_shift = fma_limit - 11'(exp_c);
+  assign add_shift = add_limit - 11'(exp_b);
+  assign product_limit = add_mode ? add_limit : fma_limit;
+  assign shift_signed = add_mode ? add_shift : fma_shift;
+  assign clamped = !mul_mode && shift_signed < 0;
   assign shift = shift_signed < 0 ? 7'd0 : (shift_signed > 11'sd76 ? 7'd76 : shift_signed[6:0]);
   assign addend_wide = {sig_c, 76'b0};
   assign addend_shifted = addend_wide >> shift;
@@ -109,7 +140,7 @@ module fpu_fma (
   logic        zero_sign_next;
 
   assign row_next = (int_mode ? {int_magnitude, 44'b0} : addend_window) ^ {76{subtract}};
-  assign limit_next = int_mode ? 10'd158 : (shift_signed < 0 ? 10'(exp_c) : product_limit[9:0]);
+  assign limit_next = int_mode ? 10'd158 : (clamped ? 10'(exp_addend) : product_limit[9:0]);
   assign sticky_next = !int_mode && addend_sticky;
   assign sign_next = int_mode ? int_negative : product_sign;
   assign zero_sign_next = !int_mode && rm == RDN;
@@ -225,10 +256,17 @@ module fpu_fma (
     end
   end
 
+  // The count runs on sum0 alone, to the first bit that differs from the
+  // one above it, so it does not wait for the sign. It is exact for sum0 and
+  // for ~sum0, and one too large at most where the magnitude is sum1.
+  logic [76:0] sign_change;
+
+  assign sign_change = sum0[76:0] ^ sum0[77:1];
+
   fpu_lzc #(
     .WIDTH(77)
   ) u_lzc (
-    .value(magnitude),
+    .value(sign_change),
     .count(leading_zeros)
   );
 

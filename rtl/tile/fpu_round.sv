@@ -2,7 +2,9 @@
 // A magnitude bit i weighs 2^(i + limit - 202), so a left shift by the
 // exponent limit puts 2^-149 at bit 53. The shift is the leading-zero count,
 // or the limit where that is smaller, which leaves a subnormal result aligned
-// to its own last place. Tininess is judged after rounding, as RISC-V does.
+// to its own last place. The count may be one too large, so the shift keeps
+// one bit above the magnitude and backs off by one where that bit is set.
+// Tininess is judged after rounding, as RISC-V does.
 module fpu_round (
   input  logic [76:0] magnitude,
   input  logic [6:0]  leading_zeros,
@@ -21,29 +23,45 @@ module fpu_round (
   localparam logic [2:0] RUP = 3'd3;
   localparam logic [2:0] RMM = 3'd4;
 
-  // Shift and exponent
+  // Shift and exponent base
   logic       limit_negative;
-  logic       normal;
+  logic       count_fits;
   logic [6:0] shift;
   logic [9:0] exponent_base;
   logic       zero;
 
   assign limit_negative = exponent_limit[9];
-  assign normal = !limit_negative && 10'(leading_zeros) <= exponent_limit;
-  assign shift = normal ? leading_zeros : (limit_negative ? 7'd0 : exponent_limit[6:0]);
-  assign exponent_base = normal ? exponent_limit - 10'(leading_zeros) : 10'd0;
-  assign zero = leading_zeros == 7'd77 && !sticky;
+  assign count_fits = !limit_negative && 10'(leading_zeros) <= exponent_limit;
+  assign shift = count_fits ? leading_zeros : (limit_negative ? 7'd0 : exponent_limit[6:0]);
+  assign exponent_base = exponent_limit - 10'(shift);
+  assign zero = magnitude == 77'd0 && !sticky;
 
-  // Significand, round and sticky bits
-  logic [76:0] shifted;
-  logic [23:0] significand;
-  logic        round_bit;
+  // Normalization, with the one-bit correction
+  logic [77:0] shifted;
+  logic        over;
+  logic [76:0] aligned;
+  logic        normal;
+
+  assign shifted = {1'b0, magnitude} << shift;
+  assign over = shifted[77];
+  assign aligned = over ? shifted[77:1] : shifted[76:0];
+  assign normal = aligned[76];
+
+  // Sticky bits from the magnitude before the shift: bit i lands at i + shift.
+  // The correction only happens for an exact power of two, which has no
+  // bits below its round bit either way.
+  logic [51:0] below_round;
+  logic [51:0] below_half;
   logic        sticky_bit;
+  logic        sticky_below_half;
 
-  assign shifted = magnitude << shift;
-  assign significand = shifted[76:53];
-  assign round_bit = shifted[52];
-  assign sticky_bit = (|shifted[51:0]) || sticky;
+  for (genvar i = 0; i < 52; i++) begin : g_mask
+    assign below_round[i] = 8'(i) + 8'(shift) <= 8'd51;
+    assign below_half[i] = 8'(i) + 8'(shift) <= 8'd50;
+  end
+
+  assign sticky_bit = |(magnitude[51:0] & below_round) || sticky;
+  assign sticky_below_half = |(magnitude[51:0] & below_half) || sticky;
 
   function automatic logic round_up(logic [2:0] mode, logic negative, logic lsb, logic half, logic rest);
     case (mode)
@@ -56,26 +74,36 @@ module fpu_round (
     endcase
   endfunction
 
-  // Rounding. The leading bit of the significand adds into the exponent
-  // field, which also carries a round-up past the last place.
+  // Rounding
+  logic [23:0] significand;
+  logic        round_bit;
   logic        increment;
-  logic [32:0] packed_sum;
-  logic        overflow;
+  logic [24:0] rounded;
   logic        inexact;
 
+  assign significand = aligned[76:53];
+  assign round_bit = aligned[52];
   assign increment = round_up(rm, sign, significand[0], round_bit, sticky_bit);
-  assign packed_sum = {exponent_base, 23'b0} + 33'(significand) + 33'(increment);
-  assign overflow = packed_sum[32:23] >= 10'd255;
+  assign rounded = increment ? 25'(significand) + 25'd1 : 25'(significand);
   assign inexact = round_bit || sticky_bit;
+
+  // Exponent field: the base, one more after the correction, and the
+  // leading and carry bits of the rounded significand, which the packed
+  // format adds into the field
+  logic [9:0] field_base;
+  logic [9:0] field;
+  logic       overflow;
+
+  assign field_base = normal ? exponent_base + 10'(over) : 10'd0;
+  assign field = field_base + 10'(rounded[24:23]);
+  assign overflow = field >= 10'd255;
 
   // Tininess: below 2^-126 before rounding, unless rounding to 24 bits with
   // an unbounded exponent would carry up to 2^-126
-  logic just_below;
   logic carries_up;
   logic tiny;
 
-  assign just_below = !limit_negative && 10'(leading_zeros) == exponent_limit + 10'd1;
-  assign carries_up = just_below && (&shifted[75:52]) && round_up(rm, sign, shifted[52], shifted[51], (|shifted[50:0]) || sticky);
+  assign carries_up = aligned[75] && (&aligned[74:52]) && round_up(rm, sign, aligned[52], aligned[51], sticky_below_half);
   assign tiny = !normal && !carries_up;
 
   // Overflow goes to infinity or to the largest finite number by direction
@@ -91,7 +119,7 @@ module fpu_round (
       result = {sign, overflow_to_max ? 31'h7f7f_ffff : 31'h7f80_0000};
       flags = 5'b00101;
     end else begin
-      result = {sign, packed_sum[30:0]};
+      result = {sign, field[7:0], rounded[22:0]};
       flags = {3'b000, tiny && inexact, inexact};
     end
   end
