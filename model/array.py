@@ -33,7 +33,7 @@ ROUTE_DESTINATIONS = ("N", "E", "S", "W", "P0", "P1")
 
 
 class Channel:
-    """FIFO whose words become visible `latency` cycles after a push, and whose slots free `delay` cycles after a pop."""
+    """FIFO whose words show `latency` cycles after a push, and whose slots free `delay` cycles after a pop."""
 
     def __init__(self, capacity, latency, delay, name=""):
         self.capacity = capacity

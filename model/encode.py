@@ -111,57 +111,58 @@ def j_type(offset, rd):
 
 def encode(mnemonic, *operands):
     """One 32-bit instruction word. Branch and jump offsets are in bytes."""
-    m = mnemonic
-    o = operands
-    if m == "lui" or m == "auipc":
-        return ((o[1] & 0xFFFFF) << 12) | (register(o[0]) << 7) | (LUI if m == "lui" else AUIPC)
-    if m == "jal":
-        return j_type(o[1], register(o[0]))
-    if m == "jalr":
-        return i_type(o[1], register(o[2]), 0, register(o[0]), JALR)
-    if m in BRANCHES:
-        return b_type(o[2], register(o[1]), register(o[0]), BRANCHES[m])
-    if m in LOADS:
-        return i_type(o[1], register(o[2]), LOADS[m], register(o[0]), LOAD)
-    if m in STORES:
-        return s_type(o[1], register(o[0]), register(o[2]), STORES[m])
-    if m in IMMEDIATES:
-        return i_type(o[2], register(o[1]), IMMEDIATES[m], register(o[0]), OP_IMM)
-    if m in SHIFTS:
-        funct3, funct7 = SHIFTS[m]
-        if not 0 <= o[2] < 32:
-            raise ValueError(f"shift amount {o[2]} out of range")
-        return r_type(funct7, o[2], register(o[1]), funct3, register(o[0]), OP_IMM)
-    if m in REGISTER_OPS:
-        funct3, funct7 = REGISTER_OPS[m]
-        return r_type(funct7, register(o[2]), register(o[1]), funct3, register(o[0]), OP)
-    if m == "fence":
+    if mnemonic == "lui" or mnemonic == "auipc":
+        return ((operands[1] & 0xFFFFF) << 12) | (register(operands[0]) << 7) | (LUI if mnemonic == "lui" else AUIPC)
+    if mnemonic == "jal":
+        return j_type(operands[1], register(operands[0]))
+    if mnemonic == "jalr":
+        return i_type(operands[1], register(operands[2]), 0, register(operands[0]), JALR)
+    if mnemonic in BRANCHES:
+        return b_type(operands[2], register(operands[1]), register(operands[0]), BRANCHES[mnemonic])
+    if mnemonic in LOADS:
+        return i_type(operands[1], register(operands[2]), LOADS[mnemonic], register(operands[0]), LOAD)
+    if mnemonic in STORES:
+        return s_type(operands[1], register(operands[0]), register(operands[2]), STORES[mnemonic])
+    if mnemonic in IMMEDIATES:
+        return i_type(operands[2], register(operands[1]), IMMEDIATES[mnemonic], register(operands[0]), OP_IMM)
+    if mnemonic in SHIFTS:
+        funct3, funct7 = SHIFTS[mnemonic]
+        if not 0 <= operands[2] < 32:
+            raise ValueError(f"shift amount {operands[2]} out of range")
+        return r_type(funct7, operands[2], register(operands[1]), funct3, register(operands[0]), OP_IMM)
+    if mnemonic in REGISTER_OPS:
+        funct3, funct7 = REGISTER_OPS[mnemonic]
+        return r_type(funct7, register(operands[2]), register(operands[1]), funct3, register(operands[0]), OP)
+    if mnemonic == "fence":
         return 0x0FF0000F
-    if m == "ecall":
+    if mnemonic == "ecall":
         return 0x00000073
-    if m == "ebreak":
+    if mnemonic == "ebreak":
         return 0x00100073
-    if m in CSR_OPS:
-        source = o[2] if m.endswith("i") else register(o[2])
-        if m.endswith("i") and not 0 <= source < 32:
+    if mnemonic in CSR_OPS:
+        source = operands[2] if mnemonic.endswith("i") else register(operands[2])
+        if mnemonic.endswith("i") and not 0 <= source < 32:
             raise ValueError(f"CSR immediate {source} out of range")
-        return ((csr_number(o[1]) & 0xFFF) << 20) | (source << 15) | (CSR_OPS[m] << 12) \
-            | (register(o[0]) << 7) | SYSTEM
-    if m in FP_BINARY:
-        mode = rounding(o[3] if len(o) > 3 else None)
-        return r_type(FP_BINARY[m], register(o[2]), register(o[1]), mode, register(o[0]), OP_FP)
-    if m in FP_FIXED:
-        funct7, funct3 = FP_FIXED[m]
-        return r_type(funct7, register(o[2]), register(o[1]), funct3, register(o[0]), OP_FP)
-    if m in FP_UNARY:
-        funct7, rs2 = FP_UNARY[m]
-        mode = rounding(o[2] if len(o) > 2 else None)
-        return r_type(funct7, rs2, register(o[1]), mode, register(o[0]), OP_FP)
-    if m == "fclass.s":
-        return r_type(0x70, 0, register(o[1]), 1, register(o[0]), OP_FP)
-    if m in FP_FUSED:
-        mode = rounding(o[4] if len(o) > 4 else None)
-        return (register(o[3]) << 27) | r_type(0, register(o[2]), register(o[1]), mode, register(o[0]), FP_FUSED[m])
+        return ((csr_number(operands[1]) & 0xFFF) << 20) | (source << 15) | (CSR_OPS[mnemonic] << 12) \
+            | (register(operands[0]) << 7) | SYSTEM
+    if mnemonic in FP_BINARY:
+        mode = rounding(operands[3] if len(operands) > 3 else None)
+        return r_type(FP_BINARY[mnemonic], register(operands[2]), register(operands[1]), mode,
+                      register(operands[0]), OP_FP)
+    if mnemonic in FP_FIXED:
+        funct7, funct3 = FP_FIXED[mnemonic]
+        return r_type(funct7, register(operands[2]), register(operands[1]), funct3, register(operands[0]), OP_FP)
+    if mnemonic in FP_UNARY:
+        funct7, rs2 = FP_UNARY[mnemonic]
+        mode = rounding(operands[2] if len(operands) > 2 else None)
+        return r_type(funct7, rs2, register(operands[1]), mode, register(operands[0]), OP_FP)
+    if mnemonic == "fclass.s":
+        return r_type(0x70, 0, register(operands[1]), 1, register(operands[0]), OP_FP)
+    if mnemonic in FP_FUSED:
+        mode = rounding(operands[4] if len(operands) > 4 else None)
+        fields = r_type(0, register(operands[2]), register(operands[1]), mode, register(operands[0]),
+                        FP_FUSED[mnemonic])
+        return (register(operands[3]) << 27) | fields
     raise ValueError(f"unknown mnemonic {mnemonic}")
 
 

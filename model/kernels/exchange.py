@@ -49,44 +49,44 @@ sweep = Sweep()
 
 
 @sweep.case("lui", [0xABCDE000])
-def case_lui(p, t):
-    p.lui(5, 0xABCDE)
+def case_lui(program, tile):
+    program.lui(5, 0xABCDE)
     return [5]
 
 
 @sweep.case("auipc and jalr", [12, 0])
-def case_auipc(p, t):
-    p.auipc(5, 0)
-    p.li(7, 0)
-    p.jalr(6, 16, 5)
-    p.li(7, 99)
-    p.sub(8, 6, 5)
+def case_auipc(program, tile):
+    program.auipc(5, 0)
+    program.li(7, 0)
+    program.jalr(6, 16, 5)
+    program.li(7, 99)
+    program.sub(8, 6, 5)
     return [8, 7]
 
 
 @sweep.case("jal", [8, 0])
-def case_jal(p, t):
-    label = p.unique("after")
-    p.li(6, 0)
-    p.auipc(7, 0)
-    p.jal(5, label)
-    p.li(6, 99)
-    p.label(label)
-    p.sub(8, 5, 7)
+def case_jal(program, tile):
+    label = program.unique("after")
+    program.li(6, 0)
+    program.auipc(7, 0)
+    program.jal(5, label)
+    program.li(6, 99)
+    program.label(label)
+    program.sub(8, 5, 7)
     return [8, 6]
 
 
 def branch_case(name, a, b, taken):
     @sweep.case(name + (" taken" if taken else " not taken"), [2 if taken else 3])
-    def case_branch(p, t):
-        label = p.unique("target")
-        p.li(6, a)
-        p.li(7, b)
-        p.li(5, 0)
-        p.emit(name, 6, 7, label)
-        p.addi(5, 5, 1)
-        p.label(label)
-        p.addi(5, 5, 2)
+    def case_branch(program, tile):
+        label = program.unique("target")
+        program.li(6, a)
+        program.li(7, b)
+        program.li(5, 0)
+        program.emit(name, 6, 7, label)
+        program.addi(5, 5, 1)
+        program.label(label)
+        program.addi(5, 5, 2)
         return [5]
 
 
@@ -103,9 +103,9 @@ for mnemonic, (taken, not_taken) in BRANCH_OPERANDS.items():
 
 def load_case(mnemonic, offset, expected):
     @sweep.case(f"{mnemonic} at byte {offset}", [expected])
-    def case_load(p, t):
-        p.li(6, data_byte_address(t, LOAD_WORD))
-        p.emit(mnemonic, 5, offset, 6)
+    def case_load(program, tile):
+        program.li(6, data_byte_address(tile, LOAD_WORD))
+        program.emit(mnemonic, 5, offset, 6)
         return [5]
 
 
@@ -127,18 +127,18 @@ for offset in (0, 4, 8, 12):
 
 
 @sweep.case("sb, sh, sw and a load after the tile's own store", [0xBEEFA544, 0xA500BEEF])
-def case_stores(p, t):
-    p.li(6, data_byte_address(t, STORE_WORD))
-    p.li(5, 0x11223344)
-    p.sw(5, 0, 6)
-    p.li(7, 0xA5)
-    p.sb(7, 1, 6)
-    p.sb(7, 7, 6)
-    p.li(7, 0xBEEF)
-    p.sh(7, 2, 6)
-    p.sh(7, 4, 6)
-    p.lw(8, 0, 6)
-    p.lw(9, 4, 6)
+def case_stores(program, tile):
+    program.li(6, data_byte_address(tile, STORE_WORD))
+    program.li(5, 0x11223344)
+    program.sw(5, 0, 6)
+    program.li(7, 0xA5)
+    program.sb(7, 1, 6)
+    program.sb(7, 7, 6)
+    program.li(7, 0xBEEF)
+    program.sh(7, 2, 6)
+    program.sh(7, 4, 6)
+    program.lw(8, 0, 6)
+    program.lw(9, 4, 6)
     return [8, 9]
 
 
@@ -149,7 +149,9 @@ IMMEDIATE_CASES = [
     ("addi", -5, (A_VALUE - 5) & MASK), ("slti", -1, 1), ("sltiu", -1, 1), ("xori", -0x700, A_VALUE ^ 0xFFFFF900),
     ("ori", 0x5A5, A_VALUE | 0x5A5), ("andi", -16, A_VALUE & 0xFFFFFFF0),
 ]
-SHIFT_CASES = [("slli", 4, (A_VALUE << 4) & MASK), ("srli", 4, A_VALUE >> 4), ("srai", 4, (signed(A_VALUE) >> 4) & MASK)]
+SHIFT_CASES = [
+    ("slli", 4, (A_VALUE << 4) & MASK), ("srli", 4, A_VALUE >> 4), ("srai", 4, (signed(A_VALUE) >> 4) & MASK),
+]
 REGISTER_CASES = [
     ("add", (A_VALUE + B_VALUE) & MASK), ("sub", (A_VALUE - B_VALUE) & MASK), ("sll", (A_VALUE << 19) & MASK),
     ("slt", 1), ("sltu", 0), ("xor", A_VALUE ^ B_VALUE), ("srl", A_VALUE >> 19),
@@ -159,13 +161,13 @@ REGISTER_CASES = [
 
 def alu_case(mnemonic, operand, expected):
     @sweep.case(mnemonic, [expected])
-    def case_alu(p, t):
-        p.li(6, A_VALUE)
+    def case_alu(program, tile):
+        program.li(6, A_VALUE)
         if operand is None:
-            p.li(7, B_VALUE)
-            p.emit(mnemonic, 5, 6, 7)
+            program.li(7, B_VALUE)
+            program.emit(mnemonic, 5, 6, 7)
         else:
-            p.emit(mnemonic, 5, 6, operand)
+            program.emit(mnemonic, 5, 6, operand)
         return [5]
 
 
@@ -178,27 +180,27 @@ for mnemonic, expected in REGISTER_CASES:
 # CSRs
 
 @sweep.case("csrrw, csrrs, csrrc and their immediate forms on frm, fflags and fcsr", [0, 3, 7, 0xBF, 0, 0xB5])
-def case_csr(p, t):
-    p.csrrw(0, "fcsr", 0)
-    p.csrrwi(5, "frm", 3)
-    p.csrrsi(6, "frm", 4)
-    p.csrrci(7, "frm", 2)
-    p.li(9, 0x1F)
-    p.csrrs(8, "fflags", 9)
-    p.li(9, 0x0A)
-    p.csrrc(10, "fcsr", 9)
-    p.csrr(11, "fcsr")
-    p.csrrw(0, "fcsr", 0)
+def case_csr(program, tile):
+    program.csrrw(0, "fcsr", 0)
+    program.csrrwi(5, "frm", 3)
+    program.csrrsi(6, "frm", 4)
+    program.csrrci(7, "frm", 2)
+    program.li(9, 0x1F)
+    program.csrrs(8, "fflags", 9)
+    program.li(9, 0x0A)
+    program.csrrc(10, "fcsr", 9)
+    program.csrr(11, "fcsr")
+    program.csrrw(0, "fcsr", 0)
     return [5, 6, 7, 10, 8, 11]
 
 
 @sweep.case("cycle and cycleh", [1, 0])
-def case_cycle(p, t):
-    p.rdcycle(5)
-    p.nop()
-    p.rdcycle(6)
-    p.sltu(7, 5, 6)
-    p.csrr(8, "cycleh")
+def case_cycle(program, tile):
+    program.rdcycle(5)
+    program.nop()
+    program.rdcycle(6)
+    program.sltu(7, 5, 6)
+    program.csrr(8, "cycleh")
     return [7, 8]
 
 
@@ -207,11 +209,11 @@ def case_cycle(p, t):
 def fp_case(name, emit, operands, expected=None):
     """Loads the operands into x6, x7, x8, runs one operation into x5, and reads and clears fflags."""
     @sweep.case(name, expected)
-    def case_fp(p, t):
+    def case_fp(program, tile):
         for register, value in zip((6, 7, 8), operands):
-            p.li(register, value)
-        emit(p)
-        p.csrrw(9, "fflags", 0)
+            program.li(register, value)
+        emit(program)
+        program.csrrw(9, "fflags", 0)
         return [5, 9]
 
 
@@ -219,61 +221,62 @@ ONE, TWO, THREE, TENTH = f32(1.0), f32(2.0), f32(3.0), 0x3DCCCCCD
 NEGATIVE_ZERO, INFINITY, QUIET_NAN, SIGNALING_NAN = 0x80000000, 0x7F800000, 0x7FC00000, 0x7F800001
 SMALLEST, LARGEST = 0x00000001, 0x7F7FFFFF
 
-fp_case("fadd.s exact", lambda p: p.fadd_s(5, 6, 7, "rne"), (ONE, TWO), [THREE, 0])
-fp_case("fsub.s to zero in RDN", lambda p: p.fsub_s(5, 6, 7, "rdn"), (ONE, ONE), [NEGATIVE_ZERO, 0])
-fp_case("fmul.s overflow in RTZ", lambda p: p.fmul_s(5, 6, 7, "rtz"), (LARGEST, TWO), [LARGEST, 0x05])
-fp_case("fmul.s underflow in RUP", lambda p: p.fmul_s(5, 6, 7, "rup"), (SMALLEST, TENTH), [SMALLEST, 0x03])
-fp_case("fdiv.s by zero", lambda p: p.fdiv_s(5, 6, 7, "rne"), (ONE, 0), [INFINITY, 0x08])
-fp_case("fdiv.s one third in RMM", lambda p: p.fdiv_s(5, 6, 7, "rmm"), (ONE, THREE), [0x3EAAAAAB, 0x01])
-fp_case("fdiv.s one third in RDN", lambda p: p.fdiv_s(5, 6, 7, "rdn"), (ONE, THREE), [0x3EAAAAAA, 0x01])
-fp_case("fsqrt.s of two", lambda p: p.fsqrt_s(5, 6, "rne"), (TWO,), [0x3FB504F3, 0x01])
-fp_case("fsqrt.s of a negative", lambda p: p.fsqrt_s(5, 6, "rne"), (f32(-4.0),), [QUIET_NAN, 0x10])
-fp_case("fmadd.s fused", lambda p: p.fmadd_s(5, 6, 7, 8, "rne"), (TENTH, f32(10.0), f32(-1.0)), [0x32800000, 0])
-fp_case("fmsub.s", lambda p: p.fmsub_s(5, 6, 7, 8, "rtz"), (THREE, TENTH, ONE), None)
-fp_case("fnmsub.s", lambda p: p.fnmsub_s(5, 6, 7, 8, "rup"), (THREE, TENTH, ONE), None)
-fp_case("fnmadd.s", lambda p: p.fnmadd_s(5, 6, 7, 8, "rdn"), (THREE, TENTH, ONE), None)
-fp_case("fmadd.s infinity times zero with a quiet NaN", lambda p: p.fmadd_s(5, 6, 7, 8, "rne"),
+fp_case("fadd.s exact", lambda program: program.fadd_s(5, 6, 7, "rne"), (ONE, TWO), [THREE, 0])
+fp_case("fsub.s to zero in RDN", lambda program: program.fsub_s(5, 6, 7, "rdn"), (ONE, ONE), [NEGATIVE_ZERO, 0])
+fp_case("fmul.s overflow in RTZ", lambda program: program.fmul_s(5, 6, 7, "rtz"), (LARGEST, TWO), [LARGEST, 0x05])
+fp_case("fmul.s underflow in RUP", lambda program: program.fmul_s(5, 6, 7, "rup"), (SMALLEST, TENTH), [SMALLEST, 0x03])
+fp_case("fdiv.s by zero", lambda program: program.fdiv_s(5, 6, 7, "rne"), (ONE, 0), [INFINITY, 0x08])
+fp_case("fdiv.s one third in RMM", lambda program: program.fdiv_s(5, 6, 7, "rmm"), (ONE, THREE), [0x3EAAAAAB, 0x01])
+fp_case("fdiv.s one third in RDN", lambda program: program.fdiv_s(5, 6, 7, "rdn"), (ONE, THREE), [0x3EAAAAAA, 0x01])
+fp_case("fsqrt.s of two", lambda program: program.fsqrt_s(5, 6, "rne"), (TWO,), [0x3FB504F3, 0x01])
+fp_case("fsqrt.s of a negative", lambda program: program.fsqrt_s(5, 6, "rne"), (f32(-4.0),), [QUIET_NAN, 0x10])
+fp_case("fmadd.s fused", lambda program: program.fmadd_s(5, 6, 7, 8, "rne"), (TENTH, f32(10.0), f32(-1.0)),
+        [0x32800000, 0])
+fp_case("fmsub.s", lambda program: program.fmsub_s(5, 6, 7, 8, "rtz"), (THREE, TENTH, ONE), None)
+fp_case("fnmsub.s", lambda program: program.fnmsub_s(5, 6, 7, 8, "rup"), (THREE, TENTH, ONE), None)
+fp_case("fnmadd.s", lambda program: program.fnmadd_s(5, 6, 7, 8, "rdn"), (THREE, TENTH, ONE), None)
+fp_case("fmadd.s infinity times zero with a quiet NaN", lambda program: program.fmadd_s(5, 6, 7, 8, "rne"),
         (INFINITY, 0, QUIET_NAN), [QUIET_NAN, 0x10])
-fp_case("fsgnj.s", lambda p: p.fsgnj_s(5, 6, 7), (THREE, f32(-1.0)), [f32(-3.0), 0])
-fp_case("fsgnjn.s", lambda p: p.fsgnjn_s(5, 6, 7), (THREE, f32(-1.0)), [THREE, 0])
-fp_case("fsgnjx.s", lambda p: p.fsgnjx_s(5, 6, 7), (f32(-3.0), f32(-1.0)), [THREE, 0])
-fp_case("fmin.s of zeros", lambda p: p.fmin_s(5, 6, 7), (0, NEGATIVE_ZERO), [NEGATIVE_ZERO, 0])
-fp_case("fmax.s with a signaling NaN", lambda p: p.fmax_s(5, 6, 7), (SIGNALING_NAN, ONE), [ONE, 0x10])
-fp_case("fmax.s of two NaNs", lambda p: p.fmax_s(5, 6, 7), (QUIET_NAN, 0xFFC00001), [QUIET_NAN, 0])
-fp_case("feq.s with a quiet NaN", lambda p: p.feq_s(5, 6, 7), (QUIET_NAN, ONE), [0, 0])
-fp_case("flt.s with a quiet NaN", lambda p: p.flt_s(5, 6, 7), (QUIET_NAN, ONE), [0, 0x10])
-fp_case("fle.s of zeros", lambda p: p.fle_s(5, 6, 7), (NEGATIVE_ZERO, 0), [1, 0])
-fp_case("fclass.s of a subnormal", lambda p: p.fclass_s(5, 6), (0x80000010,), [1 << 2, 0])
-fp_case("fclass.s of a signaling NaN", lambda p: p.fclass_s(5, 6), (SIGNALING_NAN,), [1 << 8, 0])
-fp_case("fcvt.w.s in RMM", lambda p: p.fcvt_w_s(5, 6, "rmm"), (f32(-2.5),), [(-3) & MASK, 0x01])
-fp_case("fcvt.w.s out of range", lambda p: p.fcvt_w_s(5, 6, "rtz"), (f32(3e9),), [0x7FFFFFFF, 0x10])
-fp_case("fcvt.wu.s of a small negative", lambda p: p.fcvt_wu_s(5, 6, "rne"), (f32(-0.25),), [0, 0x01])
-fp_case("fcvt.wu.s of a NaN", lambda p: p.fcvt_wu_s(5, 6, "rne"), (QUIET_NAN,), [MASK, 0x10])
-fp_case("fcvt.s.w", lambda p: p.fcvt_s_w(5, 6, "rtz"), (0x80000001,), [0xCEFFFFFF, 0x01])
-fp_case("fcvt.s.wu", lambda p: p.fcvt_s_wu(5, 6, "rup"), (0xFFFFFFFF,), [0x4F800000, 0x01])
+fp_case("fsgnj.s", lambda program: program.fsgnj_s(5, 6, 7), (THREE, f32(-1.0)), [f32(-3.0), 0])
+fp_case("fsgnjn.s", lambda program: program.fsgnjn_s(5, 6, 7), (THREE, f32(-1.0)), [THREE, 0])
+fp_case("fsgnjx.s", lambda program: program.fsgnjx_s(5, 6, 7), (f32(-3.0), f32(-1.0)), [THREE, 0])
+fp_case("fmin.s of zeros", lambda program: program.fmin_s(5, 6, 7), (0, NEGATIVE_ZERO), [NEGATIVE_ZERO, 0])
+fp_case("fmax.s with a signaling NaN", lambda program: program.fmax_s(5, 6, 7), (SIGNALING_NAN, ONE), [ONE, 0x10])
+fp_case("fmax.s of two NaNs", lambda program: program.fmax_s(5, 6, 7), (QUIET_NAN, 0xFFC00001), [QUIET_NAN, 0])
+fp_case("feq.s with a quiet NaN", lambda program: program.feq_s(5, 6, 7), (QUIET_NAN, ONE), [0, 0])
+fp_case("flt.s with a quiet NaN", lambda program: program.flt_s(5, 6, 7), (QUIET_NAN, ONE), [0, 0x10])
+fp_case("fle.s of zeros", lambda program: program.fle_s(5, 6, 7), (NEGATIVE_ZERO, 0), [1, 0])
+fp_case("fclass.s of a subnormal", lambda program: program.fclass_s(5, 6), (0x80000010,), [1 << 2, 0])
+fp_case("fclass.s of a signaling NaN", lambda program: program.fclass_s(5, 6), (SIGNALING_NAN,), [1 << 8, 0])
+fp_case("fcvt.w.s in RMM", lambda program: program.fcvt_w_s(5, 6, "rmm"), (f32(-2.5),), [(-3) & MASK, 0x01])
+fp_case("fcvt.w.s out of range", lambda program: program.fcvt_w_s(5, 6, "rtz"), (f32(3e9),), [0x7FFFFFFF, 0x10])
+fp_case("fcvt.wu.s of a small negative", lambda program: program.fcvt_wu_s(5, 6, "rne"), (f32(-0.25),), [0, 0x01])
+fp_case("fcvt.wu.s of a NaN", lambda program: program.fcvt_wu_s(5, 6, "rne"), (QUIET_NAN,), [MASK, 0x10])
+fp_case("fcvt.s.w", lambda program: program.fcvt_s_w(5, 6, "rtz"), (0x80000001,), [0xCEFFFFFF, 0x01])
+fp_case("fcvt.s.wu", lambda program: program.fcvt_s_wu(5, 6, "rup"), (0xFFFFFFFF,), [0x4F800000, 0x01])
 
 
 @sweep.case("dynamic rounding from frm", [0x3EAAAAAB, 0x3EAAAAAA, 0x01])
-def case_dynamic(p, t):
-    p.li(6, ONE)
-    p.li(7, THREE)
-    p.csrrwi(0, "frm", 3)
-    p.fdiv_s(5, 6, 7, "dyn")
-    p.csrrwi(0, "frm", 1)
-    p.fdiv_s(8, 6, 7)
-    p.csrrw(9, "fflags", 0)
-    p.csrrwi(0, "frm", 0)
+def case_dynamic(program, tile):
+    program.li(6, ONE)
+    program.li(7, THREE)
+    program.csrrwi(0, "frm", 3)
+    program.fdiv_s(5, 6, 7, "dyn")
+    program.csrrwi(0, "frm", 1)
+    program.fdiv_s(8, 6, 7)
+    program.csrrw(9, "fflags", 0)
+    program.csrrwi(0, "frm", 0)
     return [5, 8, 9]
 
 
 @sweep.case("fence, after four stores outstanding", [0x600D0003])
-def case_fence(p, t):
-    p.li(6, data_byte_address((t + 4) % 8, STORE_WORD + 8))
+def case_fence(program, tile):
+    program.li(6, data_byte_address((tile + 4) % 8, STORE_WORD + 8))
     for index in range(4):
-        p.li(5, 0x600D0000 + index)
-        p.sw(5, 4 * index, 6)
-    p.fence()
-    p.lw(5, 12, 6)
+        program.li(5, 0x600D0000 + index)
+        program.sw(5, 4 * index, 6)
+    program.fence()
+    program.lw(5, 12, 6)
     return [5]
 
 

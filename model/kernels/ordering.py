@@ -1,19 +1,8 @@
 """Ordering of stores, loads and block transfers, each case written as the specification allows.
 
-- Tiles 0 and 1: store, fence, token over the static network, load in the
-  other tile, four times (R17). Tile 1 returns each loaded word before tile 0
-  stores the next value.
-- Tile 2: loads after the tile's own stores to a remote bank.
-- Tile 4: six block writes back to back, each completion popped after the
-  next command is queued, then loads of the written words (R4, S3).
-- Tiles 5 and 6: tile 5 holds three words in its block-write buffer while it
-  waits on x28 for tile 6, which first refills its store and sends a block
-  write through tile 5's router (R16, first sequence).
-- Tile 7: two block reads queued before the first word is popped (R16,
-  second sequence).
-- Tile 3: a load passes a queued block write, the completion is popped before
-  the written words are loaded (S3), and a block read's last word is received
-  before the tile stores into that block (S2).
+Each tile runs one case, named in its program's function below: store, fence
+and token (R17), loads after the tile's own stores, back-to-back block writes
+(R4), the two R16 sequences, and the S2 and S3 rules for block transfers.
 """
 
 from ..encode import Program, RouteProgram

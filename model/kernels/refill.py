@@ -50,22 +50,22 @@ WORK_REGISTERS = (6, 7, 8, 9, 16, 17, 18, 19, 22, 23, 24, 25)
 WORK_START = {6: 0x13579BDF, 7: 0x2468ACE0, 19: 0, 23: 0}
 
 
-def work_step(r):
+def work_step(registers):
     mask = 0xFFFFFFFF
-    r[6] = (r[6] + r[7]) & mask
-    r[7] ^= r[6]
-    r[9] = (r[6] << 3) & mask
-    r[16] = r[7] >> 5
-    r[8] = r[9] | r[16]
-    r[17] = (r[8] - r[6]) & mask
-    r[18] = int(r[17] < r[7])
-    r[19] = (r[19] + r[18]) & mask
-    r[22] = r[8] & 0x7FF
-    r[23] = (r[23] + r[22]) & mask
-    signed = r[17] - (1 << 32) if r[17] >> 31 else r[17]
-    r[24] = (signed >> r[18]) & mask
-    r[25] = r[24] ^ mask
-    r[6] = (r[6] + r[25]) & mask
+    registers[6] = (registers[6] + registers[7]) & mask
+    registers[7] ^= registers[6]
+    registers[9] = (registers[6] << 3) & mask
+    registers[16] = registers[7] >> 5
+    registers[8] = registers[9] | registers[16]
+    registers[17] = (registers[8] - registers[6]) & mask
+    registers[18] = int(registers[17] < registers[7])
+    registers[19] = (registers[19] + registers[18]) & mask
+    registers[22] = registers[8] & 0x7FF
+    registers[23] = (registers[23] + registers[22]) & mask
+    signed = registers[17] - (1 << 32) if registers[17] >> 31 else registers[17]
+    registers[24] = (signed >> registers[18]) & mask
+    registers[25] = registers[24] ^ mask
+    registers[6] = (registers[6] + registers[25]) & mask
 
 
 def work_instructions(program):

@@ -1,16 +1,8 @@
 """Streams at the ends of their regions, wrapping, odd word counts and single words.
 
-- Bank 0: a read stream over the last 16 words of the bank and a write
-  stream over the first 6, each moving 37 words, so both wrap and the write
-  stream ends on a lone word.
-- Bank 1: a read stream that follows a write stream over the bank's last 4
-  words, in rounds of 1, 3, 5, 2, 7 and 1 words.
-- Bank 2: a single word each way, over two-word regions at the bank's end.
-- Bank 3: a followed region of 16 words, one word written and read back at a
-  time, 41 times.
-
-Every core stops with ecall. Read counts include the words waiting in the
-tile's link FIFO and P0 FIFO, which are 4 deep each.
+Banks 0 to 3 each hold one case, set up in the function of the same tile.
+Read counts include the words waiting in the tile's link FIFO and P0 FIFO,
+which are 4 deep each.
 """
 
 from ..encode import Program, RouteProgram
