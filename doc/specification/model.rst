@@ -140,7 +140,8 @@ idle run's after 200.
 The workload is simulated three times, with the specified FIFOs, with 8-word
 processor FIFOs, and with a core that holds only two FPU results beyond a full
 port FIFO. Its checks are ring positions that every write stream wrote at
-least 32 words before its end, and generation stops if the three runs give
+least 128 words before its end, about a hundred cycles before the last listed
+edge word leaves the array, and generation stops if the three runs give
 any of them differently. Its ``edge_out.hex`` lists the words all three give,
 less the last 32 of each link. The bench accepts extra words on a run with a
 window, so those last words are taken but not compared.
@@ -217,7 +218,7 @@ No check depends on timing, and the kernels are written so that none can:
   last word.
 * In the workload, the final counts of the streams and the last words of
   each write stream depend on buffer depths, not on timing. The checks keep to
-  ring positions written at least 32 words before the end, and to edge words
+  ring positions written at least 128 words before the end, and to edge words
   before the last 32.
 * Figures come from cycle differences read within one core. They are printed,
   never compared with the model's values.

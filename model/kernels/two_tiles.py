@@ -122,5 +122,6 @@ def build():
         run.check_data(2, word)
     run.check_data(0, RESULT_WORD, block_command(True, 8, 2, RING_WORD + 8 * ((BLOCKS - 1) % RING_BLOCKS)))
     run.check_data(0, RESULT_WORD + 1, 0x7111E)
+    run.check_data(0, RESULT_WORD + 2)
     run.check_data(2, 400, 0x7111E)
     return run

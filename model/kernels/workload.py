@@ -55,6 +55,7 @@ WINDOW_START = 2500
 WINDOW_LENGTH = 1000
 CHECKS_PER_BANK = 16
 END_MARGIN = 32
+BANK_MARGIN = 128
 
 
 def core_program():
@@ -133,12 +134,16 @@ def build():
 
 
 def finish(run, arrays):
-    """Checks bank words that every variant's write streams wrote well before the end."""
+    """Checks bank words that every variant's write streams wrote well before the end.
+
+    The bench reads them as soon as the last listed edge word arrives, so they
+    must have been written about a hundred cycles before that word left.
+    """
     for bank in range(8):
         written = min(array.streams[bank].registers[7] for array in arrays)
         safe = [position for position in range(WRITE_LENGTH)
                 if last_index(position, written) is not None
-                and last_index(position, written) < written - END_MARGIN]
+                and last_index(position, written) < written - BANK_MARGIN]
         step = max(1, len(safe) // CHECKS_PER_BANK)
         for position in safe[::step][:CHECKS_PER_BANK]:
             run.check(data_address(bank, WRITE_BASE + position))
