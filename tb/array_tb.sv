@@ -934,14 +934,10 @@ module array_tb;
     return 1'b1;
   endfunction
 
-  // Vectors come from the reference model, else from the project's own cases
+  // Vectors come from the reference model
   function automatic string vector_folder(input string name);
     string folder;
     folder = {"tb/data/", name};
-    if (file_exists({folder, "/params.hex"})) begin
-      return folder;
-    end
-    folder = {"tests/cases/", name};
     if (file_exists({folder, "/params.hex"})) begin
       return folder;
     end
@@ -1128,7 +1124,7 @@ module array_tb;
         end else if (test_name == "idle") begin
           run_idle_own();
         end else begin
-          $display("ERROR no vectors for run %s in tb/data or tests/cases", test_name);
+          $display("ERROR no vectors for run %s in tb/data", test_name);
           errors++;
         end
       end
