@@ -177,7 +177,7 @@ Runs
    * - ``two_tiles``
      - tiles 0 and 2 run, tile 0's block writes to bank 2 cross idle tile 1
      - 3,600
-     - 58
+     - 59
      - 0x0000
    * - ``streams``
      - streams at the ends of regions, wrapping, odd counts, single words
