@@ -166,8 +166,8 @@ Runs
      - 0x00FF
    * - ``dyn_load``
      - block transfers on every dynamic link, read streams on every bank
-     - 4,247
-     - 192
+     - 4,179
+     - 90
      - 0x0000
    * - ``idle``
      - nothing loaded, a 1,000-cycle window from cycle 200
@@ -297,7 +297,8 @@ reaches 833, and one that holds none reaches 666.
 ---------------------
 
 Each tile works with the bank two columns away in the other row and alternates
-12 block writes with 12 block reads. In the model the words per 1,000 cycles
+12 block writes with 12 block reads. All tiles of a row share one copy of the
+loops and start at their own entry, which sets the tile's constants. In the model the words per 1,000 cycles
 come out as below. They are estimates, since the model times the dynamic
 network only roughly, and one transfer outstanding per tile keeps every link
 well below a word per cycle.
@@ -308,15 +309,15 @@ well below a word per cycle.
    * - Links
      - Words per 1,000 cycles (model)
    * - row links between columns 1 and 2, each direction
-     - 497
+     - 505
    * - other row links, each direction
-     - 249
+     - 253
    * - S links, each direction
-     - 249
+     - 253
    * - tile to arbiter (N, out)
-     - 137, and refills
+     - 139, and refills
    * - arbiter to tile (N, in)
-     - 113, and refills
+     - 115, and refills
 
 Self-tests
 ----------

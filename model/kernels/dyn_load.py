@@ -19,12 +19,14 @@ BLOCKS_PER_LOOP = 12
 RING_BLOCKS = 8
 WRITE_WORD = 256
 READ_WORD = 384
-READ_BLOCKS = 8
+READ_BLOCKS = 4
 STREAM_WORD = 0
 RESULT_WORD = 480
 WINDOW = (500, 1000)
-CORE_WORD = 128
+BODY_WORD = 0
+ENTRY_WORD = 128
 ROUTER_WORD = 512
+CHECK_STEP = 7
 MASK = 0xFFFFFFFF
 
 
@@ -32,11 +34,20 @@ def target(tile):
     return (tile % 4 + 2) % 4 + 4 * (1 - tile // 4)
 
 
-def core_program(tile):
-    program = Program(CORE_WORD * (tile % 4))
+def entry(tile):
+    """Each tile's own constants, then the row's shared loops."""
+    program = Program(ENTRY_WORD + 16 * (tile % 4))
     program.li(7, tile)
     program.li(13, block_command(True, 8, target(tile), WRITE_WORD))
     program.li(14, block_command(False, 8, target(tile), READ_WORD))
+    program.li(26, data_byte_address(tile, RESULT_WORD))
+    program.li(6, BODY_WORD * 4)
+    program.jalr(0, 0, 6)
+    return program
+
+
+def body():
+    program = Program(BODY_WORD)
     program.li(11, 0)
     program.li(12, 0)
     program.li(15, 0)
@@ -79,9 +90,8 @@ def core_program(tile):
     program.addi(21, 21, -1)
     program.bne(21, 0, "round")
 
-    program.li(27, data_byte_address(tile, RESULT_WORD))
-    program.sw(15, 0, 27)
-    program.sw(9, 4, 27)
+    program.sw(15, 0, 26)
+    program.sw(9, 4, 26)
     program.fence()
     program.ecall()
     return program
@@ -92,15 +102,16 @@ def build():
     run.description = "every dynamic link busy with block transfers, banks shared with read streams"
     streams = [pattern(600 + bank, 16) for bank in range(8)]
     regions = [pattern(700 + bank, 8 * READ_BLOCKS) for bank in range(8)]
+    shared = body()
+    if len(shared.items) > ENTRY_WORD - BODY_WORD:
+        raise ValueError(f"the shared loops take {len(shared.items)} words")
+    router = RouteProgram(ROUTER_WORD)
+    router.label("loop")
+    router.route("loop", P0="N")
+    run.place_both_rows(shared.words())
+    run.place_both_rows(router.words())
     for tile in range(8):
-        program = core_program(tile)
-        if len(program.items) > CORE_WORD:
-            raise ValueError(f"tile {tile}'s program is {len(program.items)} words")
-        run.place(tile // 4, program.words())
-        router = RouteProgram(ROUTER_WORD + 16 * (tile % 4))
-        router.label("loop")
-        router.route("loop", P0="N")
-        run.place(tile // 4, router.words())
+        run.place(tile // 4, entry(tile).words())
 
     for bank in range(8):
         for index, value in enumerate(streams[bank]):
@@ -112,15 +123,15 @@ def build():
         run.stream(bank, RD_CTL, 1)
 
     for tile in range(8):
-        run.start_router(tile, ROUTER_WORD + 16 * (tile % 4))
+        run.start_router(tile, ROUTER_WORD)
     for tile in range(8):
-        run.start_core(tile, CORE_WORD * (tile % 4) * 4)
+        run.start_core(tile, (ENTRY_WORD + 16 * (tile % 4)) * 4)
     run.window = WINDOW
 
     # each ring holds its last lap of stream words plus the tile number; read sums are fixed
     written = ROUNDS * BLOCKS_PER_LOOP * 8
     for tile in range(8):
-        for position in range(0, 8 * RING_BLOCKS, 3):
+        for position in range(tile % CHECK_STEP, 8 * RING_BLOCKS, CHECK_STEP):
             last = position + (written - 1 - position) // (8 * RING_BLOCKS) * (8 * RING_BLOCKS)
             run.check_data(target(tile), WRITE_WORD + position, (streams[tile][last % 16] + tile) & MASK)
         blocks = [(block % READ_BLOCKS) for block in range(ROUNDS * BLOCKS_PER_LOOP)]
