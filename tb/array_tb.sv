@@ -321,15 +321,17 @@ module array_tb;
     u_e1_dn.flush();
   endtask
 
-  task automatic allow_extra_words(input bit allow);
-    u_w0_sn.extra_allowed = allow;
-    u_w0_dn.extra_allowed = allow;
-    u_w1_sn.extra_allowed = allow;
-    u_w1_dn.extra_allowed = allow;
-    u_e0_sn.extra_allowed = allow;
-    u_e0_dn.extra_allowed = allow;
-    u_e1_sn.extra_allowed = allow;
-    u_e1_dn.extra_allowed = allow;
+  task automatic link_allow_extra(input int link, input bit allow);
+    case (link)
+      0: u_w0_sn.extra_allowed = allow;
+      1: u_w0_dn.extra_allowed = allow;
+      2: u_w1_sn.extra_allowed = allow;
+      3: u_w1_dn.extra_allowed = allow;
+      4: u_e0_sn.extra_allowed = allow;
+      5: u_e0_dn.extra_allowed = allow;
+      6: u_e1_sn.extra_allowed = allow;
+      default: u_e1_dn.extra_allowed = allow;
+    endcase
   endtask
 
   task automatic clear_windows();
@@ -904,17 +906,6 @@ module array_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // idle without vectors: clock running, no kernel, nothing on the links
-  task automatic run_idle_own();
-    repeat (200) @(posedge clk);
-    $display("FIGURE power_from_ns %0d", longint'($realtime));
-    repeat (2000) @(posedge clk);
-    $display("FIGURE power_to_ns %0d", longint'($realtime));
-    $display("FIGURE cycles %0d", 2200);
-    host.check(16'h4000, 32'd0);
-  endtask
-
-  // ------------------------------------------------------------------
   // Runs from vector files
   logic [47:0] load_words [LOAD_MAX];
   logic [47:0] start_words [START_MAX];
@@ -977,7 +968,6 @@ module array_tb;
     if (file_exists({folder, "/edge_out.hex"})) $readmemh({folder, "/edge_out.hex"}, edge_out_words);
     window_start = longint'(params[2]);
     window_length = longint'(params[3]);
-    allow_extra_words(window_length != 0);
 
     // load
     count = 0;
@@ -1009,6 +999,11 @@ module array_tb;
       end
     end
 
+    // a streaming run lists only the words it is sure of, so later words on those links are not compared
+    for (int link = 0; link < 8; link++) begin
+      link_allow_extra(link, window_length != 0 && edge_used_out[link]);
+    end
+
     // start
     for (int i = 0; i < START_MAX && start_words[i] !== END_ACCESS; i++) begin
       host.write(start_words[i][47:32], start_words[i][31:0]);
@@ -1034,7 +1029,12 @@ module array_tb;
       join_none
     end
 
-    // run until the status, the links and the window are all done
+    // no register port polling inside the window, which is also the power window
+    while (!measured) begin
+      @(posedge clk);
+    end
+
+    // run until the status and the links are done
     do begin
       host.read(16'h4000, status);
     end while (status !== params[1] || !links_drained() || !measured);
@@ -1121,8 +1121,6 @@ module array_tb;
         folder = vector_folder(test_name);
         if (folder != "") begin
           run_vectors(folder);
-        end else if (test_name == "idle") begin
-          run_idle_own();
         end else begin
           $display("ERROR no vectors for run %s in tb/data", test_name);
           errors++;
