@@ -58,8 +58,8 @@ What the model covers
        replies. The model counts the words each message puts on every link
        of its X-then-Y path.
    * - Banks and streams
-     - Each bank as 512 words. A write stream writes every word it takes,
-       which is the outcome the specification asks for, a lone word included.
+     - Each bank as 512 words. A write stream writes every word it takes, a
+       lone word included, which the hardware does by read-modify-write.
        A read stream sends a word whenever it has a credit, and one that
        follows a write stream sends only written words.
    * - Edges
@@ -268,9 +268,10 @@ expects to be 1:
   entry of the block, and leaves through a refill into the next block. The
   flag is ``loop - 15,000 <= c_miss + 8``. One refill inside the loop would
   add at least ``STORE_DEPTH`` cycles more.
-* Tile 3 passes four words around its router 1,333 times 12 passes (16,000
-  routing instructions, 1,000 times through a 16-entry block that loops on
-  itself). The flag is ``loop - 1,333 * 14 <= 16``.
+* Tile 3 sends four words round a loop through its own router (P1 from P0),
+  in 1,333 iterations of 14 instructions with 12 passes each. That is 16,000
+  routing instructions, or 1,000 times through a 16-entry block that loops
+  on itself. The flag is ``loop - 1,333 * 14 <= 16``.
 
 Workload rates
 --------------
@@ -291,15 +292,16 @@ The core must hold FPU results bound for a port beyond the free entries of
 the 4-word output FIFO, because the result comes four cycles after issue. In
 the model, a core that can hold two more results than the FIFO's free entries
 keeps the workload at 1,000 words per 1,000 cycles, one that holds one
-reaches 833, and one that holds none reaches 666.
+reaches 833, and one that holds none, reserving FIFO space at issue, reaches
+667. A 6-word output FIFO with space reserved at issue also reaches 1,000.
 
 ``dyn_load`` activity
 ---------------------
 
 Each tile works with the bank two columns away in the other row and alternates
 12 block writes with 12 block reads. All tiles of a row share one copy of the
-loops and start at their own entry, which sets the tile's constants. In the model the words per 1,000 cycles
-come out as below. They are estimates, since the model times the dynamic
+loops and start at their own entry, which sets the tile's constants. In the
+model the words per 1,000 cycles come out as below. They are estimates, since the model times the dynamic
 network only roughly, and one transfer outstanding per tile keeps every link
 well below a word per cycle.
 
