@@ -440,18 +440,20 @@ def fpu_arith_case():
     p.li(1, 0x3FC00000)
     p.li(2, 0x40100000)
     p.li(3, 0x3E000000)
+    result, flags = fpu.fused(0x3FC00000, 0x40100000, 0x3E000000, fpu.RNE)
     for register in range(12, 20):
         p.fmadd_s(register, 1, 2, 3, "rne")
     for register in range(12, 20):
-        case.store(register, fpu.fused(0x3FC00000, 0x40100000, 0x3E000000, fpu.RNE)[0])
-    p.li(12, ONE)
-    value = ONE
+        case.store(register, result)
+    p.li(12, 0x3F8CCCCD)
+    value = 0x3F8CCCCD
     for _ in range(6):
         p.fmadd_s(12, 12, 1, 3, "rne")
-        value = fpu.fused(value, 0x3FC00000, 0x3E000000, fpu.RNE)[0]
+        value, raised = fpu.fused(value, 0x3FC00000, 0x3E000000, fpu.RNE)
+        flags |= raised
     case.store(12, value)
     p.csrrw(5, "fflags", 0)
-    case.store(5, fpu.NX if value & 0xFF else 0)
+    case.store(5, flags)
     p.fence()
     p.ecall()
     return case
