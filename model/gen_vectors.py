@@ -19,7 +19,7 @@ WATCHDOG_MINIMUM = 20000
 def simulate(run):
     """Runs the model once per variant; the first variant is the reference."""
     arrays = []
-    for variant in getattr(run, "variants", [{}]):
+    for variant in run.variants:
         array = Array(run, **variant)
         array.cycles = array.run()
         arrays.append(array)

@@ -72,6 +72,9 @@ class Run:
         self.edge_out_margin = 0
         self.description = ""
 
+        # deeper processor FIFOs and more held results must not change a checked word
+        self.variants = [{}, {"port_depth": 8, "result_slots": 8}]
+
     # Memory images
     def place(self, row, words):
         """Puts {word address: word} into the code bank of a row; overlaps are errors."""

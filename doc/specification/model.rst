@@ -137,12 +137,14 @@ and the window is counted from there. The workload's window opens 2,500 cycles
 after the start, those of ``two_tiles`` and ``dyn_load`` after 500 and the
 idle run's after 200.
 
-The workload is simulated three times, with the specified FIFOs, with 8-word
-processor FIFOs, and with a core that holds only two FPU results beyond a full
-port FIFO. Its checks are ring positions that every write stream wrote at
+Every run but ``streams`` is simulated a second time with 8-word processor
+FIFOs and a core that holds more FPU results, and generation stops if any
+checked word differs, so no check rests on a buffer depth. The read counts of
+``streams`` do rest on the specified depths, by design. The workload is
+simulated a third time with a core that holds only two FPU results beyond a
+full port FIFO. Its checks are ring positions that every write stream wrote at
 least 128 words before its end, about a hundred cycles before the last listed
-edge word leaves the array, and generation stops if the three runs give
-any of them differently. Its ``edge_out.hex`` lists the words all three give,
+edge word leaves the array. Its ``edge_out.hex`` lists the words all three give,
 less the last 32 of each link. The bench accepts extra words on a run with a
 window, so those last words are taken but not compared.
 
@@ -176,7 +178,7 @@ Runs
      - 0x0000
    * - ``two_tiles``
      - tiles 0 and 2 run, tile 0's block writes to bank 2 cross idle tile 1
-     - 3,600
+     - 3,606
      - 59
      - 0x0000
    * - ``streams``

@@ -77,6 +77,10 @@ def streaming():
         program.fmadd_s(28, 28, 6, 5)
     program.addi(20, 20, -1)
     program.bne(20, 0, "loop")
+
+    # take the operands the router has run ahead by, so its last result leaves
+    for _ in range(STREAM_LEAD):
+        program.add(7, 28, 0)
     program.ecall()
     return program
 
