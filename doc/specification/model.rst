@@ -137,10 +137,10 @@ and the window is counted from there. The workload's window opens 2,500 cycles
 after the start, those of ``two_tiles`` and ``dyn_load`` after 500 and the
 idle run's after 200.
 
-Every run but ``streams`` is simulated a second time with 8-word processor
-FIFOs and a core that holds more FPU results, and generation stops if any
-checked word differs, so no check rests on a buffer depth. The read counts of
-``streams`` do rest on the specified depths, by design. The workload is
+Every run is simulated a second time with 8-word processor FIFOs and a core
+that holds more FPU results, and generation stops if any checked word
+differs, so no check rests on those depths. The read counts of ``streams``
+rest on the 4-word link FIFO, which the model does not vary. The workload is
 simulated a third time with a core that holds only two FPU results beyond a
 full port FIFO. Its checks are ring positions that every write stream wrote at
 least 128 words before its end, about a hundred cycles before the last listed

@@ -105,9 +105,6 @@ def one_at_a_time():
 def build():
     run = Run("streams")
     run.description = "streams at region ends, wrapping, odd counts and single words"
-
-    # the read counts depend on the FIFO depths by design
-    run.variants = [{}]
     programs = [wrapping(), followed_rounds(), single_words(), one_at_a_time()]
     for tile, program in enumerate(programs):
         run.place(0, program.words())
