@@ -281,7 +281,6 @@ module bank_arbiter
   logic         refill_busy;
   logic         header_pop;
   logic         address_pop;
-  logic         requester_ok;
   logic         slot_free;
   logic         take_port;
   logic         block_last;
@@ -293,7 +292,6 @@ module bank_arbiter
   assign head_source = head_data[HDR_SRC_MSB:HDR_SRC_LSB];
   assign head_len = head_data[HDR_LEN_MSB:HDR_LEN_LSB];
 
-  assign requester_ok = msg_source < 4'(SLOTS);
   assign slot_free = slot_kind[msg_source] == SLOT_EMPTY;
   assign take_port = parse_state == PARSE_HEADER && port_request && !port_taken;
   assign block_last = block_left == 4'd1;
