@@ -45,10 +45,20 @@ module dyn_router
   logic [PORTS-1:0]                  header_move;
   logic [PORTS-1:0]                  pop;
 
+  logic [1:0]                        column;
+  logic                              row;
+
   // Per input message state
   logic [PORTS-1:0]                  active;
   logic [PORTS-1:0][PORTS-1:0]       owned;
   logic [PORTS-1:0][LENGTH_BITS-1:0] remaining;
+
+  // The position pins carry the memory network's input budget, so they are
+  // registered before they reach the route logic
+  always_ff @(posedge clk) begin
+    column <= tile_x;
+    row <= tile_y;
+  end
 
   assign in_valid = {inj_valid, rx_valid};
   assign in_data = {inj_data, rx_data};
@@ -57,8 +67,8 @@ module dyn_router
   // Requests from headers at the input heads
   for (genvar i = 0; i < PORTS; i++) begin : g_input
     dyn_route_compute u_route (
-      .tile_x(tile_x),
-      .tile_y(tile_y),
+      .tile_x(column),
+      .tile_y(row),
       .header(in_data[i]),
       .port  (route[i])
     );

@@ -453,6 +453,7 @@ module dyn_router_tb;
     received_messages = 0;
     repeat (8) next_cycle();
     rst = 1'b0;
+    check(!$isunknown({rx_pop, tx_push, inj_ready, ej_valid, busy}), "control outputs known after reset");
     next_cycle();
   endtask
 

@@ -316,6 +316,7 @@ module sw_router_tb;
     end
     repeat (8) next_cycle();
     rst = 1'b0;
+    check(!$isunknown({running, refill_req, rx_pop, tx_push, p_in_valid, p_out_free}), "control outputs known after reset");
     next_cycle();
   endtask
 
