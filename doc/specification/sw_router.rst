@@ -136,6 +136,11 @@ routes, so a refill across a block boundary overlaps the wait.
 The block base is the next address rounded down to a multiple of
 ``STORE_DEPTH``, which also holds for a depth that is not a power of two.
 
+Because the request stays up across a ``stop``, the static router's clock
+gate must stay open while ``refill_req`` is high. Otherwise a router stopped
+with its request pending, in a tile whose core is stopped too, would miss the
+acknowledgement and ask again after every refill.
+
 Ports
 -----
 
