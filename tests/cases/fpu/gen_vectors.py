@@ -484,6 +484,14 @@ def directed():
             cases.append((FMUL, rm, 0x3F7FFFFE, 0x00800001, 0))
             cases.append((FADD, rm, 0x00800000, 0x80000001, 0))
             cases.append((FDIV, rm, 0x00FFFFFF, 0x40000000 | frac, 0))
+    # A subnormal times a large number with an addend far below the window:
+    # the round bit sits at the window's lowest bit
+    for op in (FMADD, FMSUB):
+        for a in (0x00000001, 0x00000003, 0x80000001, 0x00000005):
+            for b in (0x7F000000, 0x7F7FFFFF, 0x7E800001):
+                for c in (0x1F400000, 0x9F7FFFFF, 0x00000001, 0x2A7FFFFF):
+                    for rm in range(5):
+                        cases.append((op, rm, a, b, c))
     return cases
 
 
