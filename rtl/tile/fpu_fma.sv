@@ -30,15 +30,13 @@ module fpu_fma (
   output logic [9:0]  exponent_limit
 );
 
-  import trumpeter_pkg::*;
-
   localparam logic [31:0] ONE = 32'h3f80_0000;
   localparam logic [31:0] CANONICAL_NAN = 32'h7fc0_0000;
   localparam logic [2:0] RDN = 3'd2;
 
-  // Operand choice. The multiplier takes b as it stands so that no mode
-  // select sits in front of its tree, and the product rows are replaced
-  // after it for fadd, fsub and the conversions.
+  // Operands for signs and special cases. The multiplier itself takes b as
+  // it stands, so that no mode select sits in front of its tree, and its rows
+  // are replaced after it for fadd, fsub and the conversions.
   logic [31:0] mul_b;
   logic [31:0] addend;
 
@@ -97,7 +95,7 @@ module fpu_fma (
   // Alignment. The product sits at window bits 49:2 and the addend starts at
   // bits 75:52. The window's exponent limit is the biased exponent that puts
   // the window's top bit at 2^-126, which works out to max(ea + eb - 100, ec).
-  // Both modes' sums are formed at once so that the mode select comes late;
+  // Both modes' sums are formed at once so that the mode select comes late.
   // fadd and fsub multiply by 1.0, whose exponent is 127.
   logic signed [10:0] fma_limit;
   logic signed [10:0] add_limit;

@@ -4,7 +4,6 @@
 // or the limit where that is smaller, which leaves a subnormal result aligned
 // to its own last place. The count may be one too large, so the shift keeps
 // one bit above the magnitude and backs off by one where that bit is set.
-// Tininess is judged after rounding, as RISC-V does.
 module fpu_round (
   input  logic [76:0] magnitude,
   input  logic [6:0]  leading_zeros,

@@ -1,4 +1,4 @@
-// FPU unit testbench: reference vectors, issue timing, stalls, gating and resets
+// Unit testbench of the FPU against the reference vectors
 module fpu_tb;
 
   import trumpeter_pkg::*;
