@@ -443,6 +443,57 @@ module sw_router_tb;
     expect_words("exchange: B receives A", p_in_queue[port(B, 0)], want_b);
   endtask
 
+  typedef logic [31:0] word_queue_t [$];
+
+  // Destination d of the crossbar test receives one word from each source, in
+  // source order
+  function automatic word_queue_t crossbar_words(input int d);
+    word_queue_t words;
+    words = '{};
+    for (int source = 0; source < 6; source++) begin
+      words.push_back(32'h5A000000 | (d << 8) | source);
+    end
+    return words;
+  endfunction
+
+  task automatic test_crossbar();
+    logic [2:0] field [6];
+    logic [31:0] word;
+    reset_all();
+    // Instruction 6d + s moves one word from source s to destination d, over
+    // three store blocks. B feeds A's E input from its P0 and empties A's E
+    // output into its P1.
+    for (int d = 0; d < 6; d++) begin
+      for (int k = 0; k < 6; k++) begin
+        field[k] = X;
+      end
+      for (int source = 0; source < 6; source++) begin
+        field[d] = 3'(source + 1);
+        code[A][6 * d + source] = routes(field[0], field[1], field[2], field[3], field[4], field[5], 6 * d + source + 1, d == 5 && source == 5);
+        word = 32'h5A000000 | (d << 8) | source;
+        case (source)
+          0: source_queue[link(A, 0)].push_back(word);
+          1: p_out_queue[port(B, 0)].push_back(word);
+          2: source_queue[link(A, 2)].push_back(word);
+          3: source_queue[link(A, 3)].push_back(word);
+          default: p_out_queue[port(A, source - 4)].push_back(word);
+        endcase
+      end
+    end
+    code[B][0] = routes(X, X, X, SN_P0, X, SN_W, 0);
+    pulse_start(B, 0);
+    pulse_start(A, 0);
+    repeat (400) next_cycle();
+    expect_words("crossbar: to N", sink_queue[link(A, 0)], crossbar_words(0));
+    expect_words("crossbar: to E", p_in_queue[port(B, 1)], crossbar_words(1));
+    expect_words("crossbar: to S", sink_queue[link(A, 2)], crossbar_words(2));
+    expect_words("crossbar: to W", sink_queue[link(A, 3)], crossbar_words(3));
+    expect_words("crossbar: to P0", p_in_queue[port(A, 0)], crossbar_words(4));
+    expect_words("crossbar: to P1", p_in_queue[port(A, 1)], crossbar_words(5));
+    check(!running[A], "crossbar: stopped at the last instruction");
+    check(refill_count[A] == 2, "crossbar: two refills over three blocks");
+  endtask
+
   int push_cycle;
   int arrival_cycle;
   int hop_cycles;
@@ -653,6 +704,7 @@ module sw_router_tb;
     test_independent_routes();
     test_multicast();
     test_exchange();
+    test_crossbar();
     test_hop_and_throughput();
     test_loop_no_refill();
     test_refill();
