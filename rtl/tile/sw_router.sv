@@ -3,9 +3,9 @@
 // to the link outputs and the processor input FIFOs. Each route (one source and
 // every destination that names it) fires on its own when its source holds a
 // word and all its destinations can take one, and the instruction retires in
-// the cycle its last route fires. The next instruction is read from the store
-// at the retiring instruction's next address during that cycle, so a routing
-// loop costs no cycle; a miss there waits for a refill of that block.
+// the cycle its last route fires. The store is read at the next address while
+// the current instruction runs, so the next one follows without a lost cycle,
+// and a miss there waits for a refill of that block.
 module sw_router
   import trumpeter_pkg::*;
 (
@@ -35,7 +35,7 @@ module sw_router
   output logic [1:0][2:0]   p_out_free
 );
 
-  // Ports in crossbar order N E S W P0 P1; a source field holds index + 1
+  // Ports in crossbar order N E S W P0 P1, a source field holding index + 1
   localparam int PORTS = 6;
   localparam int NEXT_LSB = 18;
   localparam int STOP_BIT = 28;

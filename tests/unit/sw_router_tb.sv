@@ -168,7 +168,7 @@ module sw_router_tb;
     out_credit[B][3] = in_credit[A][1];
   end
 
-  // Routing stores: one valid block of STORE_DEPTH words per router
+  // Routing stores with one valid block of STORE_DEPTH words each
   logic [31:0] code [2][1024];
   logic [1:0]      block_valid;
   logic [1:0][9:0] block_base;
@@ -180,8 +180,8 @@ module sw_router_tb;
     end
   end
 
-  // Refill model: acknowledge after a few cycles, invalidate, then write the
-  // block one word per cycle
+  // Refill model, which acknowledges after a few cycles, invalidates the block
+  // and writes it one word per cycle
   int refill_count [2];
   int refill_seen [2][$];
   int ack_delay = 3;
@@ -221,7 +221,7 @@ module sw_router_tb;
     end
   end
 
-  // Bench traffic: queues of words to send and words received
+  // Words to send and words received
   logic [31:0] source_queue [8][$];
   logic [31:0] sink_queue [8][$];
   logic [31:0] p_out_queue [4][$];
@@ -263,7 +263,7 @@ module sw_router_tb;
     end
   end
 
-  // Routing instruction: source for each destination N E S W P0 P1
+  // Routing instruction from the source of each destination N E S W P0 P1
   function automatic logic [31:0] routes(input logic [2:0] n, e, s, w, p0, p1, input int next, input bit halt = 1'b0);
     return {3'b000, halt, 10'(next), p1, p0, w, s, e, n};
   endfunction
