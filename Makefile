@@ -34,7 +34,7 @@ endef
 FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
 .PHONY: FORCE all synth floorplan place tile-synth tile-floorplan tile-place \
-	array_top-synth array_top-floorplan array_top-place check-floorplan \
+	array_top-synth array_top-floorplan array_top-place check-floorplan check-floorplan-top \
 	check-floorplan-test tile-eqcheck tile-pictures ci-flow ci clean-flow
 FORCE:
 
@@ -147,6 +147,11 @@ array_top-place: build/array_top/place.odb
 # The placed tile and the flow's settings against the floorplan and scan targets
 check-floorplan: build/tile/place.odb
 	@CHECK_LEVEL=tile CHECK_SETTINGS=flow/tile.tcl CHECK_DEF=build/tile/place.def CHECK_NETLIST=build/tile/synth.v \
+		$(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep "^check-floorplan"; exit $${PIPESTATUS[0]}
+
+# The placed top against the macro orientation, channel and chain targets
+check-floorplan-top: build/array_top/place.odb
+	@CHECK_LEVEL=array_top CHECK_SETTINGS=flow/array_top.tcl CHECK_DEF=build/array_top/place.def CHECK_NETLIST=build/array_top/synth.v \
 		$(OPENROAD) flow/check_floorplan.tcl 2>&1 | grep "^check-floorplan"; exit $${PIPESTATUS[0]}
 
 # The check must refuse settings with the E and W pins on the wrong layer

@@ -151,6 +151,82 @@ if {$level eq "tile"} {
     }
 }
 
+if {$level eq "array_top"} {
+    # Macro orientation and places: row 0 as drawn over row 1 turned by 180
+    # degrees, S edges facing across a channel of at most 12 um, columns
+    # aligned, SRAM pins toward the array, nothing overlapping or outside
+    set tiles {}
+    set srams {}
+    foreach inst [$block getInsts] {
+        set cell [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            fault "[$inst getName] lies outside the die"
+        }
+        if {$cell eq $tile_cell} {
+            lappend tiles $inst
+        } elseif {$cell in [list $data_bank_cell $code_bank_cell]} {
+            lappend srams $inst
+        }
+    }
+    set macros [concat $tiles $srams]
+    foreach a $macros {
+        foreach b $macros {
+            if {$a eq $b || [$a getName] > [$b getName]} continue
+            set p [$a getBBox]
+            set q [$b getBBox]
+            if {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax] && [$p yMin] < [$q yMax] && [$q yMin] < [$p yMax]} {
+                fault "[$a getName] overlaps [$b getName]"
+            }
+        }
+    }
+    if {[llength $tiles] != 8 || [llength $srams] != 10} {
+        fault "[llength $tiles] tiles and [llength $srams] SRAMs, not 8 and 10"
+    }
+    set rows {}
+    foreach inst $tiles {
+        dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+    set levels [lsort -integer [dict keys $rows]]
+    if {[llength $levels] != 2} {
+        fault "tiles stand in [llength $levels] rows, not 2"
+    } else {
+        lassign $levels low high
+        foreach inst [dict get $rows $high] {
+            if {[$inst getOrient] ne "R0"} {
+                fault "[$inst getName] in the N row is [$inst getOrient], not R0"
+            }
+        }
+        foreach inst [dict get $rows $low] {
+            if {[$inst getOrient] ne "R180"} {
+                fault "[$inst getName] in the S row is [$inst getOrient], not R180"
+            }
+        }
+        set gap [expr {($high - [[[lindex [dict get $rows $low] 0] getBBox] yMax]) / 1000.0}]
+        if {$gap > 12.0 || $gap < 0} {
+            fault "channel between the rows is $gap um"
+        }
+        set upper [lsort -integer [lmap inst [dict get $rows $high] { [$inst getBBox] xMin }]]
+        set lower [lsort -integer [lmap inst [dict get $rows $low] { [$inst getBBox] xMin }]]
+        if {$upper ne $lower} {
+            fault "tile columns of the two rows do not line up"
+        }
+        puts [format "check-floorplan: channel %.3f um" $gap]
+    }
+
+    # Each SRAM's pins face the array: the N row's on its S edge, the S row's
+    # on its N edge
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    foreach inst $srams {
+        set box [$inst getBBox]
+        set clock [[$inst findITerm clk] getBBox]
+        set north [expr {[$box yMin] > $middle}]
+        if {($north && [$clock yMin] != [$box yMin]) || (!$north && [$clock yMax] != [$box yMax])} {
+            fault "[$inst getName] ([$inst getOrient]) has its pins away from the array"
+        }
+    }
+}
+
 # Scan: every flop is a scan flop on exactly one chain, from scan_in[i] to
 # scan_out[i], no chain over the limit, and every flop shifts on scan_en
 

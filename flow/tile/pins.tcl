@@ -63,11 +63,14 @@ proc put {name layer x y} {
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
 }
 
-# E and W: one column of slots, centred on the edge
+# E and W: one column of slots, centred on the edge, each E output at the
+# height of the W input that the E neighbour has there
 set ew_order {}
-foreach {east west} {sn_out sn_in sn_in sn_out dn_out dn_in dn_in dn_out} {
-    lassign [split $east _] network direction
-    lappend ew_order {*}[lmap e [link_ports e_$network $direction] w [link_ports w_$network [lindex [split $west _] 1]] { list $e $w }]
+foreach {network east_direction} {sn out sn in dn out dn in} {
+    set west_direction [expr {$east_direction eq "out" ? "in" : "out"}]
+    foreach east [link_ports e_$network $east_direction] west [link_ports w_$network $west_direction] {
+        lappend ew_order [list $east $west]
+    }
 }
 set first [expr {(([llength $m4_tracks] - $step * [llength $ew_order]) / 2)}]
 foreach pair $ew_order {
