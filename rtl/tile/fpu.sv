@@ -147,13 +147,15 @@ module fpu (
     .special_flags (divsqrt_special_flags)
   );
 
-  // Stage-1 register. Results that need no rounding travel as early results.
+  // Stage-1 register. Results that need no rounding travel as early results,
+  // with the flags they can raise (NV and NX, and DZ from a divide).
   logic        valid_1;
   logic [5:0]  tag_1;
   logic [2:0]  rm_1;
   logic        early_1;
   logic [31:0] early_result_1;
-  logic [4:0]  early_flags_1;
+  logic        early_invalid_1;
+  logic        early_inexact_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,7 +170,8 @@ module fpu (
     rm_1 <= rm_0;
     early_1 <= !fma_op || fma_special;
     early_result_1 <= fma_op ? fma_special_result : misc_result;
-    early_flags_1 <= fma_op ? fma_special_flags : misc_flags;
+    early_invalid_1 <= fma_op ? fma_special_flags[4] : misc_flags[4];
+    early_inexact_1 <= !fma_op && misc_flags[0];
   end
 
   // Stage-2 register. The iterative unit takes it over when it finishes,
@@ -179,7 +182,9 @@ module fpu (
   logic [2:0]  rm_2;
   logic        early_2;
   logic [31:0] early_result_2;
-  logic [4:0]  early_flags_2;
+  logic        early_invalid_2;
+  logic        early_divide_2;
+  logic        early_inexact_2;
   logic [76:0] magnitude_2;
   logic [6:0]  leading_zeros_2;
   logic        sticky_2;
@@ -203,7 +208,9 @@ module fpu (
       rm_2 <= divsqrt_rm;
       early_2 <= divsqrt_special;
       early_result_2 <= divsqrt_special_result;
-      early_flags_2 <= divsqrt_special_flags;
+      early_invalid_2 <= divsqrt_special_flags[4];
+      early_divide_2 <= divsqrt_special_flags[3];
+      early_inexact_2 <= 1'b0;
       magnitude_2 <= {51'd0, divsqrt_quotient};
       leading_zeros_2 <= divsqrt_quotient[25] ? 7'd51 : 7'd52;
       sticky_2 <= divsqrt_sticky;
@@ -215,7 +222,9 @@ module fpu (
       rm_2 <= rm_1;
       early_2 <= early_1;
       early_result_2 <= early_result_1;
-      early_flags_2 <= early_flags_1;
+      early_invalid_2 <= early_invalid_1;
+      early_divide_2 <= 1'b0;
+      early_inexact_2 <= early_inexact_1;
       magnitude_2 <= fma_magnitude;
       leading_zeros_2 <= fma_leading_zeros;
       sticky_2 <= fma_sticky;
@@ -252,7 +261,7 @@ module fpu (
   always_ff @(posedge clk) begin
     out_tag <= tag_2;
     out_result <= early_2 ? early_result_2 : rounded_result;
-    out_flags <= early_2 ? early_flags_2 : rounded_flags;
+    out_flags <= early_2 ? {early_invalid_2, early_divide_2, 2'b00, early_inexact_2} : rounded_flags;
   end
 
   // Issue control: fdiv and fsqrt hold off issue from the cycle after they

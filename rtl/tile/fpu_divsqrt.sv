@@ -159,6 +159,9 @@ module fpu_divsqrt (
   // doubles it afterwards; square root brings in two radicand bits first and
   // compares with 4q + 1.
   logic        sqrt_q;
+  logic [31:22] special_result_high;
+  logic        special_invalid;
+  logic        special_divide;
   logic [26:0] remainder;
   logic [25:0] operand;
   logic [25:0] bits;
@@ -212,8 +215,9 @@ module fpu_divsqrt (
       result_rm <= rm;
       result_tag <= tag;
       special <= special_next;
-      special_result <= special_result_next;
-      special_flags <= special_flags_next;
+      special_result_high <= special_result_next[31:22];
+      special_invalid <= special_flags_next[4];
+      special_divide <= special_flags_next[3];
     end else if (running) begin
       remainder <= remainder_next;
       bits <= bits_next;
@@ -223,7 +227,10 @@ module fpu_divsqrt (
     end
   end
 
+  // A special result is a NaN, an infinity or a zero, whose low 22 bits are zero
   assign quotient = bits;
+  assign special_result = {special_result_high, 22'd0};
+  assign special_flags = {special_invalid, special_divide, 3'b000};
   assign sticky = remainder != 27'd0;
 
 endmodule

@@ -198,9 +198,10 @@ module fpu_fma (
 
   assign special_flags = {a_signaling || b_signaling || c_signaling || invalid_product || inf_difference, 4'b0};
 
-  // Stage-1 register
+  // Stage-1 register. The tree sums the product's eight lowest columns
+  // completely, so the carry row's bits 7:0 are always zero.
   logic [47:0] sum_row;
-  logic [47:0] carry_row;
+  logic [47:8] carry_row;
   logic [75:0] addend_row;
   logic        subtract_q;
   logic        sticky_q;
@@ -210,7 +211,7 @@ module fpu_fma (
 
   always_ff @(posedge clk) begin
     sum_row <= product_sum;
-    carry_row <= product_carry;
+    carry_row <= product_carry[47:8];
     addend_row <= row_next;
     subtract_q <= subtract;
     sticky_q <= sticky_next;
@@ -232,7 +233,7 @@ module fpu_fma (
   logic        negative;
 
   assign row_p = {28'b0, sum_row, 2'b0};
-  assign row_q = {28'b0, carry_row, 2'b0};
+  assign row_q = {28'b0, carry_row, 10'b0};
   assign row_r = {{2{subtract_q}}, addend_row};
   assign partial_sum = row_p ^ row_q ^ row_r;
   assign partial_carry = {(row_p[76:0] & row_q[76:0]) | (row_p[76:0] & row_r[76:0]) | (row_q[76:0] & row_r[76:0]), 1'b0};
