@@ -238,9 +238,9 @@ and the exponent select. The iterative unit's two chained restoring steps and
 the float to integer conversion each fill about one stage as well.
 
 A synthesis of the FPU alone with RVT cells, 37 ps of clock uncertainty and a
-5% derate meets a 1.0 ns clock by the synthesis estimate of the layout, with
-about 7,800 cells. At the real period of 1.25 ns it takes about 7,000 cells,
-679 of them flops.
+5% derate comes within 5 ps of a 1.0 ns clock by the synthesis estimate of
+the layout, with about 7,600 cells. At the real period of 1.25 ns it takes
+about 6,900 cells, 641 of them flops.
 
 Special values and flags
 ------------------------
