@@ -328,7 +328,7 @@ The unit testbench ``tests/unit/fpu_tb.sv`` runs the vectors in
 writes from an exact reference built on Python's ``fractions``. They hold the
 cross products of 24 special operands for the two-operand operations and the
 FMA family in every rounding mode, conversion edges, results around
-``2^-126``, and 500 to 4,000 random cases per operation, drawn towards
+``2^-126``, and 2,000 to 4,000 random cases per operation, drawn towards
 subnormals, cancellation, addends a few binades off the product, and
 products and quotients near the ends of the range. The bench issues them with
 random gaps, each held until taken, behind a model of the FPU's clock gate
