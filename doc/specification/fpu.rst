@@ -29,8 +29,8 @@ Ports
      - FPU gated clock, synchronous reset
    * - ``in_valid``
      - in
-     - an operation is offered; it issues at the end of a cycle in which
-       ``in_ready`` is high too
+     - an operation is offered, and it issues at the end of a cycle in
+       which ``in_ready`` is high too
    * - ``in_op``
      - in
      - ``fpu_op_e`` from ``trumpeter_pkg``
@@ -276,8 +276,8 @@ Special values and flags
      - the common sign, or as above where the signs differ
      - none
    * - overflow
-     - infinity in RNE and RMM, and in RUP (positive) and RDN (negative);
-       else the largest finite number
+     - infinity in RNE and RMM, in RUP for a positive and in RDN for a
+       negative result, and the largest finite number otherwise
      - OF, NX
    * - tiny and inexact result
      - the rounded subnormal or zero

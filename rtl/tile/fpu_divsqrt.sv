@@ -156,19 +156,19 @@ module fpu_divsqrt (
   assign busy = running || done;
 
   // Restoring steps. Division compares the remainder with the divisor and
-  // doubles it afterwards; square root brings in two radicand bits first and
+  // doubles it afterwards. Square root brings in two radicand bits first and
   // compares with 4q + 1.
-  logic        sqrt_q;
+  logic         sqrt_q;
   logic [31:22] special_result_high;
-  logic        special_invalid;
-  logic        special_divide;
-  logic [26:0] remainder;
-  logic [25:0] operand;
-  logic [25:0] bits;
-  logic [26:0] remainder_mid;
-  logic [25:0] bits_mid;
-  logic [26:0] remainder_next;
-  logic [25:0] bits_next;
+  logic         special_invalid;
+  logic         special_divide;
+  logic [26:0]  remainder;
+  logic [25:0]  operand;
+  logic [25:0]  bits;
+  logic [26:0]  remainder_mid;
+  logic [25:0]  bits_mid;
+  logic [26:0]  remainder_next;
+  logic [25:0]  bits_next;
 
   function automatic logic [27:0] step(logic square_root, logic [26:0] rem, logic [25:0] root, logic [23:0] divisor, logic [1:0] pair);
     logic [28:0] trial;

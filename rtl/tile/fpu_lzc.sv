@@ -1,4 +1,4 @@
-// Leading-zero counter as a balanced tree; an all-zero input counts WIDTH
+// Leading-zero counter as a balanced tree, counting WIDTH for an all-zero input
 module fpu_lzc #(
   parameter int WIDTH = 77,
   parameter int COUNT_BITS = $clog2(WIDTH + 1)
