@@ -659,6 +659,7 @@ module array_top
   boundary_relay u_relay_w0_sn (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_data         (w0_sn_in_data),
     .in_valid        (w0_sn_in_valid),
     .in_credit       (w0_sn_in_credit),
@@ -676,6 +677,7 @@ module array_top
   boundary_relay u_relay_w0_dn (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_data         (w0_dn_in_data),
     .in_valid        (w0_dn_in_valid),
     .in_credit       (w0_dn_in_credit),
@@ -693,6 +695,7 @@ module array_top
   boundary_relay u_relay_w1_sn (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_data         (w1_sn_in_data),
     .in_valid        (w1_sn_in_valid),
     .in_credit       (w1_sn_in_credit),
@@ -710,6 +713,7 @@ module array_top
   boundary_relay u_relay_w1_dn (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_data         (w1_dn_in_data),
     .in_valid        (w1_dn_in_valid),
     .in_credit       (w1_dn_in_credit),
@@ -727,6 +731,7 @@ module array_top
   boundary_relay u_relay_e0_sn (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_data         (e0_sn_in_data),
     .in_valid        (e0_sn_in_valid),
     .in_credit       (e0_sn_in_credit),
@@ -744,6 +749,7 @@ module array_top
   boundary_relay u_relay_e0_dn (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_data         (e0_dn_in_data),
     .in_valid        (e0_dn_in_valid),
     .in_credit       (e0_dn_in_credit),
@@ -761,6 +767,7 @@ module array_top
   boundary_relay u_relay_e1_sn (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_data         (e1_sn_in_data),
     .in_valid        (e1_sn_in_valid),
     .in_credit       (e1_sn_in_credit),
@@ -778,6 +785,7 @@ module array_top
   boundary_relay u_relay_e1_dn (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .in_data         (e1_dn_in_data),
     .in_valid        (e1_dn_in_valid),
     .in_credit       (e1_dn_in_credit),
@@ -873,9 +881,11 @@ module array_top
   logic [ROWS-1:0][3:0][9:0]  refill_addr;
   logic [ROWS-1:0][3:0][4:0]  refill_count;
   logic [ROWS-1:0][3:0]       refill_taken;
-  logic [ROWS-1:0][3:0]       refill_word_valid;
-  logic [ROWS-1:0][3:0][31:0] refill_word_data;
-  logic [ROWS-1:0][3:0]       refill_word_pop;
+  logic [ROWS-1:0][3:0]       refill_ready;
+  logic [ROWS-1:0][3:0]       refill_load;
+  logic [ROWS-1:0]            refill_first;
+  logic [ROWS-1:0]            refill_two;
+  logic [ROWS-1:0][63:0]      refill_data;
 
   for (genvar s = 0; s < ROWS; s++) begin : g_side
     logic         code_ce;
@@ -892,9 +902,11 @@ module array_top
       .refill_addr (refill_addr[s]),
       .refill_count(refill_count[s]),
       .refill_taken(refill_taken[s]),
-      .word_valid  (refill_word_valid[s]),
-      .word_data   (refill_word_data[s]),
-      .word_pop    (refill_word_pop[s]),
+      .refill_ready(refill_ready[s]),
+      .refill_load (refill_load[s]),
+      .refill_first(refill_first[s]),
+      .refill_two  (refill_two[s]),
+      .refill_data (refill_data[s]),
       .port_request(code_request[s]),
       .port_write  (access_write),
       .port_index  (access_index),
@@ -944,6 +956,7 @@ module array_top
     ) u_arbiter (
       .clk                    (clk),
       .rst                    (rst),
+      .scan_en                (scan_en),
       .bist_active            (bist_active),
       .from_tile_data         (tile_out_data[b][0][1]),
       .from_tile_valid        (tile_out_valid[b][0][1]),
@@ -961,9 +974,11 @@ module array_top
       .refill_addr            (refill_addr[b / 4][b % 4]),
       .refill_count           (refill_count[b / 4][b % 4]),
       .refill_taken           (refill_taken[b / 4][b % 4]),
-      .refill_word_valid      (refill_word_valid[b / 4][b % 4]),
-      .refill_word_data       (refill_word_data[b / 4][b % 4]),
-      .refill_word_pop        (refill_word_pop[b / 4][b % 4]),
+      .refill_ready           (refill_ready[b / 4][b % 4]),
+      .refill_load            (refill_load[b / 4][b % 4]),
+      .refill_first           (refill_first[b / 4]),
+      .refill_two             (refill_two[b / 4]),
+      .refill_data            (refill_data[b / 4]),
       .port_request           (bank_request[b]),
       .port_kind              (access_kind),
       .port_write             (access_write),

@@ -14,6 +14,7 @@ module bank_arbiter
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        bist_active,
 
   // tile's N dynamic link
@@ -37,9 +38,11 @@ module bank_arbiter
   output logic [9:0]  refill_addr,
   output logic [4:0]  refill_count,
   input  logic        refill_taken,
-  input  logic        refill_word_valid,
-  input  logic [31:0] refill_word_data,
-  output logic        refill_word_pop,
+  output logic        refill_ready,
+  input  logic        refill_load,
+  input  logic        refill_first,
+  input  logic        refill_two,
+  input  logic [63:0] refill_data,
 
   // register port
   input  logic        port_request,
@@ -102,9 +105,10 @@ module bank_arbiter
   logic        tx_push;
   logic [31:0] tx_word;
 
-  link_rx u_request_rx (
+  link_receiver u_request_rx (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (from_tile_valid),
     .in_data   (from_tile_data),
     .in_credit (from_tile_credit),
@@ -160,7 +164,9 @@ module bank_arbiter
   logic        stream_locked;
   logic        parse_turn;
 
-  // Write half of the parser's read-modify-write
+  // Write half of the parser's read-modify-write. The word stays at the FIFO
+  // head, or on the register port's bus, until this write, so nothing of it is
+  // held here.
   logic [7:0]  merge_row;
   logic        merge_odd;
   logic [3:0]  merge_mask;
@@ -242,6 +248,7 @@ module bank_arbiter
   stream_engine u_stream (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (scan_en),
     .from_tile_data  (stream_from_tile_data),
     .from_tile_valid (stream_from_tile_valid),
     .from_tile_credit(stream_from_tile_credit),
@@ -276,6 +283,7 @@ module bank_arbiter
   logic         port_issued;
   logic         port_read_arriving;
   logic         port_merge_done;
+  logic         port_finished;
   logic         control_pending;
   logic         control_sent;
   logic         refill_busy;
@@ -342,8 +350,9 @@ module bank_arbiter
     case (parse_state)
       PARSE_HEADER: head_pop = header_pop;
       PARSE_ADDRESS: head_pop = address_pop;
-      PARSE_STORE_DATA: head_pop = parse_grant;
-      PARSE_BLOCK_WORDS: head_pop = head_valid && (parse_grant || (!msg_word[0] && !block_last));
+      PARSE_STORE_DATA: head_pop = merge_pending;
+      PARSE_BLOCK_WORDS: head_pop = head_valid && (merge_pending || (parse_grant && !parse_bank_lock) ||
+                                                   (!msg_word[0] && !block_last && !block_held_valid));
       PARSE_DROP: head_pop = head_valid;
       default: head_pop = 1'b0;
     endcase
@@ -353,7 +362,7 @@ module bank_arbiter
   assign slot_fill = (address_pop && (msg_op == OP_LOAD || msg_op == OP_BLOCK_READ)) ||
                      (parse_state == PARSE_BLOCK_WORDS && head_pop && block_last);
   assign slot_fill_kind = msg_op == OP_LOAD ? SLOT_LOAD : (msg_op == OP_BLOCK_READ ? SLOT_BLOCK_READ : SLOT_BLOCK_DONE);
-  assign ack_add = parse_state == PARSE_STORE_DATA && parse_grant;
+  assign ack_add = parse_state == PARSE_STORE_DATA && merge_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -392,7 +401,7 @@ module bank_arbiter
           end
         end
         PARSE_STORE_DATA: begin
-          if (parse_grant) begin
+          if (merge_pending) begin
             msg_left <= msg_left - 5'd1;
             parse_state <= (msg_left == 5'd1) ? PARSE_HEADER : PARSE_DROP;
           end
@@ -446,21 +455,11 @@ module bank_arbiter
     end
   end
 
-  // Read-modify-write: the merge data is taken with the read
-  always_ff @(posedge clk) begin
-    if (parse_grant && parse_bank_lock) begin
-      merge_row <= parse_bank_row;
-      if (parse_state == PARSE_PORT) begin
-        merge_odd <= port_index[0];
-        merge_mask <= 4'hf;
-        merge_data <= port_wdata;
-      end else begin
-        merge_odd <= msg_word[0];
-        merge_mask <= parse_state == PARSE_STORE_DATA ? msg_param[3:0] : 4'hf;
-        merge_data <= head_data;
-      end
-    end
-  end
+  // Read-modify-write fields, from the state that asked for the read
+  assign merge_row = parse_bank_row;
+  assign merge_odd = parse_state == PARSE_PORT ? port_index[0] : msg_word[0];
+  assign merge_mask = parse_state == PARSE_STORE_DATA ? msg_param[3:0] : 4'hf;
+  assign merge_data = parse_state == PARSE_PORT ? port_wdata : head_data;
 
   // Register port accesses, taken between messages
   assign stream_reg_write = take_port && port_kind == ACCESS_STREAM && port_write;
@@ -469,14 +468,14 @@ module bank_arbiter
     if (rst) begin
       port_taken <= 1'b0;
       port_issued <= 1'b0;
-      port_done <= 1'b0;
+      port_finished <= 1'b0;
       port_read_arriving <= 1'b0;
       port_merge_done <= 1'b0;
       control_pending <= 1'b0;
     end else begin
       port_read_arriving <= parse_state == PARSE_PORT && parse_grant && !port_write;
       port_merge_done <= parse_state == PARSE_PORT && parse_grant && port_write;
-      port_done <= 1'b0;
+      port_finished <= 1'b0;
       if (parse_state != PARSE_PORT) begin
         port_issued <= 1'b0;
       end else if (parse_grant) begin
@@ -491,9 +490,8 @@ module bank_arbiter
         port_taken <= 1'b0;
       end
       if (parse_state == PARSE_PORT && !port_done) begin
-        if (port_kind == ACCESS_STREAM || port_read_arriving || port_merge_done ||
-            (port_kind == ACCESS_CONTROL && control_sent)) begin
-          port_done <= 1'b1;
+        if (port_kind == ACCESS_STREAM || port_merge_done || (port_kind == ACCESS_CONTROL && control_sent)) begin
+          port_finished <= 1'b1;
         end
       end
       if (control_sent) begin
@@ -502,15 +500,12 @@ module bank_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_read_arriving) begin
-      port_rdata <= port_index[0] ? ram_rdata[63:32] : ram_rdata[31:0];
-    end else if (take_port && port_kind == ACCESS_STREAM) begin
-      port_rdata <= stream_reg_rdata;
-    end else if (take_port) begin
-      port_rdata <= '0;
-    end
-  end
+  // A read word goes out in the cycle it leaves the bank, since the macro's
+  // read register can change in the next cycle
+  assign port_done = port_finished || port_read_arriving;
+  assign port_rdata = port_read_arriving ? (port_index[0] ? ram_rdata[63:32] : ram_rdata[31:0]) :
+                      (port_kind == ACCESS_STREAM && !port_write) ? stream_reg_rdata : 32'd0;
+
 
   // ------------------------------------------------------------------
   // Refill request to the side's engine
@@ -685,37 +680,35 @@ module bank_arbiter
     end
   end
 
+  // Refill words come through the same buffer, half a code row at a time
   pair_buffer u_reply_buffer (
     .clk       (clk),
     .rst       (rst),
-    .load      (reply_arriving),
-    .load_row  (ram_rdata),
-    .load_first(arriving_first),
-    .load_two  (arriving_two),
+    .load      (reply_arriving || refill_load),
+    .load_row  (refill_load ? refill_data : ram_rdata),
+    .load_first(refill_load ? refill_first : arriving_first),
+    .load_two  (refill_load ? refill_two : arriving_two),
     .head_valid(buffer_valid),
     .head_data (buffer_data),
-    .pop       (send_state == SEND_DATA && tx_ready && buffer_valid),
+    .pop       ((send_state == SEND_DATA || send_state == SEND_REFILL) && tx_ready && buffer_valid),
     .empty_next(buffer_empty_next)
   );
+
+  assign refill_ready = buffer_empty_next &&
+                        (send_state == SEND_REFILL || (send_state == SEND_IDLE && tx_ready && refill_wanted));
 
   // Words onto the link
   always_comb begin
     tx_push = 1'b0;
     tx_word = reply_header;
-    refill_word_pop = 1'b0;
     control_sent = 1'b0;
     case (send_state)
       SEND_IDLE: begin
         tx_push = tx_ready && (refill_wanted || control_pending || chosen_valid);
       end
-      SEND_DATA: begin
+      SEND_DATA, SEND_REFILL: begin
         tx_push = tx_ready && buffer_valid;
         tx_word = buffer_data;
-      end
-      SEND_REFILL: begin
-        tx_push = tx_ready && refill_word_valid;
-        tx_word = refill_word_data;
-        refill_word_pop = tx_push;
       end
       default: begin
         tx_push = tx_ready;

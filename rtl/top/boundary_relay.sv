@@ -3,6 +3,7 @@
 module boundary_relay (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // outside block
   input  logic [31:0] in_data,
@@ -29,9 +30,10 @@ module boundary_relay (
   logic        outward_ready;
 
   // Inward
-  link_rx u_inward_rx (
+  link_receiver u_inward_rx (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_data   (in_data),
     .in_credit (in_credit),
@@ -52,9 +54,10 @@ module boundary_relay (
   );
 
   // Outward
-  link_rx u_outward_rx (
+  link_receiver u_outward_rx (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (tile_out_valid),
     .in_data   (tile_out_data),
     .in_credit (tile_out_credit),

@@ -8,6 +8,7 @@
 module stream_engine (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // tile's N static link
   input  logic [31:0] from_tile_data,
@@ -137,9 +138,10 @@ module stream_engine (
   end
 
   // Words from the tile
-  link_rx u_write_rx (
+  link_receiver u_write_rx (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (from_tile_valid),
     .in_data   (from_tile_data),
     .in_credit (from_tile_credit),

@@ -45,9 +45,11 @@ module bank_arbiter_tb;
   logic [3:0][9:0]   refill_addr;
   logic [3:0][4:0]   refill_count;
   logic [3:0]        refill_taken;
-  logic [3:0]        word_valid;
-  logic [3:0][31:0]  word_data;
-  logic [3:0]        word_pop;
+  logic [3:0]        refill_ready;
+  logic [3:0]        refill_load;
+  logic              refill_first;
+  logic              refill_two;
+  logic [63:0]       refill_data;
   logic              data_ce;
   logic              data_we;
   logic [7:0]        data_addr;
@@ -64,6 +66,7 @@ module bank_arbiter_tb;
   ) u_dut (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_en                (1'b0),
     .bist_active            (bist_active),
     .from_tile_data         (dn_out_data),
     .from_tile_valid        (dn_out_valid),
@@ -81,9 +84,11 @@ module bank_arbiter_tb;
     .refill_addr            (refill_addr[COLUMN]),
     .refill_count           (refill_count[COLUMN]),
     .refill_taken           (refill_taken[COLUMN]),
-    .refill_word_valid      (word_valid[COLUMN]),
-    .refill_word_data       (word_data[COLUMN]),
-    .refill_word_pop        (word_pop[COLUMN]),
+    .refill_ready           (refill_ready[COLUMN]),
+    .refill_load            (refill_load[COLUMN]),
+    .refill_first           (refill_first),
+    .refill_two             (refill_two),
+    .refill_data            (refill_data),
     .port_request           (port_request),
     .port_kind              (port_kind),
     .port_write             (port_write),
@@ -98,13 +103,32 @@ module bank_arbiter_tb;
     .ram_rdata              (data_rdata)
   );
 
-  // The other columns of the refill engine stay idle
+  // One other column of the refill engine is a plain consumer, ready in every
+  // cycle, so that two refills share the code bank; the rest stay idle
+  localparam int OTHER = (COLUMN + 1) % 4;
+  logic        other_valid;
+  logic [9:0]  other_addr;
+  logic [31:0] other_words [$];
+
   for (genvar c = 0; c < 4; c++) begin : g_idle
-    if (c != COLUMN) begin : g_tie
+    if (c == OTHER) begin : g_other
+      assign refill_valid[c] = other_valid;
+      assign refill_addr[c] = other_addr;
+      assign refill_count[c] = 5'd24;
+      assign refill_ready[c] = 1'b1;
+    end else if (c != COLUMN) begin : g_tie
       assign refill_valid[c] = 1'b0;
       assign refill_addr[c] = '0;
       assign refill_count[c] = '0;
-      assign word_pop[c] = 1'b0;
+      assign refill_ready[c] = 1'b0;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (refill_taken[OTHER]) other_valid = 1'b0;
+    if (refill_load[OTHER]) begin
+      if (!refill_first) other_words.push_back(refill_data[31:0]);
+      if (refill_first || refill_two) other_words.push_back(refill_data[63:32]);
     end
   end
 
@@ -116,9 +140,11 @@ module bank_arbiter_tb;
     .refill_addr (refill_addr),
     .refill_count(refill_count),
     .refill_taken(refill_taken),
-    .word_valid  (word_valid),
-    .word_data   (word_data),
-    .word_pop    (word_pop),
+    .refill_ready(refill_ready),
+    .refill_load (refill_load),
+    .refill_first(refill_first),
+    .refill_two  (refill_two),
+    .refill_data (refill_data),
     .port_request(code_request),
     .port_write  (port_write),
     .port_index  (port_index),
@@ -559,6 +585,8 @@ module bank_arbiter_tb;
     port_write = 1'b0;
     port_index = '0;
     port_wdata = '0;
+    other_valid = 1'b0;
+    other_addr = '0;
     parse_wait = 0;
     foreach (acks_expected[r]) acks_expected[r] = 0;
     for (int w = 0; w < 512; w++) bank[w] = 32'h6000_0000 | 32'(w * 7);
@@ -619,10 +647,19 @@ module bank_arbiter_tb;
     refill(1, 96, STORE_DEPTH);
     wait_replies(200);
     $display("FIGURE refill_arbiter_cycles %0d", dn_word_cycle[dn_word_cycle.size() - 1] - start_cycle);
+    other_addr = 10'd100;
+    other_valid = 1'b1;
     refill(0, 101, 8);
     load(BANK, 3);
     refill(1, 120, 24);
     wait_replies(300);
+    for (int i = 0; i < 24; i++) begin
+      if (i >= other_words.size() || other_words[i] !== code[100 + i]) begin
+        $display("ERROR second column's refill word %0d wrong", i);
+        errors++;
+        break;
+      end
+    end
 
     // Control messages from the register port, with replies queued meanwhile
     load(0, 40);
