@@ -135,6 +135,9 @@ routes, so a refill across a block boundary overlaps the wait.
 
 The block base is the next address rounded down to a multiple of
 ``STORE_DEPTH``, which also holds for a depth that is not a power of two.
+``refill_addr`` holds it while ``refill_req`` is high, and ``net_if`` must
+take it with the acknowledgement, because a later request can change it while
+the first block is still being filled.
 
 Because the request stays up across a ``stop``, the static router's clock
 gate must stay open while ``refill_req`` is high. Otherwise a router stopped
@@ -222,7 +225,8 @@ a model of each core's port accesses. It prints ``BENCH PASS`` or
        with no refill
    * - refill
      - refill of the start block, early refill of the next block, none past a
-       stop instruction, and a request held across a ``stop``
+       stop instruction, a request held across a ``stop``, and a ``start``
+       into another block while a refill is pending
    * - start and stop
      - nothing moves after ``stop``, and ``start`` switches programs
    * - processor FIFOs

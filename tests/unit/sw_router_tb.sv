@@ -185,7 +185,7 @@ module sw_router_tb;
   int refill_count [2];
   int refill_seen [2][$];
   int ack_delay = 3;
-  logic [1:0] req_seen;
+  logic [1:0][9:0] refill_block;
 
   for (genvar r = 0; r < 2; r++) begin : g_refill
     initial begin
@@ -206,13 +206,14 @@ module sw_router_tb;
           refill_ack[r] = 1'b1;
           refill_count[r]++;
           refill_seen[r].push_back(int'(refill_addr[r]));
+          refill_block[r] = refill_addr[r];
           @(posedge clk);
           #0.2;
           refill_ack[r] = 1'b0;
           check(!refill_req[r], "refill_req low after its ack");
           repeat (4) @(posedge clk);
           block_valid[r] = 1'b0;
-          block_base[r] = refill_addr[r];
+          block_base[r] = refill_block[r];
           repeat (STORE_DEPTH) @(posedge clk);
           #0.2;
           block_valid[r] = 1'b1;
@@ -598,6 +599,35 @@ module sw_router_tb;
     repeat (30) next_cycle();
     check(refill_count[A] == 3 && refill_seen[A][2] == 192, "refill: request held across a stop");
     check(!running[A], "refill: stop pulse");
+
+    // A start into the valid block while another block's refill is pending
+    // runs at once, and the fill that lands later costs one more refill
+    code[A][196] = routes(X, X, SN_N, X, X, X, 196);
+    pulse_start(A, 300);
+    next_cycle();
+    check(refill_req[A] && refill_addr[A] == 288, "refill: request for the start block");
+    pulse_start(A, 196);
+    for (int k = 0; k < 20; k++) begin
+      source_queue[link(A, 0)].push_back(32'hE0000000 + k);
+    end
+    repeat (120) next_cycle();
+    check(refill_count[A] == 5 && refill_seen[A][3] == 288 && refill_seen[A][4] == 192, "refill: pending block, then the running block again");
+    check(sink_queue[link(A, 2)].size() == 23, "refill: words across the replaced block");
+    check(running[A], "refill: still running");
+
+    // A start into a third block while a refill is pending asks for that
+    // block once the first is acknowledged
+    code[A][500] = routes(X, X, SN_N, X, X, X, 500);
+    pulse_start(A, 300);
+    next_cycle();
+    pulse_start(A, 500);
+    for (int k = 0; k < 5; k++) begin
+      source_queue[link(A, 0)].push_back(32'hE1000000 + k);
+    end
+    repeat (120) next_cycle();
+    check(refill_count[A] == 7 && refill_seen[A][5] == 288 && refill_seen[A][6] == 496, "refill: pending block, then the new start's block");
+    check(sink_queue[link(A, 2)].size() == 28, "refill: words after the new start");
+    pulse_stop(A);
     ack_delay = 3;
   endtask
 
