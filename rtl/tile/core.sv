@@ -102,6 +102,7 @@ module core
   logic        decoded_is_store;
   logic        decoded_is_branch;
   logic        decoded_is_jalr;
+  logic        decoded_jump_misaligned;
   logic        decoded_is_fpu;
   fpu_op_e     decoded_fpu_operation;
   logic [2:0]  decoded_fpu_rounding;
@@ -161,6 +162,7 @@ module core
   logic               execute_predicted;
   logic [9:0]         execute_recovery;
   logic               execute_is_jalr;
+  logic               execute_jump_misaligned;
   logic [11:0]        execute_jalr_offset;
   logic               execute_is_fpu;
   fpu_op_e            execute_fpu_operation;
@@ -184,6 +186,10 @@ module core
   logic [11:0] jalr_sum;
   logic        dynamic_fault;
   logic        execute_stops;
+  logic        jump_fault;
+  logic        draining;
+  logic        memory_fault;
+  logic        drained;
   logic        pops_ready;
   logic [3:0]  alu_space;
   logic [3:0]  fpu_space;
@@ -261,6 +267,7 @@ module core
       epoch <= 1'b0;
     end else if (stop) begin
       running_q <= 1'b0;
+      fault_q <= 1'b0;
     end else if (start) begin
       running_q <= 1'b1;
       fault_q <= 1'b0;
@@ -316,6 +323,7 @@ module core
     .is_store       (decoded_is_store),
     .is_branch      (decoded_is_branch),
     .is_jalr        (decoded_is_jalr),
+    .jump_misaligned(decoded_jump_misaligned),
     .is_fpu         (decoded_is_fpu),
     .fpu_operation  (decoded_fpu_operation),
     .fpu_rounding   (decoded_fpu_rounding),
@@ -386,15 +394,12 @@ module core
   assign writes_port[2] = decoded_writes_rd & (destination == 5'd30);
   assign writes_port[3] = decoded_writes_rd & (destination == 5'd31);
 
-  // A write to a register with an FPU result still due waits for it. An FPU
-  // operation also waits for integer writes of its rd still in the pipeline,
-  // because a held WB could otherwise land after the FPU result.
+  // A write to a register with an FPU result still due waits for it. The other
+  // order needs no check: an older integer write always reaches the file before
+  // a younger FPU result, even when WB is held for earlier FPU results.
   assign destination_pending = writes_register
     & ((scoreboard[destination] & ~(fpu_register_write & (fpu_result_rd == destination)))
-     | (execute_valid & execute_is_fpu & execute_writes_register & (execute_rd == destination))
-     | (decoded_is_fpu & execute_valid & execute_writes_register & (execute_rd == destination))
-     | (decoded_is_fpu & memory_valid & memory_writes_register & (memory_rd == destination))
-     | (decoded_is_fpu & writeback_valid & (writeback_rd == destination)));
+     | (execute_valid & execute_is_fpu & execute_writes_register & (execute_rd == destination)));
 
   // CSR accesses see fflags only with no FPU operation in flight
   assign csr_wait = decoded_is_csr & ((execute_valid & (execute_is_csr | execute_is_fpu)) | (fpu_inflight != 3'd0));
@@ -431,7 +436,8 @@ module core
     & (decoded_is_branch | decoded_is_jalr | decoded_is_system_stop | decoded_illegal
      | (decoded_is_fpu & (decoded_fpu_rounding == 3'b111) & frm_invalid));
   assign older_may_redirect = decode_may_redirect
-    | (execute_valid & (execute_is_branch | execute_is_jalr | execute_stops));
+    | (execute_valid & (execute_is_branch | execute_is_jalr | execute_stops))
+    | draining;
 
   // Decode to execute register, control part
   always_ff @(posedge clk) begin
@@ -447,6 +453,7 @@ module core
       execute_is_store <= 1'b0;
       execute_is_branch <= 1'b0;
       execute_is_jalr <= 1'b0;
+      execute_jump_misaligned <= 1'b0;
       execute_is_fpu <= 1'b0;
       execute_fpu_iterative <= 1'b0;
       execute_is_csr <= 1'b0;
@@ -467,6 +474,7 @@ module core
         execute_is_store <= decoded_is_store;
         execute_is_branch <= decoded_is_branch;
         execute_is_jalr <= decoded_is_jalr;
+        execute_jump_misaligned <= decoded_jump_misaligned;
         execute_is_fpu <= decoded_is_fpu;
         execute_fpu_iterative <= decoded_fpu_iterative;
         execute_is_csr <= decoded_is_csr;
@@ -567,8 +575,28 @@ module core
   // Stopping instructions wait in EX until all older work is finished
   assign dynamic_fault = execute_is_fpu & (execute_fpu_rounding == 3'b111) & frm_invalid;
   assign execute_stops = execute_is_system_stop | execute_is_illegal | dynamic_fault;
-  assign halt = execute_valid & execute_stops & ~memory_valid & ~writeback_valid & (fpu_inflight == 3'd0) & ~stores_pending;
-  assign halt_fault = execute_is_illegal | dynamic_fault;
+
+  // A jump to a target with bit 1 set retires, and then the core drains and
+  // stops with fault. A load or store with a bad address waits in MEM instead.
+  assign jump_fault = (execute_jump_misaligned & (~execute_is_branch | taken)) | (execute_is_jalr & jalr_sum[1]);
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      draining <= 1'b0;
+    end else if (execute_advance & jump_fault) begin
+      draining <= 1'b1;
+    end
+  end
+
+  assign memory_fault = memory_valid & (memory_is_load | memory_is_store)
+                      & ((memory_result[31:14] != 18'd0)
+                       | ((memory_funct3[1:0] == 2'b01) & memory_result[0])
+                       | ((memory_funct3[1:0] == 2'b10) & (memory_result[1:0] != 2'b00)));
+  assign drained = ~writeback_valid & (fpu_inflight == 3'd0) & ~stores_pending;
+  assign halt = drained & ((draining & ~memory_valid)
+                         | memory_fault
+                         | (execute_valid & execute_stops & ~memory_valid));
+  assign halt_fault = draining | memory_fault | execute_is_illegal | dynamic_fault;
 
   // Port conditions
   assign pops_ready = (~execute_pops[0] | p_in_valid[0])
@@ -593,7 +621,7 @@ module core
   // An iterative FPU operation waits for the pipelined ones, so results stay in order
   assign fpu_issue_ready = ~execute_is_fpu | (fpu_ready & (~execute_fpu_iterative | (fpu_inflight == 3'd0)));
 
-  assign execute_ready = ~execute_stops & pops_ready & pushes_ready & fpu_issue_ready;
+  assign execute_ready = ~execute_stops & ~draining & pops_ready & pushes_ready & fpu_issue_ready;
   assign execute_advance = execute_valid & execute_ready & memory_accepts;
   assign execute_accepts = ~execute_valid | execute_advance;
 
@@ -670,11 +698,12 @@ module core
   end
 
   // Memory request, held until taken
-  assign mem_valid = memory_valid & (memory_is_load | memory_is_store) & ~memory_requested;
+  assign mem_valid = memory_valid & (memory_is_load | memory_is_store) & ~memory_requested & ~memory_fault;
   assign mem_store = memory_is_store;
 
+  assign mem_addr = memory_result;
+
   always_comb begin
-    mem_addr = memory_result;
     mem_wdata = memory_store_data;
     mem_mask = 4'b1111;
     unique case (memory_funct3[1:0])
@@ -683,12 +712,11 @@ module core
         mem_mask = 4'b0001 << memory_result[1:0];
       end
       2'b01: begin
-        mem_addr[0] = 1'b0;
         mem_wdata = {2{memory_store_data[15:0]}};
         mem_mask = memory_result[1] ? 4'b1100 : 4'b0011;
       end
       default: begin
-        mem_addr[1:0] = 2'b00;
+        mem_wdata = memory_store_data;
       end
     endcase
   end
@@ -713,7 +741,7 @@ module core
     if (memory_is_load) begin
       memory_done = (memory_load_done | load_arrival) & (&(~memory_pushes | alu_space));
     end else if (memory_is_store) begin
-      memory_done = memory_requested | mem_ready;
+      memory_done = memory_requested | (mem_valid & mem_ready);
     end else if (memory_is_fence) begin
       memory_done = ~stores_pending;
     end else begin

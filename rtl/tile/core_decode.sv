@@ -22,6 +22,7 @@ module core_decode
   output logic        is_store,
   output logic        is_branch,
   output logic        is_jalr,
+  output logic        jump_misaligned,
   output logic        is_fpu,
   output fpu_op_e     fpu_operation,
   output logic [2:0]  fpu_rounding,
@@ -97,6 +98,7 @@ module core_decode
     is_store = 1'b0;
     is_branch = 1'b0;
     is_jalr = 1'b0;
+    jump_misaligned = 1'b0;
     is_fpu = 1'b0;
     fpu_operation = FPU_FADD;
     fp_uses_rounding = 1'b0;
@@ -121,6 +123,7 @@ module core_decode
       end
 
       OPCODE_JAL: begin
+        jump_misaligned = instr[21];
         b_is_link = 1'b1;
         alu_pass_b = 1'b1;
         writes_rd = 1'b1;
@@ -141,6 +144,7 @@ module core_decode
         alu_subtract = 1'b1;
         alu_unsigned = funct3[1];
         is_branch = 1'b1;
+        jump_misaligned = instr[8];
         illegal = (funct3[2:1] == 2'b01);
       end
 
@@ -189,10 +193,9 @@ module core_decode
         end
       end
 
-      // fence.i is accepted as a no-op, since the store is refilled only on a miss
       OPCODE_MISC_MEM: begin
-        is_fence = (funct3 == 3'b000);
-        illegal = (funct3[2:1] != 2'b00);
+        is_fence = 1'b1;
+        illegal = (funct3 != 3'b000);
       end
 
       OPCODE_SYSTEM: begin

@@ -40,6 +40,7 @@ module core_fetch
   logic [9:0] fold_from;
   logic [9:0] fold_to;
   logic       fold_here;
+  logic       fold_capture;
   logic       refill_wait;
   logic       request;
 
@@ -121,17 +122,20 @@ module core_fetch
     end
   end
 
-  // Fold register, emptied by every refill because the jal may be gone
+  // Fold register, emptied by every refill because the jal may be gone. A jal
+  // with bit 1 of its offset set is never folded, since it must stop the core.
+  assign fold_capture = fire & is_jal & (fetch_data[11:7] == 5'd0) & ~fetch_data[21];
+
   always_ff @(posedge clk) begin
     if (rst | clear | request) begin
       fold_valid <= 1'b0;
-    end else if (fire & is_jal & (fetch_data[11:7] == 5'd0)) begin
+    end else if (fold_capture) begin
       fold_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fire & is_jal & (fetch_data[11:7] == 5'd0)) begin
+    if (fold_capture) begin
       fold_from <= pc - 10'd1;
       fold_to <= jal_target;
     end
