@@ -659,6 +659,13 @@ module sw_router_tb;
     check(running[A] && sink_queue[link(A, 2)].size() == 3, "start: old program gone");
     check(g_tile[A].u_router.u_p1_in.free == 0, "start: new program fills P1");
     check(p_out_free[A][0] == 3'd4, "free: empty output FIFO");
+
+    // Stop wins over a start in the same cycle
+    start[A] = 1'b1;
+    start_pc[A] = 10'd0;
+    pulse_stop(A);
+    start[A] = 1'b0;
+    check(!running[A], "stop: wins over a start in the same cycle");
   endtask
 
   task automatic test_port_fifos();
