@@ -839,6 +839,9 @@ module array_tb;
         end
       join
 
+      $display("port reset %0d, %0.1f ns into a %s access held %0s: result %0d, rp_err %b, data %08h", i,
+               offsets[i], i < 4 ? "read" : "write", host.drop_on_reset ? "no" : "yes", result, err, data);
+
       // held access: rp_err, or served in full once the port is out of reset
       if (result == 0 && err !== 1'b1) begin
         if (err !== 1'b0 || (i < 4 && data !== data_pattern(1, 10))) begin
