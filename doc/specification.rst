@@ -463,3 +463,22 @@ drives out on ``w0_rst_n``, ``w1_rst_n``, ``e0_rst_n`` and ``e1_rst_n``.
 The SRAMs are ``fakeram_256x64`` behind ``sram_256x64`` and ``fakeram_256x128``
 behind ``sram_256x128``. Each wrapper gates its macro's clock with the access
 enable, because the macro's Liberty charges clock energy on every edge.
+
+Units
+-----
+
+The sections below give each unit's operation in detail.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification/links
+   specification/core
+   specification/fpu
+   specification/sw_router
+   specification/dyn_router
+   specification/net_if
+   specification/protocol
+   specification/array_top
+   specification/model
+   specification/floorplan
