@@ -251,3 +251,153 @@ to fall. All signals are synchronous to ``rp_clk``.
    * - 7
      - ``WR_COUNT``
      - words taken by the write stream since enabled, read only
+
+Register port outcomes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every access ends with ``rp_ack``. ``rp_rdata`` is zero for a write and for
+an access that ends with ``rp_err``. An access that ends with ``rp_err`` has
+no effect, except where the table below says that a reset cut it short.
+
+.. list-table:: Accesses that end with ``rp_err``
+   :header-rows: 1
+
+   * - Access
+     - Reason
+   * - any address outside the map above
+     - unmapped
+   * - a read of a tile control register, or a control register ``r`` of 4
+       to 15
+     - unmapped
+   * - a write of ``RD_COUNT``, ``WR_COUNT``, 0x4000 or 0x4001, or a stream
+       register ``r`` of 8 to 15
+     - unmapped
+   * - a data or code bank access while ``bist_mode`` is high
+     - the SRAMs belong to BIST
+   * - an access taken before a reset of the core side, or held high through
+       a whole reset of the port side
+     - see the reset rules below
+
+The bit map of 0x4001 is: bit 0 ``bist_done``, bit 1 ``bist_fail``, bit
+``2 + b`` data bank ``b``, bits 10 and 11 the code banks of rows 0 and 1.
+
+A bank word write changes only its word. A tile control write sends one
+``CONTROL`` message from the tile's bank arbiter, and control writes reach a
+tile in the order they were made. A stream register write takes effect at
+once.
+
+Resets of either side alone follow these rules. Both ``rst_n`` and
+``rp_rst_n`` must be held low for at least 8 ``clk`` cycles and at least three
+``rp_clk`` cycles.
+
+* The port takes no request while either side is in reset. A request raised
+  while the core side is in reset waits and is carried out after it.
+* An access that the port has taken when ``rst_n`` falls ends with
+  ``rp_err`` while the core side is still in reset. Whether a write took
+  effect is then unknown.
+* ``rp_ack`` is low from the third ``rp_clk`` edge after ``rp_rst_n`` falls
+  until the reset ends. An access cut by ``rp_rst_n`` may take effect inside
+  the array, and the next access waits until it has, so every access gets its
+  own answer.
+* A request held high through a whole ``rp_rst_n`` reset is answered with
+  ``rp_err`` and has no effect. A request raised in the first ``rp_clk``
+  cycle after either reset ends is carried out.
+
+Stream engines
+~~~~~~~~~~~~~~
+
+Each data bank's stream engine moves words between the bank and its tile's N
+static link: the read stream to ``n_sn_in``, the write stream from
+``n_sn_out``. Each stream runs over a region of its bank: the words
+``(base + i) mod 512`` for ``i`` from 0 to length - 1, as a ring that wraps
+with no gap.
+
+* Bases and lengths are even. Bit 0 of a write is ignored and reads as zero.
+  A length of 0 means 512 words.
+* Writing a control register with bit 0 set, when it was clear, starts that
+  stream at its region's first word and clears its count. Clearing bit 0 stops
+  it. Change bases and lengths only while the stream is stopped.
+* ``RD_COUNT`` counts words sent to the tile and ``WR_COUNT`` words written
+  to the bank, 16 bits each, wrapping.
+* The write stream takes words from the tile only while enabled. Every word
+  it takes is written to the bank, a lone last word too, within a few cycles.
+* In follow mode (``RD_CTL`` bit 1) the read stream reads the write region
+  from its first word, ignores ``RD_BASE`` and ``RD_LEN``, and sends each word
+  once, after it is written and in the order written. The write stream waits
+  while the region holds ``WR_LEN`` words not yet read. To start such a FIFO,
+  write ``WR_CTL`` and then ``RD_CTL`` before the tile sends words.
+* Without follow mode, the read stream sends its region round and round from
+  whatever the bank holds.
+
+Both streams together keep one word a cycle each way while no dynamic request
+or register port access uses the bank. Those go first, and the streams fall
+back by credit for the cycles they lose.
+
+Data bank outcomes
+~~~~~~~~~~~~~~~~~~
+
+A bank serves requests one at a time in the order they reach its arbiter:
+dynamic messages in link order, with register port accesses between them.
+
+* Requests from one requester to one bank arrive in order, so a load sees
+  that requester's earlier stores and block writes to the bank.
+* A load or block read returns the words as they are when its reply leaves.
+  Against another requester's store or block write to the same words, and
+  against a register port write or a write stream, the order is free.
+* Two writes to one word from different requesters leave the one that reached
+  the arbiter last. Which that is, is free.
+* A requester must have received a block read's last word before it writes
+  to that block, and must have received a block write's ``BLOCK_DONE`` before
+  it reads the words written.
+* A register port write to a code bank and a refill of the same block meet
+  in free order: the refill returns each word old or new.
+
+Replies carry the bank number (0 to 7) in their source field, and ``CONTROL``
+messages carry 12. A reply goes to the requester named in the request's source
+field: tiles 0 to 7 as ``DEST_TILE``, ``w0`` and ``w1`` as ``DEST_WEST`` with
+column 0 and row 0 or 1, ``e0`` and ``e1`` as ``DEST_EAST`` with column 3.
+A bank drops whole any message that is not ``LOAD``, ``STORE``,
+``BLOCK_READ``, ``BLOCK_WRITE`` or a ``REFILL`` from its own tile.
+
+Array edge links
+~~~~~~~~~~~~~~~~
+
+The ``w0``, ``w1``, ``e0`` and ``e1`` links follow the link rules of
+:doc:`specification`, seen from outside: ``<link>_in_*`` carries words into
+the array and ``<link>_out_*`` words out. Each passes a boundary relay with its
+own buffer and credits, so a word takes two more cycles than between tiles.
+The outside block must have:
+
+* a credit counter for ``<link>_in`` that starts at 4, spends one credit per
+  word sent and counts one per ``<link>_in_credit`` cycle,
+* a buffer of 4 words for ``<link>_out``, returning one ``<link>_out_credit``
+  cycle per word it takes, from a register,
+* valid and credit outputs driven from registers, and inputs that go into
+  registers.
+
+The array drives its synchronized core reset, registered, on ``w0_rst_n``,
+``w1_rst_n``, ``e0_rst_n`` and ``e1_rst_n``, and the outside link logic of each
+side must be reset by it. Let ``E`` be the rising edge of ``clk`` after which
+the reset output is high. The relay leaves reset at ``E``, and the outside
+block, sampling the reset output as a synchronous reset, at ``E + 1``. Either
+side may first assert valid in the cycle that begins at ``E + 1``, and the
+relay takes a word whose valid is high in that cycle. Words and credits that
+were in flight when the reset began are lost on both sides together.
+
+A DMA block that reaches the banks through a dynamic edge link is a requester
+like a tile (sources 8 to 11) and follows the same rules: at most one load or
+block transfer outstanding, at most four stores not yet acknowledged, room
+reserved for every reply before its request is sent, and every message sent
+whole once begun.
+
+Memory BIST
+~~~~~~~~~~~
+
+Raising ``bist_mode`` runs March C- on all ten SRAMs. ``bist_done`` rises
+2,567 ``clk`` cycles after ``bist_mode`` rises, with ``bist_fail`` valid
+beside it, and both hold until the next run or reset, also after
+``bist_mode`` falls. ``bist_mode`` must stay high until ``bist_done``. If it
+falls earlier, the run stops and ``bist_done`` stays low. While ``bist_mode``
+is high, dynamic requests, refills and streams wait without losing words, and
+the register port refuses bank accesses. Every SRAM holds zeros after a
+complete run.
