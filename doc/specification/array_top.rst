@@ -430,5 +430,5 @@ and the plan call for sets most of it: 32 link input FIFOs of four words and
 32 output registers, two-word read buffers for the 16 outgoing streams and
 replies, 12 reply slots and acknowledgement counts per bank, and the stream
 registers. Because the kit's flops give only an inverted output and synthesis
-keeps each register's polarity, about 8,000 of the cells are inverters behind
+keeps each register's polarity, about 7,500 of the cells are inverters behind
 flops.
