@@ -16,9 +16,9 @@ set clock_layers M4-M7
 # port, BIST, reset synchronizers and W relays (W) and the E relays (E).
 set column_gap 2.184
 set channel 5.4
-set strip_height 14.04
-set west_strip 30.24
-set east_strip 15.12
+set strip_height 10.8
+set west_strip 20.16
+set east_strip 10.08
 set edge_margin 1.08
 set sram_halo 1.08
 set tap_distance 25
@@ -29,7 +29,7 @@ set data_bank_cell fakeram_256x64
 set code_bank_cell fakeram_256x128
 
 # Power grid (um): M7 straps over each tile column, with the tile's own
-# supply columns, and at the same pitch over the strips; an M8 and M9 mesh
+# supply columns, and at the same pitch over the strips. An M8 and M9 mesh
 # with each net's straps 50 um apart, half a pitch from the other net's
 set m7_width 0.544
 set mesh_width 1.6
