@@ -187,15 +187,16 @@ module bank_arbiter
     parse_grant = 1'b0;
     send_grant = 1'b0;
     stream_grant = 1'b0;
-    if (bist_active || merge_pending) begin
-    end else if (stream_locked) begin
-      stream_grant = 1'b1;
-    end else if (parse_bank_request && (parse_turn || !send_bank_request)) begin
-      parse_grant = 1'b1;
-    end else if (send_bank_request) begin
-      send_grant = 1'b1;
-    end else if (stream_bank_request) begin
-      stream_grant = 1'b1;
+    if (!bist_active && !merge_pending) begin
+      if (stream_locked) begin
+        stream_grant = 1'b1;
+      end else if (parse_bank_request && (parse_turn || !send_bank_request)) begin
+        parse_grant = 1'b1;
+      end else if (send_bank_request) begin
+        send_grant = 1'b1;
+      end else if (stream_bank_request) begin
+        stream_grant = 1'b1;
+      end
     end
   end
 
@@ -271,11 +272,11 @@ module bank_arbiter
   // ------------------------------------------------------------------
   // Request parser
 
-  logic [3:0]   msg_op;
-  logic [3:0]   msg_source;
-  logic [4:0]   msg_left;
-  logic [13:0]  msg_param;
-  logic [8:0]   msg_word;
+  logic [3:0]   message_op;
+  logic [3:0]   message_source;
+  logic [4:0]   message_left;
+  logic [13:0]  message_param;
+  logic [8:0]   message_word;
   logic [31:0]  block_held;
   logic         block_held_valid;
   logic [3:0]   block_left;
@@ -300,7 +301,7 @@ module bank_arbiter
   assign head_source = head_data[HDR_SRC_MSB:HDR_SRC_LSB];
   assign head_len = head_data[HDR_LEN_MSB:HDR_LEN_LSB];
 
-  assign slot_free = slot_kind[msg_source] == SLOT_EMPTY;
+  assign slot_free = slot_kind[message_source] == SLOT_EMPTY;
   assign take_port = parse_state == PARSE_HEADER && port_request && !port_taken;
   assign block_last = block_left == 4'd1;
 
@@ -309,7 +310,7 @@ module bank_arbiter
     parse_bank_request = 1'b0;
     parse_bank_write = 1'b0;
     parse_bank_lock = 1'b0;
-    parse_bank_row = msg_word[8:1];
+    parse_bank_row = message_word[8:1];
     parse_bank_wdata = {head_data, block_held};
     case (parse_state)
       PARSE_STORE_DATA: begin
@@ -318,10 +319,10 @@ module bank_arbiter
       end
       PARSE_BLOCK_WORDS: begin
         if (head_valid) begin
-          if (msg_word[0] && block_held_valid) begin
+          if (message_word[0] && block_held_valid) begin
             parse_bank_request = 1'b1;
             parse_bank_write = 1'b1;
-          end else if (msg_word[0] || block_last) begin
+          end else if (message_word[0] || block_last) begin
             parse_bank_request = 1'b1;
             parse_bank_lock = 1'b1;
           end
@@ -341,9 +342,9 @@ module bank_arbiter
 
   assign header_pop = parse_state == PARSE_HEADER && head_valid && !take_port;
   assign address_pop = parse_state == PARSE_ADDRESS && head_valid && (
-                         ((msg_op == OP_LOAD || msg_op == OP_BLOCK_READ || msg_op == OP_BLOCK_WRITE) && slot_free) ||
-                         msg_op == OP_STORE ||
-                         (msg_op == OP_REFILL && !refill_busy));
+                         ((message_op == OP_LOAD || message_op == OP_BLOCK_READ || message_op == OP_BLOCK_WRITE) && slot_free) ||
+                         message_op == OP_STORE ||
+                         (message_op == OP_REFILL && !refill_busy));
 
   always_comb begin
     head_pop = 1'b0;
@@ -352,22 +353,22 @@ module bank_arbiter
       PARSE_ADDRESS: head_pop = address_pop;
       PARSE_STORE_DATA: head_pop = merge_pending;
       PARSE_BLOCK_WORDS: head_pop = head_valid && (merge_pending || (parse_grant && !parse_bank_lock) ||
-                                                   (!msg_word[0] && !block_last && !block_held_valid));
+                                                   (!message_word[0] && !block_last && !block_held_valid));
       PARSE_DROP: head_pop = head_valid;
       default: head_pop = 1'b0;
     endcase
   end
 
   // Slot fills and acknowledgement counts from the parser
-  assign slot_fill = (address_pop && (msg_op == OP_LOAD || msg_op == OP_BLOCK_READ)) ||
+  assign slot_fill = (address_pop && (message_op == OP_LOAD || message_op == OP_BLOCK_READ)) ||
                      (parse_state == PARSE_BLOCK_WORDS && head_pop && block_last);
-  assign slot_fill_kind = msg_op == OP_LOAD ? SLOT_LOAD : (msg_op == OP_BLOCK_READ ? SLOT_BLOCK_READ : SLOT_BLOCK_DONE);
+  assign slot_fill_kind = message_op == OP_LOAD ? SLOT_LOAD : (message_op == OP_BLOCK_READ ? SLOT_BLOCK_READ : SLOT_BLOCK_DONE);
   assign ack_add = parse_state == PARSE_STORE_DATA && merge_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       parse_state <= PARSE_HEADER;
-      msg_left <= '0;
+      message_left <= '0;
       block_held_valid <= 1'b0;
     end else begin
       case (parse_state)
@@ -375,7 +376,7 @@ module bank_arbiter
           if (take_port) begin
             parse_state <= PARSE_PORT;
           end else if (header_pop) begin
-            msg_left <= head_len;
+            message_left <= head_len;
             if (head_len == 5'd0) begin
               parse_state <= PARSE_HEADER;
             end else if ((head_op == OP_LOAD || head_op == OP_STORE || head_op == OP_BLOCK_READ ||
@@ -390,39 +391,39 @@ module bank_arbiter
         end
         PARSE_ADDRESS: begin
           if (address_pop) begin
-            msg_left <= msg_left - 5'd1;
-            if (msg_op == OP_STORE) begin
+            message_left <= message_left - 5'd1;
+            if (message_op == OP_STORE) begin
               parse_state <= PARSE_STORE_DATA;
-            end else if (msg_op == OP_BLOCK_WRITE) begin
+            end else if (message_op == OP_BLOCK_WRITE) begin
               parse_state <= PARSE_BLOCK_WORDS;
             end else begin
-              parse_state <= (msg_left == 5'd1) ? PARSE_HEADER : PARSE_DROP;
+              parse_state <= (message_left == 5'd1) ? PARSE_HEADER : PARSE_DROP;
             end
           end
         end
         PARSE_STORE_DATA: begin
           if (merge_pending) begin
-            msg_left <= msg_left - 5'd1;
-            parse_state <= (msg_left == 5'd1) ? PARSE_HEADER : PARSE_DROP;
+            message_left <= message_left - 5'd1;
+            parse_state <= (message_left == 5'd1) ? PARSE_HEADER : PARSE_DROP;
           end
         end
         PARSE_BLOCK_WORDS: begin
           if (head_pop) begin
-            msg_left <= msg_left - 5'd1;
-            if (!msg_word[0] && !block_last) begin
+            message_left <= message_left - 5'd1;
+            if (!message_word[0] && !block_last) begin
               block_held_valid <= 1'b1;
             end else begin
               block_held_valid <= 1'b0;
             end
             if (block_last) begin
-              parse_state <= (msg_left == 5'd1) ? PARSE_HEADER : PARSE_DROP;
+              parse_state <= (message_left == 5'd1) ? PARSE_HEADER : PARSE_DROP;
             end
           end
         end
         PARSE_DROP: begin
           if (head_valid) begin
-            msg_left <= msg_left - 5'd1;
-            if (msg_left == 5'd1) begin
+            message_left <= message_left - 5'd1;
+            if (message_left == 5'd1) begin
               parse_state <= PARSE_HEADER;
             end
           end
@@ -439,26 +440,26 @@ module bank_arbiter
   // Message fields
   always_ff @(posedge clk) begin
     if (header_pop) begin
-      msg_op <= head_op;
-      msg_source <= head_source;
-      msg_param <= head_data[HDR_PARAM_MSB:HDR_PARAM_LSB];
+      message_op <= head_op;
+      message_source <= head_source;
+      message_param <= head_data[HDR_PARAM_MSB:HDR_PARAM_LSB];
     end
     if (address_pop) begin
-      msg_word <= head_data[BANK_WORD_MSB:BANK_WORD_LSB];
-      block_left <= {1'b0, msg_param[2:0]} + 4'd1;
+      message_word <= head_data[BANK_WORD_MSB:BANK_WORD_LSB];
+      block_left <= {1'b0, message_param[2:0]} + 4'd1;
     end else if (parse_state == PARSE_BLOCK_WORDS && head_pop) begin
-      msg_word <= msg_word + 9'd1;
+      message_word <= message_word + 9'd1;
       block_left <= block_left - 4'd1;
     end
-    if (parse_state == PARSE_BLOCK_WORDS && head_pop && !msg_word[0]) begin
+    if (parse_state == PARSE_BLOCK_WORDS && head_pop && !message_word[0]) begin
       block_held <= head_data;
     end
   end
 
   // Read-modify-write fields, from the state that asked for the read
   assign merge_row = parse_bank_row;
-  assign merge_odd = parse_state == PARSE_PORT ? port_index[0] : msg_word[0];
-  assign merge_mask = parse_state == PARSE_STORE_DATA ? msg_param[3:0] : 4'hf;
+  assign merge_odd = parse_state == PARSE_PORT ? port_index[0] : message_word[0];
+  assign merge_mask = parse_state == PARSE_STORE_DATA ? message_param[3:0] : 4'hf;
   assign merge_data = parse_state == PARSE_PORT ? port_wdata : head_data;
 
   // Register port accesses, taken between messages
@@ -520,19 +521,19 @@ module bank_arbiter
   always_ff @(posedge clk) begin
     if (rst) begin
       refill_valid <= 1'b0;
-    end else if (address_pop && msg_op == OP_REFILL) begin
-      refill_valid <= msg_param[12:8] != 5'd0;
+    end else if (address_pop && message_op == OP_REFILL) begin
+      refill_valid <= message_param[12:8] != 5'd0;
     end else if (refill_taken) begin
       refill_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (address_pop && msg_op == OP_REFILL) begin
+    if (address_pop && message_op == OP_REFILL) begin
       refill_addr <= head_data[9:0];
-      refill_count <= msg_param[12:8];
-      refill_target <= msg_param[0];
-      refill_source <= msg_source;
+      refill_count <= message_param[12:8];
+      refill_target <= message_param[0];
+      refill_source <= message_source;
     end
   end
 
@@ -725,7 +726,7 @@ module bank_arbiter
       refill_header_sent <= 1'b0;
       turn <= '0;
     end else begin
-      if (address_pop && msg_op == OP_REFILL) begin
+      if (address_pop && message_op == OP_REFILL) begin
         refill_reply <= 1'b1;
       end
       case (send_state)
@@ -793,19 +794,19 @@ module bank_arbiter
         slot_kind[r] <= SLOT_EMPTY;
         acks[r] <= '0;
       end else begin
-        if (slot_fill && msg_source == 4'(r)) begin
+        if (slot_fill && message_source == 4'(r)) begin
           slot_kind[r] <= slot_fill_kind;
         end else if (reply_take && !reply_take_ack && reply_owner == 4'(r)) begin
           slot_kind[r] <= SLOT_EMPTY;
         end
-        acks[r] <= acks[r] + 3'(ack_add && msg_source == 4'(r)) - 3'(reply_take_ack && reply_owner == 4'(r));
+        acks[r] <= acks[r] + 3'(ack_add && message_source == 4'(r)) - 3'(reply_take_ack && reply_owner == 4'(r));
       end
     end
 
     always_ff @(posedge clk) begin
-      if (slot_fill && msg_source == 4'(r)) begin
+      if (slot_fill && message_source == 4'(r)) begin
         slot_word[r] <= (parse_state == PARSE_ADDRESS) ? head_data[BANK_WORD_MSB:BANK_WORD_LSB] : 9'd0;
-        slot_count[r] <= msg_param[2:0];
+        slot_count[r] <= message_param[2:0];
       end
     end
   end

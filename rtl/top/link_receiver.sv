@@ -15,10 +15,10 @@ module link_receiver
   input  logic        pop
 );
 
-  logic [LINK_FIFO_DEPTH-1:0][31:0] entry;
-  logic [2:0]                       write_pointer;
-  logic [2:0]                       read_pointer;
-  logic                             take;
+  logic [31:0] entry [LINK_FIFO_DEPTH];
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic        take;
 
   assign head_valid = write_pointer != read_pointer;
   assign head_data = entry[read_pointer[1:0]];
@@ -39,7 +39,8 @@ module link_receiver
 
   // Entries
   for (genvar i = 0; i < LINK_FIFO_DEPTH; i++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [31:0] value;
 
     clock_gate u_gate (
       .clk        (clk),
@@ -49,8 +50,10 @@ module link_receiver
     );
 
     always_ff @(posedge entry_clk) begin
-      entry[i] <= in_data;
+      value <= in_data;
     end
+
+    assign entry[i] = value;
   end
 
 endmodule
