@@ -124,8 +124,11 @@ module bank_arbiter_tb;
     end
   end
 
+  always @(posedge clk) begin
+    if (refill_taken[OTHER]) other_valid <= 1'b0;
+  end
+
   always @(negedge clk) begin
-    if (refill_taken[OTHER]) other_valid = 1'b0;
     if (refill_load[OTHER]) begin
       if (!refill_first) other_words.push_back(refill_data[31:0]);
       if (refill_first || refill_two) other_words.push_back(refill_data[63:32]);
