@@ -22,7 +22,8 @@ TILE_BENCH_FILES := tb/edge_link.sv tb/tile_tb.sv
 
 VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS)
 
-# Runs each named run, prints its verdict and time, and fails if any run failed
+# Runs each named run, prints its verdict and time, and fails if any run failed; a run passes
+# when its last line is BENCH PASS and the simulator exits cleanly (no failed assertion)
 define run_bench
 	@mkdir -p $(BENCH_BUILD)/logs
 	@failed=""; \
@@ -30,8 +31,10 @@ define run_bench
 	  log=$(BENCH_BUILD)/logs/$(3)$$run.log; \
 	  begin=$$(date +%s.%N); \
 	  $(1) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -n 1); \
+	  [ $$status -eq 0 ] || verdict="exit $$status"; \
 	  case "$$verdict" in "BENCH PASS") ;; *) failed="$$failed $$run"; verdict="BENCH FAIL";; esac; \
 	  printf '%-12s %-11s %6.2f s\n' $$run "$$verdict" $$(awk "BEGIN { print $$end - $$begin }"); \
 	done; \
