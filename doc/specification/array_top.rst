@@ -130,7 +130,9 @@ The sender starts a message whenever its link has a credit, in this order:
 #. a register port ``CONTROL`` message (the register port's own slot),
 #. the next requester, round robin over requesters 0 to 11, that has a slot
    or a store to acknowledge. A requester's acknowledgements go before its
-   slot.
+   slot. The choice is made a cycle ahead and registered, which keeps the
+   search off the paths into the bank, so two header-only replies in a row
+   are a cycle apart.
 
 A ``LOAD_REPLY`` or ``BLOCK_DATA`` reads the bank as its words leave, a pair
 at a time, so it returns the words as they are then. The first read goes with
@@ -424,11 +426,11 @@ a wrong March address order.
 Size
 ----
 
-Synthesis of the top with the tiles as black boxes gives about 37,900 cells,
-10,900 of them flops, against 14,000 planned. The storage that the link rules
+Synthesis of the top with the tiles as black boxes gives about 35,700 cells,
+10,900 of them flops, against 14,000 planned and the limit of 28,000. The storage that the link rules
 and the plan call for sets most of it: 32 link input FIFOs of four words and
 32 output registers, two-word read buffers for the 16 outgoing streams and
 replies, 12 reply slots and acknowledgement counts per bank, and the stream
 registers. Because the kit's flops give only an inverted output and synthesis
-keeps each register's polarity, about 7,500 of the cells are inverters behind
+keeps each register's polarity, about 6,800 of the cells are inverters behind
 flops.

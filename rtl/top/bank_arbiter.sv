@@ -566,21 +566,40 @@ module bank_arbiter
 
   assign refill_wanted = refill_reply && !refill_header_sent;
 
-  // Next requester with a reply or an acknowledgement, in turn
+  // Next requester with a reply or an acknowledgement, in turn: the first at
+  // or after the turn, else the first of all. The choice is registered to keep
+  // the priority search off the paths into the bank, and is checked again when
+  // it is used, since the sender may have just served that requester.
+  logic [SLOTS-1:0] pending;
+  logic [SLOTS-1:0] pending_late;
+  logic [SLOTS-1:0] candidates;
+  logic [3:0]       next_chosen;
+
+  for (genvar r = 0; r < SLOTS; r++) begin : g_pending
+    assign pending[r] = slot_kind[r] != SLOT_EMPTY || acks[r] != 3'd0;
+    assign pending_late[r] = pending[r] && 4'(r) >= turn;
+  end
+
+  assign candidates = pending_late != '0 ? pending_late : pending;
+
   always_comb begin
-    chosen = turn;
-    chosen_valid = 1'b0;
-    for (int i = 0; i < SLOTS; i++) begin
-      logic [4:0] sum;
-      logic [3:0] candidate;
-      sum = 5'(turn) + 5'(i);
-      candidate = (sum >= 5'(SLOTS)) ? 4'(sum - 5'(SLOTS)) : sum[3:0];
-      if (!chosen_valid && (slot_kind[candidate] != SLOT_EMPTY || acks[candidate] != 3'd0)) begin
-        chosen = candidate;
-        chosen_valid = 1'b1;
+    next_chosen = '0;
+    for (int r = SLOTS - 1; r >= 0; r--) begin
+      if (candidates[r]) begin
+        next_chosen = 4'(r);
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chosen <= '0;
+    end else begin
+      chosen <= next_chosen;
+    end
+  end
+
+  assign chosen_valid = pending[chosen];
 
   // Reply headers: acknowledgements go ahead of a requester's slot
   always_comb begin
