@@ -33,7 +33,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Register banks get gates of their own below the unit gates of the RTL
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 16
 
 # Units keep their names for placement, with logic optimised across their ports
 set_keep_hierarchy -all -across -min_size $::env(SYNTH_KEEP_MIN_SIZE)
