@@ -42,15 +42,13 @@ foreach inst [$block getInsts] {
 # Ties left without loads go
 foreach inst [$block getInsts] {
     if {![string match TIE* [[$inst getMaster] getName]]} continue
-    set net [[lindex [$inst getITerms] 0] getNet]
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
-        }
-    }
-    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-        odb::dbInst_destroy $inst
-        if {$net ne "NULL"} {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            odb::dbInst_destroy $inst
+        } elseif {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
         }
     }
