@@ -2,7 +2,7 @@ Processor core and local store
 ==============================
 
 The core (``core`` with ``core_fetch``, ``core_decode``, ``core_regfile``,
-``core_alu`` and ``core_csr``) is a five-stage in-order RV32I pipeline, IF, ID,
+``core_alu``, ``core_csr`` and ``core_port_queue``) is a five-stage in-order RV32I pipeline, IF, ID,
 EX, MEM and WB, with Zicsr for its five CSRs and Zfinx single precision on the
 tile's FPU. Registers x1 to x27 are held in flops. x28 to x31 are not stored at
 all: reading one takes the head of a network FIFO and writing one pushes a
@@ -169,8 +169,20 @@ to x28 or x29 is pushed at the end of its EX cycle, so it is at the output
 FIFO's head in the next cycle (the hop from EX to the output FIFO takes no
 extra cycle).
 
-Pushes to one port leave in program order. The core keeps, for each output
-port, a count of FPU operations in flight that will push it. The rules are:
+Pushes to one port leave in program order. For x28 and x29 the core holds a
+queue of four FPU result slots (``core_port_queue``). An FPU operation writing
+x28 or x29 issues while the results ahead of it for that port, in flight or
+queued, number fewer than ``p_out_free`` plus four, so its result always finds
+room and the FPU never waits. A returning result is pushed in the cycle it
+returns if the queue is empty and the FIFO has space, and otherwise waits in
+the queue, which pushes its head whenever the FIFO has space.
+
+The slots are what let one FMA issue every cycle into a port. The static
+router takes a word in the cycle after it is pushed, so one word sits in the
+FIFO while four results are in flight, which is one more than a 4-word FIFO can
+promise. Reserving FIFO space alone would let only two FMAs issue in every
+three cycles (``core_tb`` measures 666 in 1,000 cycles that way, and 1,000
+with the slots).
 
 .. list-table::
    :header-rows: 1
@@ -180,14 +192,15 @@ port, a count of FPU operations in flight that will push it. The rules are:
      - Needs
    * - ALU instruction writing x28 or x29
      - at the end of EX
-     - ``p_out_free`` not zero and no FPU push to that port in flight
+     - ``p_out_free`` not zero, and no FPU result for that port in flight or
+       queued
    * - FPU operation writing x28 or x29
-     - when its result returns
-     - ``p_out_free`` greater than the FPU pushes to that port in flight
-       (space is reserved at issue, so the FPU never waits)
+     - when its result returns, or later from the queue
+     - in flight and queued results for that port fewer than ``p_out_free``
+       plus four
    * - ALU instruction writing x30 or x31
      - at the end of EX
-     - ``bw_full`` or ``cmd_full`` low and no FPU push to it in flight
+     - ``bw_full`` or ``cmd_full`` low, and no FPU push to it in flight
    * - FPU operation writing x30 or x31
      - when its result returns
      - as for the ALU, and at most one such FPU push in flight for each
@@ -213,6 +226,9 @@ word.
 
 ``fence`` waits in MEM until ``stores_pending`` is low. This relies on
 ``net_if`` raising ``stores_pending`` in the cycle after it takes a store.
+After a stop, ``net_if`` must drop the reply to a load it took before the stop,
+or hold back the next load until that reply has come, because the core cannot
+tell the two replies apart.
 ``fence.i`` is not implemented and is an illegal instruction, as in the
 reference model.
 
@@ -285,8 +301,9 @@ withdrawn, a load reply still to come is ignored, and FPU results still to
 come are dropped. If both arrive together, stop wins.
 
 The core also stops itself. Every instruction older than the cause completes
-first, including its FPU results and the acknowledgement of every store, so a
-program's stores are all acknowledged when ``running`` falls. No younger
+first, including its FPU results, their port pushes and the acknowledgement of
+every store, so a program's stores are all acknowledged when ``running``
+falls. No younger
 instruction has any effect.
 
 .. list-table::
@@ -351,7 +368,8 @@ with no other stall present. ``core_tb`` measures each of them.
      - issue in cycle ``t`` (EX), result in ``t + 4``, dependent in EX in
        ``t + 5`` (4 bubbles)
    * - FPU result to its port
-     - pushed in ``t + 4``
+     - pushed in ``t + 4`` when the FIFO has space and no earlier result is
+       queued
    * - ALU result to its port
      - pushed at the end of its EX cycle
    * - refill

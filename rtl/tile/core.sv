@@ -243,7 +243,10 @@ module core
   logic        fpu_register_write;
   logic [3:0]  fpu_push;
   logic [2:0]  fpu_inflight;
-  logic [1:0][2:0] out_reserved;
+  logic [1:0]  queue_issue_ready;
+  logic [1:0]  queue_idle;
+  logic [1:0]  queue_push;
+  logic [1:0][31:0] queue_data;
   logic        bw_reserved;
   logic        cmd_reserved;
   logic [27:1] pending;
@@ -592,7 +595,7 @@ module core
                       & ((memory_result[31:14] != 18'd0)
                        | ((memory_funct3[1:0] == 2'b01) & memory_result[0])
                        | ((memory_funct3[1:0] == 2'b10) & (memory_result[1:0] != 2'b00)));
-  assign drained = ~writeback_valid & (fpu_inflight == 3'd0) & ~stores_pending;
+  assign drained = ~writeback_valid & (fpu_inflight == 3'd0) & (&queue_idle) & ~stores_pending;
   assign halt = drained & ((draining & ~memory_valid)
                          | memory_fault
                          | (execute_valid & execute_stops & ~memory_valid));
@@ -604,12 +607,12 @@ module core
                     & (~execute_pops[2] | br_valid)
                     & (~execute_pops[3] | done_valid);
 
-  assign alu_space[0] = (p_out_free[0] != 3'd0) & (out_reserved[0] == 3'd0);
-  assign alu_space[1] = (p_out_free[1] != 3'd0) & (out_reserved[1] == 3'd0);
+  assign alu_space[0] = (p_out_free[0] != 3'd0) & queue_idle[0];
+  assign alu_space[1] = (p_out_free[1] != 3'd0) & queue_idle[1];
   assign alu_space[2] = ~bw_full & ~bw_reserved;
   assign alu_space[3] = ~cmd_full & ~cmd_reserved;
-  assign fpu_space[0] = (p_out_free[0] > out_reserved[0]);
-  assign fpu_space[1] = (p_out_free[1] > out_reserved[1]);
+  assign fpu_space[0] = queue_issue_ready[0];
+  assign fpu_space[1] = queue_issue_ready[1];
   assign fpu_space[2] = alu_space[2];
   assign fpu_space[3] = alu_space[3];
   assign push_space = execute_is_fpu ? fpu_space : alu_space;
@@ -804,17 +807,31 @@ module core
   assign fpu_push[2] = fpu_result_valid & (fpu_result_rd == 5'd30);
   assign fpu_push[3] = fpu_result_valid & (fpu_result_rd == 5'd31);
 
-  // In-flight count, port reservations and scoreboard
+  // Results for x28 and x29 go out through their queues
+  for (genvar p = 0; p < 2; p++) begin : g_port_queue
+    core_port_queue u_queue (
+      .clk         (clk),
+      .rst         (rst),
+      .clear       (clear),
+      .free        (p_out_free[p]),
+      .issue       (fpu_valid & execute_pushes[p]),
+      .result_valid(fpu_push[p]),
+      .result      (fpu_out_result),
+      .issue_ready (queue_issue_ready[p]),
+      .idle        (queue_idle[p]),
+      .push        (queue_push[p]),
+      .push_data   (queue_data[p])
+    );
+  end
+
+  // In-flight count, x30 and x31 reservations and scoreboard
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       fpu_inflight <= 3'd0;
-      out_reserved <= '0;
       bw_reserved <= 1'b0;
       cmd_reserved <= 1'b0;
     end else begin
       fpu_inflight <= fpu_inflight + {2'd0, fpu_valid} - {2'd0, fpu_result_valid};
-      out_reserved[0] <= out_reserved[0] + {2'd0, fpu_valid & execute_pushes[0]} - {2'd0, fpu_push[0]};
-      out_reserved[1] <= out_reserved[1] + {2'd0, fpu_valid & execute_pushes[1]} - {2'd0, fpu_push[1]};
       bw_reserved <= (bw_reserved & ~fpu_push[2]) | (fpu_valid & execute_pushes[2]);
       cmd_reserved <= (cmd_reserved & ~fpu_push[3]) | (fpu_valid & execute_pushes[3]);
     end
@@ -836,13 +853,20 @@ module core
 
   assign scoreboard = {4'd0, pending, 1'b0};
 
-  // Port pushes: EX for ALU results, MEM for loads, on return for FPU results.
-  // Each port takes one source a cycle, which the stall rules guarantee.
+  // Port pushes: EX for ALU results, MEM for loads, on return or from the
+  // queue for FPU results. Each port takes one source a cycle, which the
+  // stall rules guarantee.
   assign alu_push = execute_pushes & {4{execute_advance & ~execute_is_load & ~execute_is_fpu}};
   assign memory_push = memory_pushes & {4{memory_advance & memory_is_load}};
-  assign all_push = alu_push | memory_push | fpu_push;
+  assign all_push = alu_push | memory_push | {fpu_push[3:2], queue_push};
 
-  for (genvar p = 0; p < 4; p++) begin : g_push_data
+  for (genvar p = 0; p < 2; p++) begin : g_queue_data
+    assign push_data[p] = queue_push[p] ? queue_data[p]
+                        : memory_port_load[p] ? load_word
+                        : alu_result;
+  end
+
+  for (genvar p = 2; p < 4; p++) begin : g_push_data
     assign push_data[p] = fpu_push[p] ? fpu_out_result
                         : memory_port_load[p] ? load_word
                         : alu_result;

@@ -1,12 +1,4 @@
-// Unit testbench of the core and its instruction store
-//
-// The core runs hand-encoded and random programs against behavioral models of
-// the port FIFOs, net_if (memory, x30 and x31), the refill path and the FPU.
-// An instruction-level reference model runs each program on the same input
-// streams, and every port stream, popped count, memory word and the fault flag
-// must match it. Directed programs also measure the cycle counts that the
-// specification gives. Run with +test=directed, +test=random or neither (all),
-// and +seed=N for the random programs.
+// Unit testbench of the core and its instruction store, checked against an instruction-level model
 module core_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -556,7 +548,7 @@ module core_tb;
   always @(posedge clk) begin
     if (~rst & ~running) begin
       if ((|source_pop) | (|sink_push) | mem_valid | fpu_valid) begin
-        fail("port, memory or FPU activity while the core is stopped");
+        fail($sformatf("port, memory or FPU activity while the core is stopped: pop %b push %b mem %b fpu %b", source_pop, sink_push, mem_valid, fpu_valid));
       end
     end
   end
@@ -1000,27 +992,30 @@ module core_tb;
     end
   endtask
 
+  // The core's inputs change at the falling edge, clear of its sampling edge
   task automatic reset_core();
     for (int i = 0; i < DATA_WORDS; i++) begin
       data_memory[i] = initial_memory[i];
     end
-    @(posedge clk);
+    @(negedge clk);
     rst <= 1'b1;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst <= 1'b0;
-    @(posedge clk);
+    @(negedge clk);
   endtask
 
   task automatic pulse_start(input int start_word);
+    @(negedge clk);
     start_pc <= 12'(start_word * 4);
     start <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     start <= 1'b0;
   endtask
 
   task automatic pulse_stop();
+    @(negedge clk);
     stop <= 1'b1;
-    @(posedge clk);
+    @(negedge clk);
     stop <= 1'b0;
   endtask
 
@@ -1538,6 +1533,60 @@ module core_tb;
     expect_value("integer write lands after a divide", sink_log[0][2], 32'd2);
   endtask
 
+  // A loop of FMAs on network operands, closed by a folded jal, with results to
+  // a port that the router drains each cycle: one FMA issues every cycle
+  int fpu_issues = 0;
+
+  always @(posedge clk) begin
+    if (fpu_valid) begin
+      fpu_issues <= fpu_issues + 1;
+    end
+  end
+
+  task automatic test_fma_stream();
+    int issued;
+    int pushed;
+    clear_code();
+    at = 0;
+    for (int i = 0; i < 15; i++) begin
+      emit(fp4(7'b1000011, 28, 28, 29, 1, 3'b000));
+    end
+    emit(jal(0, -60));
+    at = 100;
+    emit(addi(1, 0, 1));
+    emit(jal(0, -404));
+    quiet_models();
+    reset_core();
+    pulse_start(100);
+    repeat (200) @(posedge clk);
+    issued = fpu_issues;
+    pushed = sink_logged[0];
+    repeat (1000) @(posedge clk);
+    expect_value("FMAs issued in 1000 cycles", 32'(fpu_issues - issued), 32'd1000);
+    expect_value("FMA results pushed in 1000 cycles", 32'(sink_logged[0] - pushed), 32'd1000);
+    pulse_stop();
+    repeat (8) @(posedge clk);
+  endtask
+
+  // Bursts of FMA results into ports that drain at part speed, so results
+  // queue in the core while later ones keep returning
+  task automatic test_fma_burst();
+    clear_code();
+    at = 0;
+    emit(addi(1, 0, 1));
+    for (int i = 0; i < 40; i++) begin
+      emit(fp4(7'b1000011, 28 + 5'(i / 20), 28, 29, 1, 3'b000));
+    end
+    emit(add(28, 1, 1));
+    emit(ECALL);
+    for (int round = 0; round < 3; round++) begin
+      quiet_models();
+      sink_percent[0] = 40 + 20 * round;
+      sink_percent[1] = 40 + 20 * round;
+      run_and_check($sformatf("FMA burst %0d", round), 5000);
+    end
+  endtask
+
   // Random programs against the reference model
   function automatic logic [4:0] pick_destination();
     int r;
@@ -1742,6 +1791,7 @@ module core_tb;
   endtask
 
   // Watchdog
+  // Watchdog
   initial begin
     #(5ms);
     $display("ERROR watchdog expired");
@@ -1749,8 +1799,12 @@ module core_tb;
     $finish;
   end
 
+  // Runs: +test=directed, +test=random or all; +seed and +programs for the random ones
   initial begin
     int programs;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("clock period %0.3f ns", period_ns);
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "all";
     end
@@ -1776,6 +1830,8 @@ module core_tb;
       test_forward_hold();
       test_reservation();
       test_write_after_fpu();
+      test_fma_stream();
+      test_fma_burst();
     end
     if ((test_name == "all") || (test_name == "random")) begin
       test_random(programs);
