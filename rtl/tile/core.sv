@@ -464,6 +464,9 @@ module core
       execute_is_fence <= 1'b0;
       execute_is_system_stop <= 1'b0;
       execute_is_illegal <= 1'b0;
+      execute_rd <= 5'd0;
+      execute_fpu_operation <= FPU_FADD;
+      execute_fpu_rounding <= 3'd0;
     end else if (execute_accepts) begin
       execute_valid <= decode_advance;
       if (decode_advance) begin
@@ -485,6 +488,9 @@ module core
         execute_is_fence <= decoded_is_fence;
         execute_is_system_stop <= decoded_is_system_stop;
         execute_is_illegal <= decoded_illegal;
+        execute_rd <= destination;
+        execute_fpu_operation <= decoded_fpu_operation;
+        execute_fpu_rounding <= decoded_fpu_rounding;
       end
     end else begin
       // EX holds, so a MEM forward is kept before its producer moves on
@@ -507,7 +513,6 @@ module core
         execute_a <= operand_a_held;
         execute_b <= operand_b_held;
         execute_c <= operand_c_held;
-        execute_rd <= destination;
         execute_funct3 <= decode_instr[14:12];
         execute_alu_funct3 <= decoded_alu_funct3;
         execute_alu_alternate <= decoded_alu_alternate;
@@ -517,8 +522,6 @@ module core
         execute_predicted <= decode_instr[31];
         execute_recovery <= recovery;
         execute_jalr_offset <= decoded_immediate[11:0];
-        execute_fpu_operation <= decoded_fpu_operation;
-        execute_fpu_rounding <= decoded_fpu_rounding;
         execute_csr_target <= decoded_csr_select[2:0];
       end
     end else begin
@@ -679,6 +682,7 @@ module core
       memory_is_fence <= 1'b0;
       memory_writes_register <= 1'b0;
       memory_pushes <= 4'd0;
+      memory_funct3 <= 3'd0;
     end else if (memory_accepts) begin
       memory_valid <= execute_advance & execute_needs_memory;
       if (execute_advance) begin
@@ -687,6 +691,7 @@ module core
         memory_is_fence <= execute_is_fence;
         memory_writes_register <= execute_writes_register & ~execute_is_fpu;
         memory_pushes <= execute_pushes & {4{execute_is_load}};
+        memory_funct3 <= execute_funct3;
       end
     end
   end
@@ -694,7 +699,6 @@ module core
   always_ff @(posedge clk) begin
     if (memory_accepts & execute_advance) begin
       memory_rd <= execute_rd;
-      memory_funct3 <= execute_funct3;
       memory_result <= alu_result;
       memory_store_data <= operand_c;
     end
