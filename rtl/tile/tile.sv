@@ -191,7 +191,8 @@ module tile
   assign enable_fpu = rst | scan_mode | fpu_busy | fpu_valid;
   assign enable_sw = rst | scan_mode | router_running | core_running | router_start | core_start
                    | router_refill_req | rfill_start | rfill_valid | rfill_active;
-  assign enable_dyn = rst | scan_mode | core_running | dyn_busy | net_if_busy | (|dn_rx_valid);
+  assign enable_dyn = rst | scan_mode | core_running | dyn_busy | net_if_busy | (|dn_rx_valid)
+                    | core_refill_req | router_refill_req;
 
   clock_gate u_gate_core (
     .clk        (clk),
