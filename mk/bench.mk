@@ -4,7 +4,7 @@ BENCH_BUILD := build/bench
 BENCH_PERIOD_NS := 1.25
 BENCH_JOBS ?= 2
 BENCH_RUNS := workload dyn_load idle two_tiles reset_core reset_rp reg_port streams ordering refill bist exchange
-TILE_BENCH_RUNS := alu memory fpu_arith fpu_misc fpu_divsqrt network
+TILE_BENCH_RUNS := alu memory fpu_arith fpu_misc fpu_divsqrt network fault
 
 # Sources come from the design files, so these runs build what sign-off builds; their patterns
 # are expanded in the order given, which keeps the package first

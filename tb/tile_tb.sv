@@ -257,6 +257,9 @@ module tile_tb;
     total = errors + link_errors();
     $display("run %s: %0d refills, %0d loads, %0d stores, %0d block reads, %0d block writes",
              test_name, refills, loads, stores, block_reads, block_writes);
+    $display("links n_sn e_sn s_sn w_sn: sent %0d %0d %0d %0d, received %0d %0d %0d %0d", u_n_sn.sent_total,
+             u_e_sn.sent_total, u_s_sn.sent_total, u_w_sn.sent_total, u_n_sn.received_total,
+             u_e_sn.received_total, u_s_sn.received_total, u_w_sn.received_total);
     $display("run %s: %0d errors at cycle %0d", test_name, total, cycle);
     if (total == 0) begin
       $display("BENCH PASS");

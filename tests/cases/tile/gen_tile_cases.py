@@ -570,10 +570,11 @@ def network_case():
     p.fence()
     p.ecall()
 
-    # P0 from W, P1 from N, E from P0, S from P1, in one instruction that loops
+    # each route fires once an instruction, so a second instruction takes the second result on P1
     route = RouteProgram(512)
     route.label("top")
-    route.route("top", P0="W", P1="N", E="P0", S="P1")
+    route.route(None, P0="W", P1="N", E="P0", S="P1")
+    route.route("top", S="P1")
     case.route_program = route
     for a, b in zip(operands_w, operands_n):
         case.edge_in.append((W_SN, a))
