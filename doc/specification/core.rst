@@ -2,9 +2,9 @@ Processor core and local store
 ==============================
 
 The core (``core`` with ``core_fetch``, ``core_decode``, ``core_regfile``,
-``core_alu``, ``core_csr`` and ``core_port_queue``) is a five-stage in-order RV32I pipeline, IF, ID,
-EX, MEM and WB, with Zicsr for its five CSRs and Zfinx single precision on the
-tile's FPU. Registers x1 to x27 are held in flops. x28 to x31 are not stored at
+``core_alu``, ``core_csr`` and ``core_port_queue``) is a five-stage in-order
+RV32I pipeline, IF, ID, EX, MEM and WB, with Zicsr for its five CSRs and Zfinx
+single precision on the tile's FPU. Registers x1 to x27 are held in flops. x28 to x31 are not stored at
 all: reading one takes the head of a network FIFO and writing one pushes a
 network FIFO, as the main specification describes under Processor network
 registers.
@@ -85,9 +85,6 @@ Hazards and stalls
      - a source or rd is the rd of an FPU operation in EX or in flight
        (scoreboard), unless that result is written in this cycle
    * - ID
-     - it is an FPU operation and an integer instruction in EX, MEM or WB
-       writes its rd
-   * - ID
      - it is a CSR instruction and EX holds a CSR or FPU instruction, or an
        FPU operation is in flight
    * - EX
@@ -101,13 +98,25 @@ Hazards and stalls
    * - EX
      - it stops the core (``ecall``, ``ebreak``, illegal): it waits there
        until the core is drained, then stops it
+   * - EX
+     - a faulting jump has left EX, and the core is draining to stop
    * - MEM
      - a request is not yet taken, a load reply has not arrived, a fence
        sees ``stores_pending``, or a load's port push has no space
+   * - MEM
+     - a load or store has a bad address: it waits there until the core is
+       drained, then stops it
    * - WB
      - an FPU result is written to the register file in this cycle
 
 A stall holds the stage and everything behind it, and sends a bubble ahead.
+
+An FPU operation does not wait for an older integer write of its rd. That
+write leaves EX at least one cycle before the FPU operation issues, and it
+reaches the register file at least one cycle before the FPU result returns,
+even when WB is held. WB is held only by results of FPU operations older than
+the integer instruction, and those return within three cycles of it leaving
+EX, or, for ``fdiv`` and ``fsqrt``, before any younger FPU operation can issue.
 
 Write port
 ~~~~~~~~~~

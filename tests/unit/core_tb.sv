@@ -1498,6 +1498,39 @@ module core_tb;
     check_against_model("reservation");
   endtask
 
+  // A load reply that cannot move on at once is held in MEM: a load to a full
+  // port, and a load whose reply meets an FPU result at the write port
+  task automatic test_load_wait();
+    int ran;
+    clear_code();
+    at = 0;
+    emit(addi(1, 0, 3));
+    for (int i = 0; i < 4; i++) begin
+      emit(addi(28, 0, i));
+    end
+    emit(load(3'b010, 28, 0, 256));
+    emit(load(3'b100, 29, 0, 261));
+    emit(fp(5'b00010, 5, 1, 1, 3'b000));
+    emit(fp(5'b00010, 6, 1, 1, 3'b000));
+    emit(load(3'b010, 7, 0, 264));
+    emit(add(28, 7, 5));
+    emit(add(28, 6, 0));
+    emit(ECALL);
+    quiet_models();
+    sink_percent[0] = 0;
+    load_latency_min = 3;
+    load_latency_max = 3;
+    model_run(0);
+    fork
+      run_core(0, 2000, ran);
+      begin
+        repeat (80) @(posedge clk);
+        sink_percent[0] = 100;
+      end
+    join
+    check_against_model("load wait");
+  endtask
+
   // An integer write after an FPU write of the same register must land last
   task automatic test_write_after_fpu();
     int ran;
@@ -1830,6 +1863,7 @@ module core_tb;
       test_forward_hold();
       test_reservation();
       test_write_after_fpu();
+      test_load_wait();
       test_fma_stream();
       test_fma_burst();
     end
