@@ -9,10 +9,8 @@ square at 58%.
 The first placement gave each unit a region of its own, with the two routers
 sharing the middle box and the core's box overlapping those of the
 instruction store and the FPU. Global placement ran, and legalization
-stopped::
-
-    [ERROR DPL-0036] Detailed placement failed, 44079 sites short: fixed cells,
-    blockages and regions leave too few where these cells may stand.
+stopped 44,079 sites short, naming the regions as the cause (the log lines are
+in ``tools/log_excerpts.rst``).
 
 A second try with the regions marked as suggestions stopped the same way.
 A trial that fenced the FPU alone in the NE quarter showed why: after global

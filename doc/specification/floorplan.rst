@@ -1,0 +1,307 @@
+Floorplan and constraints
+=========================
+
+The tile is hardened once and placed eight times in the array top. Its die is
+a square sized from the first synthesis, its links leave each edge in an
+order that lines up with the neighbour's, and its supply pins sit where the
+top's straps will cross. The top places the tiles in two rows, row 1 turned by
+180 degrees, with the SRAMs along both long sides. This page derives the sizes
+and margins that the flow's settings (``flow/tile.tcl`` and
+``flow/array_top.tcl``) and the constraints (``constraints/``) use.
+
+Tile size
+---------
+
+The die is square at 58% starting utilization: the core's area is the
+synthesized cell area divided by 0.58, before the scan swap, taps, port
+buffers and repair add their share. Rows are 0.27 um high, and one row height
+is left free at the N and S edges, so that the rails and straps stay inside
+the die and the pins there have room. The width is held at 0.216 um over a
+multiple of 0.432 um. That is a whole number of 0.054 um sites, and it puts a
+pin at x and its mirror at W - x on the M5 tracks alike (0.012 um over a
+multiple of 0.048 um), which the tile turned by 180 degrees needs.
+
+.. list-table:: Tile die from the first synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells
+     - 25,859 (6,422 flops), with ``STORE_DEPTH`` at 16
+   * - Synthesized cell area
+     - 3,914.9 um\ :sup:`2`
+   * - Die
+     - 82.728 x 82.620 um
+   * - Utilization after the scan swap, taps and port buffers
+     - 66.6%
+
+A scan flop (``SDFHx1``, 1.35 um wide) is a quarter wider than the flop that
+synthesis maps (``DFFHQNx1``, 1.08 um). Flops hold nearly half of the tile's
+cell area, so the swap alone moves utilization from 58% to about 65%.
+
+Pins
+----
+
+N and S pins are on M5 and E and W pins on M4, each 0.2 um long from the die
+edge, at a pitch of 0.288 um (six tracks). Each edge carries two links of 68
+signals, so the links of an edge span 39.2 um, centred on the edge where the
+routers sit.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Order
+   * - E
+     - 136: ``e_sn_*``, ``e_dn_*``
+     - S to N: ``e_sn_out``, ``e_sn_in``, ``e_dn_out``, ``e_dn_in``, each as
+       ``data[0]`` to ``data[31]``, ``valid``, ``credit``
+   * - W
+     - 136: ``w_sn_*``, ``w_dn_*``
+     - the E edge's order with ``in`` and ``out`` swapped, so
+       ``w_sn_in_data[5]`` lies at the height of ``e_sn_out_data[5]``
+   * - S
+     - 138: ``s_sn_*``, ``s_dn_*``, ``clk``, ``rst_n``
+     - ``clk`` on the track nearest the centre and ``rst_n`` at its mirror.
+       The outputs' groups run W from the centre and the inputs' groups E of
+       it, each ``s_*_in`` signal at W - x of its ``s_*_out`` partner.
+   * - N
+     - 159: ``n_sn_*``, ``n_dn_*``, ``scan_*``, ``tile_x``, ``tile_y``,
+       ``ctl_*``
+     - The links in the middle, ``scan_in[i]`` and ``scan_out[i]`` over the
+       stripe that chain ``i`` covers, and the test and control pins W of the
+       links.
+
+The E and W order makes a link meet its neighbour head on. Tile (0,0) drives
+``e_sn_out_data[5]`` at some height y, and tile (1,0), one column east, takes
+``w_sn_in_data[5]`` at the same y, so the top joins them with a straight M4
+wire across the column gap. The same holds in row 1, where both tiles are
+turned. The S edge is its own mirror: tile (x,1) is turned by 180 degrees, so
+its ``s_sn_in_data[5]``, placed at W - x in its own frame, lands at x, right
+under tile (x,0)'s ``s_sn_out_data[5]`` across the channel.
+
+N and S pins keep off the tracks of the M5 straps, with a track's spacing
+either side. On the S edge a slot is used only if its mirror is free too.
+
+Array top
+---------
+
+The top's rows from S to N are the S SRAM row, the S strip, tile row 1 (turned
+by 180 degrees), the channel, tile row 0, the N strip and the N SRAM row. The
+W strip holds the register port, BIST, the reset synchronizers and the W
+relays, and the E strip the E relays.
+
+.. list-table:: Top floorplan (um)
+   :header-rows: 1
+
+   * - Space
+     - Size
+     - Why
+   * - Channel between the rows
+     - 5.4
+     - Under the 12 um limit. Holds the clock trunk's buffers in 12 rows
+       (after a 1.08 um halo at each tile) and the S links, which cross it
+       straight on M5. 5.4 um is also 0.024 um over a multiple of 0.048 um,
+       which keeps the turned row's pins on tracks.
+   * - Gap between tile columns
+     - 2.184
+     - Room for a via on each of the facing E and W pins. With the tile's
+       width 0.216 um over a multiple of 0.432 um, every tile origin stays on
+       a multiple of 0.048 um, so the pins fall on the top's tracks. No rows.
+   * - N and S strips
+     - 10.8
+     - Arbiters, stream engines and the refill engine, below the SRAM halo.
+       With the gaps between the SRAMs they hold the top's logic at about a
+       third of the free core.
+   * - W strip
+     - 20.16
+     - Register port, BIST, reset synchronizers, W relays, and the W pins
+   * - E strip
+     - 10.08
+     - E relays and the E pins
+   * - SRAM halo
+     - 1.08
+     - Rows stop short of each macro, and the strip below its pins holds their
+       hold buffers
+
+The SRAM pins all lie on the macro's left edge, so the N row is turned by 90
+degrees and the S row by 270, which brings the pins to the edge facing the
+array. Each row holds, W to E, two data banks, the code bank and two data
+banks, spread evenly over the array's width. With the tile above, the die is
+348.7 x 220.3 um.
+
+Clock
+-----
+
+The clock enters the top at its W edge at mid-height and runs along the
+channel, where the eight tile clock pins face each other in pairs (``clk`` is
+at the centre of each tile's S edge, and row 1 is turned). The insertion
+budget is 600 ps from the top's pin to any register, with 100 ps of skew. We
+give the tile 350 ps from its ``clk`` pin, which covers its one level of unit
+gates near the root, the inferred gates below them and the leaf buffers, and
+leave about 250 ps for the top's trunk and its branches to the tile pins. The
+top's own flops and SRAM clock pins are balanced to the tiles' registers,
+that is to about 600 ps.
+
+Power grid
+----------
+
+The static drop limit is 3% at 1.25 times full-load power, which is 2.4% at
+full load (15.1 mV at 0.63 V). The tile takes 0.6% (3.8 mV) and the top 1.8%
+(11.3 mV). The tile's share includes the drop along its own M6 straps, because
+the tile is fed only at short patches under the top's M7 straps.
+
+.. list-table:: Tile grid (um)
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Pitch
+   * - M1, M2
+     - rails, 0.018 wide, along every row
+     - 0.27
+   * - M5
+     - straps 0.12 wide, VDD and VSS 0.192 apart
+     - 5.4 for each pair, 10.8 in the routers' band
+   * - M6
+     - straps 0.288 wide, VDD and VSS 0.384 apart
+     - 5.4 for each pair, 10.8 in the routers' band
+   * - M6 pins
+     - patches 0.8 long on the M6 straps
+     - VDD at k W/8 from the W edge, VSS at W/16 + k W/8, so each net's
+       patches lie W/8 (about 10 um) apart along a strap
+
+The routers' band is the middle 40% of the side in each direction, where the
+links of all four edges meet. The wider strap pitch there leaves the links
+their M5 and M6 tracks. The patch columns are symmetric about the tile's
+centre line for each net, so a tile turned by 180 degrees has its VDD patches
+where an upright tile has them.
+
+.. list-table:: Top grid (um)
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Pitch
+   * - M1, M2
+     - rails, 0.018 wide, in the channel and the strips
+     - 0.27
+   * - M7
+     - straps 0.544 wide, VSS at W/16 from each tile column's W edge and
+       VDD W/16 after it
+     - W/8 for each net over the tiles (about 10 um), the same over the
+       strips
+   * - M8, M9
+     - straps 1.6 wide, each net's 50 um apart, the other net's 25 um from
+       them
+     - 50 for each net
+   * - M6 over each SRAM
+     - straps 0.288 wide across the macro's M4 stripes
+     - 2.16
+
+The rails are tied to M7 by stacked vias wherever they cross a strap. The bump
+sites lie where same-net M8 and M9 straps cross: every 50 um for each net,
+with the VSS sites half a pitch from the VDD sites in both directions, so the
+bumps alternate over the die. The SRAMs' M4 supply stripes run upright once
+the macros are turned, so M6 straps, not M5, cross them and carry them up to
+M7. V6 and V8 cuts stand 0.078 um and 0.114 um apart, wider than pdngen's own
+pitch, which the kit's spacing rules refuse.
+
+Timing budgets
+--------------
+
+The period is 1.25 ns with 37 ps of setup and 8 ps of hold uncertainty and 5%
+derates early and late on cells and nets. Port delays count from the mean
+clock arrival at the registers. Every port sees a BUFx2 driver and a 10 fF
+load.
+
+.. list-table:: Tile ports, functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Outside (max, min)
+     - Inside
+   * - ``e_*``, ``s_*``, ``w_*``
+     - 440 ps, 0
+     - 773 ps (1250 - 440 - 37)
+   * - ``n_*``, ``ctl_*``, ``tile_x``, ``tile_y``, ``rst_n``
+     - 560 ps, 0
+     - 653 ps
+   * - ``scan_in``, ``scan_out``
+     - 560 ps, 0 (2,500 ps in shift)
+     - from the first and to the last flop of a chain
+
+Every link output leaves a register and every link input lands in one, so a
+link between two tiles is two such halves. With 440 ps outside each tile, the
+inside of each tile has about 770 ps for its register and its wire to the pin,
+and the channel wire between the pins is counted in the neighbour's 440 ps.
+``rst_n`` comes from the top's reset synchronizer through the clock trunk's
+channel and enters one register at the S edge, so it takes the memory
+network's budget. In shift mode the clock period is 10 ns, ``scan_en`` and
+``scan_mode`` are held high, and the other ports keep their functional
+budgets.
+
+.. list-table:: Top ports and crossings
+   :header-rows: 1
+
+   * - Ports or paths
+     - Constraint
+   * - ``w0_*``, ``w1_*``, ``e0_*``, ``e1_*``, the edge resets included
+     - 440 ps outside on ``clk``
+   * - ``rp_req``, ``rp_we``, ``rp_addr``, ``rp_wdata``, ``rp_ack``,
+       ``rp_rdata``, ``rp_err``
+     - 4,000 ps outside on ``rp_clk`` (40% of 10 ns)
+   * - ``scan_*``, ``bist_done``, ``bist_fail``
+     - 560 ps outside on ``clk`` (scan 2,500 ps in shift)
+   * - ``rst_n``, ``rp_rst_n`` to their synchronizers
+     - at most 1,250 ps, no hold check
+   * - ``rp_clk`` to ``clk`` and back
+     - at most 1,250 ps, no hold check
+   * - SRAM cell delays
+     - 10% derate early and late, for the typical-only view (218 ps
+       clock-to-output becomes 240 ps)
+
+The register port's crossings carry words that are held stable while the
+four-phase handshake that guards them passes its synchronizers, so they need
+a bound, not a period, and no hold check. ``bist_mode`` is held low in
+functional and shift modes and high in BIST mode, where both clocks keep
+their functional periods.
+
+Placement
+---------
+
+Global placement holds three groups of units in boxes, given as shares of the
+core, and the boxes go before legalization, so that repair can put its
+buffers anywhere. The routers and the routing store sit in the middle, where
+the links of the four edges meet. The core with its instruction store lies
+to the NW and the FPU to the NE, both along the N edge. The link FIFOs, the
+network interface and the rest fill the space around them.
+
+.. list-table:: Placement regions (shares of the core)
+   :header-rows: 1
+
+   * - Region
+     - Units
+     - Box (x0, y0, x1, y1)
+   * - routers
+     - ``u_sw_router``, ``u_dyn_router``, ``u_rstore``
+     - 0.27, 0.20, 0.73, 0.52
+   * - core
+     - ``u_core``, ``u_istore``
+     - 0.00, 0.52, 0.55, 1.00
+   * - fpu
+     - ``u_fpu``
+     - 0.55, 0.52, 1.00, 1.00
+
+A region's cells may fill at most 85% of its box, or the flow stops.
+
+Scan
+----
+
+Every flop becomes ``SDFHx1_ASAP7_75t_R`` after the floorplan. After the first
+global placement the flops are cut into eight upright stripes of equal count,
+and chain ``i`` runs down the W half of stripe ``i`` and back up its E half,
+from ``scan_in[i]`` to ``scan_out[i]`` on the N edge. SDFH has only QN, so
+each flop inverts the shifted data. A chain holds at most 1,600 flops. The
+inferred clock gates take ``scan_en`` on their test pin, like the unit gates.
