@@ -442,9 +442,10 @@ Refill
 Each long side has a refill engine beside its code bank, with a request slot
 for each of its four columns. A tile's refill request reaches its bank
 arbiter through the N port, which passes it to the engine. The engine reads
-four words per cycle from the 256x128 code bank and returns them to the
-arbiter, which sends them to the tile as one ``REFILL_DATA`` message ahead of
-its other replies.
+half a 128-bit code row, two words, per access straight into the arbiter's
+reply buffer, and the arbiter sends them to the tile as one ``REFILL_DATA``
+message ahead of its other replies. One refill therefore runs at a word per
+cycle, and two columns' refills share the bank at full rate.
 
 Array top
 ---------

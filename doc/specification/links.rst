@@ -4,8 +4,9 @@ Link stages
 Every link of a tile ends in a ``link_rx`` at its input and starts from a
 ``link_tx`` at its output, eight of each per tile. Both run on the tile's free
 clock, so an idle tile still takes words in and returns credits while its
-routers are stopped. The same two modules make the stages of the bank
-arbiters, stream engines and boundary relays at the top.
+routers are stopped. At the top, the bank arbiters, stream engines and
+boundary relays send through ``link_tx`` and receive through
+``link_receiver``, which keeps the same protocol.
 
 ``link_rx`` is a 4-word FIFO (``LINK_FIFO_DEPTH``) written straight from the
 input pins. Its head always sits in entry 0, and a pop shifts the occupied
