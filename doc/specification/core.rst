@@ -13,8 +13,9 @@ One instruction issues per cycle when nothing stalls. The store is read
 combinationally, so IF predecodes the word it fetches and steers the next
 fetch in the same cycle. EX reads the port FIFO heads directly, and the path
 from a FIFO head through the operand select and the ALU into the EX result
-register is the one the clock is set by. Everything else that depends on EX
-(branch redirect, pops, pushes, FPU issue) is kept to a few gates beyond it.
+register is the one the clock is set by. The branch compare also ends in a
+register, and pops, pushes and FPU issue depend only on whether an instruction
+can leave EX, never on its data.
 
 Pipeline
 --------
@@ -134,8 +135,12 @@ Branches, jal folding and jalr
 
 Conditional branches are predicted in IF from the sign of their offset:
 backward taken, forward not taken. ID works out the address the branch will
-need if the prediction is wrong, and EX compares the operands and redirects
-fetch to that address when it is. A ``jal`` is recognized in IF and the next
+need if the prediction is wrong, and EX compares the operands. On a
+mispredict, EX registers the redirect and its address at the end of the
+branch's EX cycle. In the next cycle IF fetches from the registered address,
+and the two wrong-path instructions, now in ID and EX, are dropped before they
+can pop, push or issue. The compare thus drives only a flop, and the correct
+instruction reaches EX three cycles after the branch did. A ``jal`` is recognized in IF and the next
 fetch goes to its target at once, so it costs its own issue slot and no
 bubble.
 
@@ -150,7 +155,7 @@ because the ``jal`` may be gone. A ``jal`` with a link register is not folded,
 since its link must be written.
 
 ``jalr`` is not predicted: its target is computed in EX from the forwarded rs1
-and always redirects fetch.
+and always redirects fetch in the same way.
 
 Refill on the retiring path
 ---------------------------

@@ -80,6 +80,8 @@ module core
   logic        decode_ready;
   logic        redirect;
   logic [9:0]  redirect_addr;
+  logic        redirect_pending;
+  logic        execute_live;
   logic        older_may_redirect;
 
   // Decode fields
@@ -301,8 +303,13 @@ module core
     .decode_ready      (decode_ready),
     .decode_valid      (decode_valid),
     .decode_instr      (decode_instr),
-    .decode_pc         (decode_pc)
+    .decode_pc         (decode_pc),
+    .redirect_pending  (redirect_pending)
   );
+
+  // In the cycle after a redirect, the instructions in ID and EX are from the
+  // wrong path and are dropped
+  assign execute_live = execute_valid & ~redirect_pending;
 
   // Decode
   core_decode u_decode (
@@ -373,7 +380,7 @@ module core
     assign source_port[k][1] = source_used[k] & (source_index[k] == 5'd29);
     assign source_port[k][2] = source_used[k] & (source_index[k] == 5'd30);
     assign source_port[k][3] = source_used[k] & (source_index[k] == 5'd31);
-    assign in_execute = is_register & execute_valid & execute_writes_register & (execute_rd == source_index[k]);
+    assign in_execute = is_register & execute_live & execute_writes_register & (execute_rd == source_index[k]);
     assign in_memory = is_register & memory_valid & memory_writes_register & (memory_rd == source_index[k]);
     assign in_writeback = is_register & writeback_valid & (writeback_rd == source_index[k]);
     assign from_fpu = is_register & fpu_register_write & (fpu_result_rd == source_index[k]);
@@ -402,14 +409,14 @@ module core
   // a younger FPU result, even when WB is held for earlier FPU results.
   assign destination_pending = writes_register
     & ((scoreboard[destination] & ~(fpu_register_write & (fpu_result_rd == destination)))
-     | (execute_valid & execute_is_fpu & execute_writes_register & (execute_rd == destination)));
+     | (execute_live & execute_is_fpu & execute_writes_register & (execute_rd == destination)));
 
   // CSR accesses see fflags only with no FPU operation in flight
-  assign csr_wait = decoded_is_csr & ((execute_valid & (execute_is_csr | execute_is_fpu)) | (fpu_inflight != 3'd0));
+  assign csr_wait = decoded_is_csr & ((execute_live & (execute_is_csr | execute_is_fpu)) | (fpu_inflight != 3'd0));
 
   assign decode_stall = (|source_hazard) | destination_pending | csr_wait;
-  assign decode_advance = decode_valid & ~decode_stall & execute_accepts & ~redirect;
-  assign decode_ready = ~decode_valid | (~decode_stall & execute_accepts);
+  assign decode_advance = decode_valid & ~redirect_pending & ~decode_stall & execute_accepts;
+  assign decode_ready = ~decode_valid | redirect_pending | (~decode_stall & execute_accepts);
 
   // Branch recovery address and link
   assign decode_link = decode_pc + 10'd1;
@@ -435,11 +442,11 @@ module core
 
   // Refill gate: a branch, jalr or stopping instruction in ID or EX
   assign frm_invalid = (frm > 3'd4);
-  assign decode_may_redirect = decode_valid
+  assign decode_may_redirect = decode_valid & ~redirect_pending
     & (decoded_is_branch | decoded_is_jalr | decoded_is_system_stop | decoded_illegal
      | (decoded_is_fpu & (decoded_fpu_rounding == 3'b111) & frm_invalid));
   assign older_may_redirect = decode_may_redirect
-    | (execute_valid & (execute_is_branch | execute_is_jalr | execute_stops))
+    | (execute_live & (execute_is_branch | execute_is_jalr | execute_stops))
     | draining;
 
   // Decode to execute register, control part
@@ -601,7 +608,7 @@ module core
   assign drained = ~writeback_valid & (fpu_inflight == 3'd0) & (&queue_idle) & ~stores_pending;
   assign halt = drained & ((draining & ~memory_valid)
                          | memory_fault
-                         | (execute_valid & execute_stops & ~memory_valid));
+                         | (execute_live & execute_stops & ~memory_valid));
   assign halt_fault = draining | memory_fault | execute_is_illegal | dynamic_fault;
 
   // Port conditions
@@ -628,8 +635,8 @@ module core
   assign fpu_issue_ready = ~execute_is_fpu | (fpu_ready & (~execute_fpu_iterative | (fpu_inflight == 3'd0)));
 
   assign execute_ready = ~execute_stops & ~draining & pops_ready & pushes_ready & fpu_issue_ready;
-  assign execute_advance = execute_valid & execute_ready & memory_accepts;
-  assign execute_accepts = ~execute_valid | execute_advance;
+  assign execute_advance = execute_live & execute_ready & memory_accepts;
+  assign execute_accepts = ~execute_live | execute_advance;
 
   assign p_in_pop[0] = execute_advance & execute_pops[0];
   assign p_in_pop[1] = execute_advance & execute_pops[1];

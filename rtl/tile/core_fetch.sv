@@ -1,10 +1,10 @@
 // Fetch stage: the pc, static prediction, jal folding and the refill request.
 // The store is read combinationally, so the word fetched in a cycle is
 // predecoded at once, and a jal or a backward branch sends the next fetch to its
-// target. The fold register remembers the last jal x0 fetched, and a later fetch
-// of the word before it goes straight to the jal's target, so the jal never
-// issues again. A miss asks for a refill only once no older instruction can
-// redirect fetch, so a refill is never spent on a path that will not retire.
+// target. A redirect from EX is registered and fetched from in the next cycle.
+// The fold register remembers the last jal x0 fetched, and a later fetch of the
+// word before it goes straight to the jal's target. A miss asks for a refill
+// only once no older instruction can redirect fetch.
 module core_fetch
   import trumpeter_pkg::*;
 (
@@ -26,10 +26,13 @@ module core_fetch
   input  logic        decode_ready,
   output logic        decode_valid,
   output logic [31:0] decode_instr,
-  output logic [9:0]  decode_pc
+  output logic [9:0]  decode_pc,
+  output logic        redirect_pending
 );
 
   logic [9:0] pc;
+  logic [9:0] redirect_target;
+  logic [9:0] current;
   logic       fire;
   logic       is_jal;
   logic       is_backward_branch;
@@ -44,15 +47,29 @@ module core_fetch
   logic       refill_wait;
   logic       request;
 
-  assign fetch_addr = pc;
+  // Redirect from EX, fetched from in the cycle after
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      redirect_pending <= 1'b0;
+    end else begin
+      redirect_pending <= redirect;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    redirect_target <= redirect_addr;
+  end
+
+  assign current = redirect_pending ? redirect_target : pc;
+  assign fetch_addr = current;
   assign fire = running & fetch_hit & decode_ready;
 
   // Predecode of the fetched word
   assign is_jal = (fetch_data[6:0] == 7'b1101111);
   assign is_backward_branch = (fetch_data[6:0] == 7'b1100011) & fetch_data[31];
-  assign jal_target = pc + {fetch_data[20], fetch_data[30:22]};
-  assign branch_target = pc + {fetch_data[7], fetch_data[30:25], fetch_data[11:9]};
-  assign fold_here = fold_valid & (pc == fold_from);
+  assign jal_target = current + {fetch_data[20], fetch_data[30:22]};
+  assign branch_target = current + {fetch_data[7], fetch_data[30:25], fetch_data[11:9]};
+  assign fold_here = fold_valid & (current == fold_from);
 
   always_comb begin
     if (is_jal) begin
@@ -62,7 +79,7 @@ module core_fetch
     end else if (fold_here) begin
       next_pc = fold_to;
     end else begin
-      next_pc = pc + 10'd1;
+      next_pc = current + 10'd1;
     end
   end
 
@@ -72,16 +89,16 @@ module core_fetch
       pc <= 10'd0;
     end else if (start) begin
       pc <= start_addr;
-    end else if (redirect) begin
-      pc <= redirect_addr;
     end else if (fire) begin
       pc <= next_pc;
+    end else begin
+      pc <= current;
     end
   end
 
   // Fetch to decode register
   always_ff @(posedge clk) begin
-    if (rst | clear | redirect) begin
+    if (rst | clear) begin
       decode_valid <= 1'b0;
     end else if (decode_ready) begin
       decode_valid <= fire;
@@ -91,12 +108,12 @@ module core_fetch
   always_ff @(posedge clk) begin
     if (fire) begin
       decode_instr <= fetch_data;
-      decode_pc <= pc;
+      decode_pc <= current;
     end
   end
 
   // Refill request on the retiring path
-  assign request = running & ~fetch_hit & ~refill_req & ~refill_wait & ~older_may_redirect & ~redirect;
+  assign request = running & ~fetch_hit & ~refill_req & ~refill_wait & ~older_may_redirect;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -109,7 +126,7 @@ module core_fetch
       end
     end else if (request) begin
       refill_req <= 1'b1;
-    end else if (fetch_hit | redirect) begin
+    end else if (fetch_hit | redirect_pending) begin
       refill_wait <= 1'b0;
     end
   end
@@ -118,7 +135,7 @@ module core_fetch
     if (rst) begin
       refill_addr <= 10'd0;
     end else if (request) begin
-      refill_addr <= pc - (pc % 10'(STORE_DEPTH));
+      refill_addr <= current - (current % 10'(STORE_DEPTH));
     end
   end
 
@@ -136,7 +153,7 @@ module core_fetch
 
   always_ff @(posedge clk) begin
     if (fold_capture) begin
-      fold_from <= pc - 10'd1;
+      fold_from <= current - 10'd1;
       fold_to <= jal_target;
     end
   end
