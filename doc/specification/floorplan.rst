@@ -129,7 +129,7 @@ The SRAM pins all lie on the macro's left edge, so the N row is turned by 90
 degrees and the S row by 270, which brings the pins to the edge facing the
 array. Each row holds, W to E, two data banks, the code bank and two data
 banks, spread evenly over the array's width. With the tile above, the die is
-348.7 x 220.3 um.
+367.7 x 230.6 um.
 
 Clock
 -----
