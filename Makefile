@@ -46,16 +46,17 @@ place: tile-place array_top-place
 
 # ---------------------------------------------------------------- tile
 
-TILE_SYNTH_SETTINGS := top=tile keep=400
+# Modules of at least this many gates keep their names through synthesis
+KEEP_MIN_SIZE := 400
 
 build/tile/stamps/synth: $(TILE_RTL) constraints/tile_func.sdc tools/synth.tcl flow/platform.tcl FORCE
-	$(call stamp,$(TILE_SYNTH_SETTINGS))
+	$(call stamp,keep=$(KEEP_MIN_SIZE))
 
 build/tile/synth.v: build/tile/stamps/synth
 	@mkdir -p build/tile/logs
 	@echo "synthesis: tile"
 	@SYNTH_TOP=tile SYNTH_OUT=build/tile SYNTH_FILES="$(TILE_RTL)" SYNTH_SDC=constraints/tile_func.sdc \
-		SYNTH_MACRO_LIBS= SYNTH_BLACKBOXES= SYNTH_KEEP_MIN_SIZE=400 \
+		SYNTH_MACRO_LIBS= SYNTH_BLACKBOXES= SYNTH_KEEP_MIN_SIZE=$(KEEP_MIN_SIZE) \
 		$(call SYNTHESIZE,build/tile) > build/tile/logs/synth.log 2>&1 \
 		|| { tail -40 build/tile/logs/synth.log; exit 1; }
 	@grep -h -E "FLOW-040" build/tile/logs/synth.log || true
@@ -105,17 +106,16 @@ tile-pictures: build/tile/place.odb
 
 # ---------------------------------------------------------------- array top
 
-TOP_SYNTH_SETTINGS := top=array_top keep=400 macros=tile
 TOP_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram_256x128.lib
 
 build/array_top/stamps/synth: $(TOP_RTL) constraints/array_top_func.sdc tools/synth.tcl flow/platform.tcl FORCE
-	$(call stamp,$(TOP_SYNTH_SETTINGS))
+	$(call stamp,keep=$(KEEP_MIN_SIZE) boxes=tile)
 
 build/array_top/synth.v: build/array_top/stamps/synth
 	@mkdir -p build/array_top/logs
 	@echo "synthesis: array_top"
 	@SYNTH_TOP=array_top SYNTH_OUT=build/array_top SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=constraints/array_top_func.sdc \
-		SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES=tile SYNTH_KEEP_MIN_SIZE=400 \
+		SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES=tile SYNTH_KEEP_MIN_SIZE=$(KEEP_MIN_SIZE) \
 		$(call SYNTHESIZE,build/array_top) > build/array_top/logs/synth.log 2>&1 \
 		|| { tail -40 build/array_top/logs/synth.log; exit 1; }
 	@grep -h -E "FLOW-040" build/array_top/logs/synth.log || true

@@ -2,6 +2,30 @@
 
 source flow/platform.tcl
 
+# Constraints, where a query that matches nothing stops the flow in place of
+# the timer's warning, so that no constraint is silently lost
+proc read_constraints {sdc} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::flow_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::flow_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraints: QUERY $args matches nothing"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow_$query ::$query
+    }
+    if {$failed} {
+        error $message
+    }
+}
+
 # A stage that starts from the netlist
 proc load_netlist {netlist top sdc} {
     read_lef $::tech_lef
@@ -16,7 +40,7 @@ proc load_netlist {netlist top sdc} {
     }
     read_verilog $netlist
     link_design $top
-    read_sdc $sdc
+    read_constraints $sdc
     source $::rc_script
     set_dont_use $::dont_use
 }
@@ -27,7 +51,7 @@ proc load_stage {odb sdc} {
         read_liberty $lib
     }
     read_db $odb
-    read_sdc $sdc
+    read_constraints $sdc
     source $::rc_script
     set_dont_use $::dont_use
 }
