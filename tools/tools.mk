@@ -6,14 +6,14 @@ THREADS ?= 4
 SYNTHESIZE = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl
 SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 
+# The summary lines of a synthesis log: cells, area and the estimated slack
+SYNTH_SUMMARY = grep -h -E "^Note: \[FLOW-040\]" $(1) || true
+
 # Place and route, one Tcl script a stage
 LAYOUT = laypnr -threads $(THREADS) -no_splash -no_init -exit
 
 # Equivalence of a netlist against the RTL
 EQUIVALENCE = eqcheck
-
-# Four-state simulation
-SIMULATE = poppy sim
 
 # Equivalence of a layout's netlist with the RTL: $(1) level, $(2) RTL files,
 # $(3) netlist. The checker refuses paths through a link and inputs in its own
@@ -23,7 +23,7 @@ EQUIVALENCE_LIBS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source 
 define EQUIVALENCE_JOB
 	set -e; \
 	folder=$$(realpath build)/$(1)/eq; rm -rf $$folder; mkdir -p $$folder/in; \
-	gatesyn ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out -o $$folder/in/ref.v --findings $$folder/findings.txt $(2) \
+	$(SYNTH_REFERENCE) --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out -o $$folder/in/ref.v --findings $$folder/findings.txt $(2) \
 		> $$folder/ref.log 2>&1 || { tail -20 $$folder/ref.log; exit 1; }; \
 	sed -e '/^    scan_out,$$/d' -e 's/^    scan_out);$$/    );/' -e 's/^ output \[7:0\] scan_out;/ wire [7:0] scan_out;/' \
 		$(3) > $$folder/in/net.v; \
@@ -47,5 +47,5 @@ define EQUIVALENCE_JOB
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; } > $$folder/job.yaml; \
 	echo "equivalence: $(3) against the RTL"; \
-	cd $$folder && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	cd $$folder; status=0; $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || status=$$?; tail -5 run.log; exit $$status
 endef
