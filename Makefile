@@ -59,7 +59,7 @@ build/tile/synth.v: build/tile/stamps/synth
 		SYNTH_MACRO_LIBS= SYNTH_BLACKBOXES= SYNTH_KEEP_MIN_SIZE=$(KEEP_MIN_SIZE) \
 		$(call SYNTHESIZE,build/tile) > build/tile/logs/synth.log 2>&1 \
 		|| { tail -40 build/tile/logs/synth.log; exit 1; }
-	@grep -h -E "FLOW-040" build/tile/logs/synth.log || true
+	@$(call SYNTH_SUMMARY,build/tile/logs/synth.log)
 
 TILE_FLOW := $(FLOW_COMMON) flow/tile.tcl constraints/tile_func.sdc
 
@@ -118,7 +118,7 @@ build/array_top/synth.v: build/array_top/stamps/synth
 		SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" SYNTH_BLACKBOXES=tile SYNTH_KEEP_MIN_SIZE=$(KEEP_MIN_SIZE) \
 		$(call SYNTHESIZE,build/array_top) > build/array_top/logs/synth.log 2>&1 \
 		|| { tail -40 build/array_top/logs/synth.log; exit 1; }
-	@grep -h -E "FLOW-040" build/array_top/logs/synth.log || true
+	@$(call SYNTH_SUMMARY,build/array_top/logs/synth.log)
 
 TOP_FLOW := $(FLOW_COMMON) flow/array_top.tcl constraints/array_top_func.sdc build/tile/views/tile.lef
 
