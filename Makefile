@@ -35,7 +35,7 @@ FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
 .PHONY: FORCE all synth floorplan place tile-synth tile-floorplan tile-place \
 	array_top-synth array_top-floorplan array_top-place check-floorplan check-floorplan-top \
-	check-floorplan-test tile-eqcheck tile-pictures ci-flow ci clean-flow
+	check-floorplan-test tile-eqcheck tile-pictures ci-flow ci ci-early clean-flow
 FORCE:
 
 all: place
@@ -166,6 +166,12 @@ check-floorplan-test: build/tile/place.odb
 ci-flow: tile-place check-floorplan check-floorplan-test tile-eqcheck
 
 ci: ci-flow
+
+# Sign-off's early run on each level: constraints, exceptions and taps, on the
+# placed tile and on the top's synthesized netlist
+ci-early: build/tile/place.odb build/array_top/synth.v
+	signoff run signoff/tile.toml --early build/tile/place.def
+	signoff run signoff/array_top.toml --early build/array_top/synth.v
 
 clean-flow:
 	rm -rf build/tile build/array_top
