@@ -23,14 +23,14 @@ set edge_margin 1.08
 set sram_halo 1.08
 set tap_distance 25
 
-# Instances, found by cell; the first number in a name is the tile or bank
+# Macros are found by cell, and the first number in a name is the tile or bank
 set tile_cell tile
 set data_bank_cell fakeram_256x64
 set code_bank_cell fakeram_256x128
 
-# Power grid (um): M7 straps over each tile column, with the tile's own
-# supply columns, and at the same pitch over the strips. An M8 and M9 mesh
-# with each net's straps 50 um apart, half a pitch from the other net's
+# Power grid (um). M7 straps cross each tile column at the tile's own supply
+# columns, and the strips at the same pitch. The M8 and M9 mesh has each
+# net's straps 50 um apart, half a pitch from the other net's.
 set m7_width 0.544
 set mesh_width 1.6
 set mesh_pitch 50.0
@@ -45,5 +45,7 @@ set place_density 0.60
 # Paths through the tiles are untimed until the tile has a timing view, so
 # unconstrained endpoints do not stop the flow here yet
 set macros_timed 0
+
+# Scan: 40 chains at the top's pins, none mixing clk and rp_clk flops
 set scan_chains 40
 set chain_limit 1600

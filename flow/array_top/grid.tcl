@@ -52,8 +52,8 @@ set half [expr {$mesh_pitch / 2}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$half - $mesh_width}] -pitch $mesh_pitch -offset $half
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$half - $mesh_width}] -pitch $mesh_pitch -offset $half
 
-# Vias. Cuts of V6 and V8 stand wider apart than pdngen places them by default,
-# which the kit's spacing rules refuse.
+# Vias. V6 and V8 cuts take wider pitches than pdngen's own, which the kit's
+# spacing rules refuse.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
