@@ -321,6 +321,33 @@ module array_tb;
     u_e1_dn.flush();
   endtask
 
+  task automatic hold_receivers(input bit hold);
+    int gap;
+    gap = hold ? 1000000 : 0;
+    u_w0_sn.pop_gap = gap;
+    u_w0_dn.pop_gap = gap;
+    u_w1_sn.pop_gap = gap;
+    u_w1_dn.pop_gap = gap;
+    u_e0_sn.pop_gap = gap;
+    u_e0_dn.pop_gap = gap;
+    u_e1_sn.pop_gap = gap;
+    u_e1_dn.pop_gap = gap;
+  endtask
+
+  task automatic wait_link_resets(input logic level);
+    int waited;
+    waited = 0;
+    while ((w0_rst_n !== level || w1_rst_n !== level || e0_rst_n !== level || e1_rst_n !== level) &&
+           waited < 64) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 64) begin
+      $display("ERROR link resets not %b 64 cycles after rst_n changed", level);
+      errors++;
+    end
+  endtask
+
   task automatic link_allow_extra(input int link, input bit allow);
     case (link)
       0: u_w0_sn.extra_allowed = allow;
@@ -767,8 +794,19 @@ module array_tb;
     end
     wait_links_drained(2000);
 
-    // an access raised while the core side is in reset: refused, or served once the reset ends
+    // links backed up at the reset: the receivers stop taking words, so the relays and tiles on
+    // the way fill, and none of those words may come out after the reset
+    start_traffic();
+    repeat (200) @(posedge clk);
+    hold_receivers(1'b1);
+    repeat (100) @(posedge clk);
+    traffic_on = 1'b0;
     rst_n = 1'b0;
+    wait_link_resets(1'b0);
+    flush_links();
+    hold_receivers(1'b0);
+
+    // an access raised while the core side is in reset: refused, or served once the reset ends
     repeat (6) @(posedge rp_clk);
     access_done = 1'b0;
     fork
@@ -800,6 +838,29 @@ module array_tb;
     repeat (400) @(posedge clk);
     traffic_on = 1'b0;
     wait_links_drained(2000);
+
+    // the core reset falls at every point of a read's way: rp_err, or the right word
+    for (int step = 0; step < 24; step++) begin
+      fork
+        host.access(1'b0, data_rp_address(3, 6), '0, data, err, result);
+        begin
+          wait (rp_req === 1'b1);
+          #(0.7 + 1.9 * step);
+          rst_n = 1'b0;
+        end
+      join
+      $display("core reset %0.1f ns into a read: result %0d, rp_err %b, data %08h", 0.7 + 1.9 * step,
+               result, err, data);
+      if (result != 0 || (err !== 1'b1 && data !== data_pattern(3, 6))) begin
+        $display("ERROR read across a core reset %0.1f ns into it gave %08h with rp_err %b",
+                 0.7 + 1.9 * step, data, err);
+        errors++;
+      end
+      repeat (RESET_CYCLES) @(posedge clk);
+      rst_n = 1'b1;
+      wait_link_resets(1'b1);
+      host.check(data_rp_address(3, 6), data_pattern(3, 6));
+    end
     host.check(16'h4000, 32'd0);
   endtask
 
