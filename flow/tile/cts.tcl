@@ -14,7 +14,7 @@ foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 read_db $build/place.odb
-read_sdc $func_sdc
+read_constraints $func_sdc
 source $rc_script
 set_dont_use $dont_use
 file mkdir $build/reports
@@ -59,9 +59,18 @@ set_cts_config -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 clock_tree_synthesis -max_skew 50
 report_cts -out_file $build/reports/cts_tree.txt
 
+# Test control nets. Case analysis holds scan_en and scan_mode constant in
+# every mode, so the timer sees no edge on their trees and repair leaves
+# them as placement built them, yet sign-off still holds them to the slew
+# limit. They are repaired here with the case analysis lifted, which the SDC
+# below puts back.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

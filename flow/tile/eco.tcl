@@ -14,7 +14,7 @@ foreach lib $fast_libs {
 }
 read_db $build/route.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_constraints $func_sdc
 source $rc_script
 set_dont_use $dont_use
 file mkdir $build/reports

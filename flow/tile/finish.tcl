@@ -13,7 +13,7 @@ foreach lib $fast_libs {
 }
 read_db $build/eco.odb
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_constraints $func_sdc
 source $rc_script
 file mkdir $build/reports
 

@@ -20,11 +20,13 @@ proc report_stage {stage} {
     }
 
     set cells 0
+    set area 0.0
     set slvt 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] ne "CORE"} continue
         incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
         if {[string match *_SL [$master getName]]} {
             incr slvt
         }
@@ -34,7 +36,7 @@ proc report_stage {stage} {
     puts [format "%s: setup %.1f ps at SS (TNS %.1f), hold %.1f ps (TNS %.1f)" $stage $setup $setup_total $hold $hold_total]
     puts [format "%s: clock latency %.1f to %.1f ps at SS, skew %.1f ps; at FF skew %.1f ps" $stage $early $late $skew \
         [lindex [dict get $latency fast] 2]]
-    puts [format "%s: %d cells, SLVT %.1f%%" $stage $cells [expr {100.0 * $slvt / $cells}]]
+    puts [format "%s: %d cells, %.1f um2, SLVT %.1f%%" $stage $cells $area [expr {100.0 * $slvt / $cells}]]
 
     set paths $::build/reports/${stage}_paths.txt
     report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} > $paths

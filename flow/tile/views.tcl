@@ -28,7 +28,7 @@ close $source
 close $target
 
 set ::clock_tree_built 1
-read_sdc $sdc
+read_constraints $sdc
 read_spef $build/final.spef
 
 write_timing_model -library_name tile_$corner $build/views/tile_$corner.lib
