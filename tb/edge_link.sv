@@ -20,23 +20,23 @@ module edge_link (
 
   // Sending side
   logic [31:0] send_queue [$];
-  int credits;
-  int sent_total;
-  int sent_window;
+  int credits = CREDITS;
+  int sent_total = 0;
+  int sent_window = 0;
 
-  // Receiving side
+  // Receiving side. Settings start with their declarations, so a bench may change them at time 0
   logic [31:0] buffer [$];
   logic [31:0] expect_data [$];
   logic [31:0] expect_mask [$];
   logic [31:0] unlisted [$];
-  int received_total;
-  int received_window;
-  int checked;
-  int errors;
-  int pop_gap;
-  int pop_wait;
-  bit extra_allowed;
-  bit keep_unlisted;
+  int received_total = 0;
+  int received_window = 0;
+  int checked = 0;
+  int errors = 0;
+  int pop_gap = 0;
+  int pop_wait = 0;
+  bit extra_allowed = 1'b0;
+  bit keep_unlisted = 1'b0;
 
   string name;
 
@@ -65,17 +65,6 @@ module edge_link (
     in_data = '0;
     in_valid = 1'b0;
     out_credit = 1'b0;
-    credits = CREDITS;
-    sent_total = 0;
-    sent_window = 0;
-    received_total = 0;
-    received_window = 0;
-    checked = 0;
-    errors = 0;
-    pop_gap = 0;
-    pop_wait = 0;
-    extra_allowed = 1'b0;
-    keep_unlisted = 1'b0;
   end
 
   // Sender toward the array

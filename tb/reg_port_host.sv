@@ -17,12 +17,12 @@ module reg_port_host (
   localparam int ACK_TIMEOUT = 400;
   localparam int RESET_SETTLE = 3;
 
-  phase_e phase;
-  bit armed;
-  bit drop_on_reset;
-  int errors;
-  int accesses;
-  int settle;
+  phase_e phase = IDLE;
+  bit armed = 1'b0;
+  bit drop_on_reset = 1'b0;
+  int errors = 0;
+  int accesses = 0;
+  int settle = 0;
   bit trace;
 
   initial begin
@@ -31,12 +31,6 @@ module reg_port_host (
     rp_we = 1'b0;
     rp_addr = '0;
     rp_wdata = '0;
-    phase = IDLE;
-    armed = 1'b0;
-    drop_on_reset = 1'b0;
-    errors = 0;
-    accesses = 0;
-    settle = 0;
   end
 
   // Acknowledge only while asked, and never in reset
