@@ -1499,7 +1499,8 @@ module core_tb;
   endtask
 
   // A load reply that cannot move on at once is held in MEM: a load to a full
-  // port, and a load whose reply meets an FPU result at the write port
+  // port, and a load whose reply meets an FPU result at the write port. Then
+  // port writes right behind loads to the same port.
   task automatic test_load_wait();
     int ran;
     clear_code();
@@ -1515,6 +1516,10 @@ module core_tb;
     emit(load(3'b010, 7, 0, 264));
     emit(add(28, 7, 5));
     emit(add(28, 6, 0));
+    emit(load(3'b010, 28, 0, 268));
+    emit(addi(28, 0, 5));
+    emit(load(3'b010, 30, 0, 272));
+    emit(addi(30, 0, 6));
     emit(ECALL);
     quiet_models();
     sink_percent[0] = 0;
