@@ -353,8 +353,8 @@ Cycle counts
 ------------
 
 These are the counts that the reference model and the testbenches rely on,
-with no other stall present. ``core_tb`` measures all of them but the two
-rows on ALU results.
+with no other stall present. ``core_tb`` measures all of them but the ALU
+result to its port.
 
 .. list-table::
    :header-rows: 1
