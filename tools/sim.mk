@@ -1,6 +1,7 @@
 # Four-state runs of the benches in poppy; mk/bench.mk gives the source lists and runs
 
-POPPY = poppy sim
+POPPY_THREADS ?= 2
+POPPY = poppy sim --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS)
 POPPY_SEED ?= 1
 POPPY_BUILD := $(BENCH_BUILD)/poppy
 
