@@ -62,8 +62,8 @@ module array_tb;
   logic        rp_err;
   logic        scan_en;
   logic        scan_mode;
-  logic [39:0] scan_in;
-  logic [39:0] scan_out;
+  logic [64:0] scan_in;
+  logic [64:0] scan_out;
   logic        bist_mode;
   logic        bist_done;
   logic        bist_fail;
@@ -598,7 +598,6 @@ module array_tb;
     join_none
   endtask
 
-  // ------------------------------------------------------------------
   // reg_port: every region of the address map
   task automatic run_reg_port();
     logic [31:0] value;
@@ -703,7 +702,6 @@ module array_tb;
     host.check(16'h4000, 32'h0000_2000);
   endtask
 
-  // ------------------------------------------------------------------
   // reset_core: rst_n alone in mid-traffic
   task automatic run_reset_core();
     logic [31:0] data;
@@ -864,7 +862,6 @@ module array_tb;
     host.check(16'h4000, 32'd0);
   endtask
 
-  // ------------------------------------------------------------------
   // reset_rp: rp_rst_n alone in mid-access, core traffic running on
   task automatic run_reset_rp();
     logic [31:0] data;
@@ -920,7 +917,8 @@ module array_tb;
         if (write_done_clean && data !== write_value) begin
           $display("ERROR write acknowledged across the port reset was lost: %08h", data);
           errors++;
-        end else if (data !== write_value && data !== data_pattern(4, 12) && data !== (32'h7700_0000 | (i - 1))) begin
+        end else if (data !== write_value && data !== data_pattern(4, 12) &&
+                     data !== (32'h7700_0000 | (i - 1))) begin
           $display("ERROR write across the port reset left %08h", data);
           errors++;
         end
@@ -933,7 +931,6 @@ module array_tb;
     host.check(16'h4000, 32'd0);
   endtask
 
-  // ------------------------------------------------------------------
   // bist: March C- over every SRAM from the good models
   task automatic run_bist();
     int waited;
@@ -969,7 +966,6 @@ module array_tb;
     host.check(code_rp_address(1, 513), 32'h2468_ACE0);
   endtask
 
-  // ------------------------------------------------------------------
   // Runs from vector files
   logic [47:0] load_words [LOAD_MAX];
   logic [47:0] start_words [START_MAX];
@@ -1063,7 +1059,7 @@ module array_tb;
       end
     end
 
-    // a streaming run lists only the words it is sure of, so later words on those links are not compared
+    // a streaming run lists only the words it is sure of, so later words on its links pass unchecked
     for (int link = 0; link < 8; link++) begin
       link_allow_extra(link, window_length != 0 && edge_used_out[link]);
     end
@@ -1157,7 +1153,6 @@ module array_tb;
     $display("FIGURE power_to_ns %0d", longint'(to_ns));
   endtask
 
-  // ------------------------------------------------------------------
   initial begin : main
     string folder;
     rst_n = 1'b0;
