@@ -220,9 +220,9 @@ EX. Pushes leave in program order, FPU results included: a write to a port by
 a later instruction waits until every earlier FPU operation that writes the
 same port has pushed. The port read path, from the FIFO head through the
 bypass mux and the ALU into the EX result register, is the design's critical
-path. The processor input FIFOs hold 4 words and the output FIFOs 6, since
-the core reserves output space when an FPU operation issues, four cycles
-before its result pushes.
+path. The processor FIFOs are 4 words deep. The core holds up to four FPU
+results for each of x28 and x29 beyond the output FIFO's free space, since a
+result pushes four cycles after its operation issues.
 
 A block command written to x31 has this form:
 

@@ -19,8 +19,6 @@ from .image import (
 
 LINK_DEPTH = 4
 PORT_DEPTH = 4
-# output FIFOs hold two more words, for the FPU results reserved at issue
-PORT_OUT_EXTRA = 2
 BLOCK_BUFFER_WORDS = 8
 COMMAND_DEPTH = 2
 COMPLETION_DEPTH = 2
@@ -359,7 +357,7 @@ class Tile:
         self.core_pc = 0
         self.router_pc = 0
         self.processor_in = [port_fifo(f"t{number} p{i} in", port_depth) for i in range(2)]
-        self.processor_out = [port_fifo(f"t{number} p{i} out", port_depth + PORT_OUT_EXTRA) for i in range(2)]
+        self.processor_out = [port_fifo(f"t{number} p{i} out", port_depth) for i in range(2)]
         self.link_in = {}
         self.link_out = {}
         self.instruction_store = LocalStore(array.code[self.y])

@@ -14,9 +14,8 @@ DIVIDE_CYCLES = 12
 BRANCH_PENALTY = 2
 PORTS = (28, 29, 30, 31)
 
-# Results the core holds beyond its output FIFO space: none, since it reserves
-# that space when an FPU operation issues
-RESULT_SLOTS = 0
+# Extra results the core can hold for a port beyond its FIFO's free entries
+RESULT_SLOTS = FPU_LATENCY
 
 FP_BINARY = {0x00: "fadd", 0x04: "fsub", 0x08: "fmul", 0x0C: "fdiv"}
 FP_FIXED = {

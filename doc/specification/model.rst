@@ -290,10 +290,12 @@ cycles after that, so each core primes 9 words where 8 are needed. The
 kernel's comments give the argument in full. The model gives 1,000 words per
 1,000 cycles on every edge link in the window.
 
-The core reserves output FIFO space when an FPU operation that writes a port
-issues, four cycles before the result pushes. With 4-word output FIFOs the
-model gives the workload 667 words per 1,000 cycles, so the output FIFOs hold
-6 words, and the model then gives 1,000.
+The core must hold FPU results bound for a port beyond the free entries of
+the 4-word output FIFO, because the result comes four cycles after issue. In
+the model, a core that can hold two more results than the FIFO's free entries
+keeps the workload at 1,000 words per 1,000 cycles, one that holds one
+reaches 833, and one that holds none, reserving FIFO space at issue, reaches
+667. The core's port queue holds four (``RESULT_SLOTS``), as the model does.
 
 ``dyn_load`` activity
 ---------------------

@@ -9,11 +9,6 @@ package trumpeter_pkg;
   localparam int LINK_CREDITS = 4;
   localparam int PORT_FIFO_DEPTH = 4;
 
-  // The core reserves output FIFO space when an FPU operation issues, four
-  // cycles before its result pushes, so the output FIFOs need six entries to
-  // take one result per cycle.
-  localparam int PORT_OUT_FIFO_DEPTH = 6;
-
   // Array geometry
   localparam int COLUMNS = 4;
   localparam int ROWS = 2;

@@ -226,7 +226,7 @@ module sw_router
   );
 
   word_fifo #(
-    .DEPTH(PORT_OUT_FIFO_DEPTH),
+    .DEPTH(PORT_FIFO_DEPTH),
     .WIDTH(32)
   ) u_p0_out (
     .clk       (clk),
@@ -240,7 +240,7 @@ module sw_router
   );
 
   word_fifo #(
-    .DEPTH(PORT_OUT_FIFO_DEPTH),
+    .DEPTH(PORT_FIFO_DEPTH),
     .WIDTH(32)
   ) u_p1_out (
     .clk       (clk),
