@@ -62,8 +62,6 @@ module array_tb;
   logic        rp_err;
   logic        scan_en;
   logic        scan_mode;
-  logic [64:0] scan_in;
-  logic [64:0] scan_out;
   logic        bist_mode;
   logic        bist_done;
   logic        bist_fail;
@@ -147,8 +145,8 @@ module array_tb;
     .e1_rst_n         (e1_rst_n),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out),
+    .scan_in          ('0),
+    .scan_out         (),
     .bist_mode        (bist_mode),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail)
@@ -1159,7 +1157,6 @@ module array_tb;
     rp_rst_n = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
-    scan_in = '0;
     bist_mode = 1'b0;
     window = 1'b0;
     traffic_on = 1'b0;

@@ -42,7 +42,6 @@ module array_xcheck_tb;
   logic        w1_rst_n;
   logic        e0_rst_n;
   logic        e1_rst_n;
-  logic [39:0] scan_out;
   logic [7:0]  in_credit;
   logic [7:0]  out_valid;
   logic [31:0] out_data [8];
@@ -113,8 +112,8 @@ module array_xcheck_tb;
     .e1_rst_n         (e1_rst_n),
     .scan_en          (1'b0),
     .scan_mode        (1'b0),
-    .scan_in          (40'd0),
-    .scan_out         (scan_out),
+    .scan_in          ('0),
+    .scan_out         (),
     .bist_mode        (1'b0),
     .bist_done        (bist_done),
     .bist_fail        (bist_fail)
