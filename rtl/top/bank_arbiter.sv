@@ -172,15 +172,20 @@ module bank_arbiter
   logic [3:0]  merge_mask;
   logic [31:0] merge_data;
   logic [63:0] merged_row;
+  logic [31:0] merge_old;
+  logic [31:0] merged_word;
+
+  // Byte merge with fixed bit positions; a computed part-select base on the
+  // left-hand side was read differently by Yosys and lost the upper bytes
+  assign merge_old = merge_odd ? ram_rdata[63:32] : ram_rdata[31:0];
 
   always_comb begin
-    merged_row = ram_rdata;
     for (int i = 0; i < 4; i++) begin
-      if (merge_mask[i]) begin
-        merged_row[(merge_odd ? 32 : 0) + 8 * i +: 8] = merge_data[8 * i +: 8];
-      end
+      merged_word[8 * i +: 8] = merge_mask[i] ? merge_data[8 * i +: 8] : merge_old[8 * i +: 8];
     end
   end
+
+  assign merged_row = merge_odd ? {merged_word, ram_rdata[31:0]} : {ram_rdata[63:32], merged_word};
 
   // Grants: a locked write half first, the dynamic side in turn, the streams last
   always_comb begin

@@ -100,8 +100,9 @@ module refill_engine (
     ram_ce = port_read || port_merge || issue != '0;
     ram_we = port_merge;
     ram_addr = (port_read || port_merge) ? port_index[9:2] : fetch_addr[chosen][9:2];
-    ram_wdata = ram_rdata;
-    ram_wdata[port_index[1:0] * 32 +: 32] = port_wdata;
+    for (int lane = 0; lane < 4; lane++) begin
+      ram_wdata[32 * lane +: 32] = port_index[1:0] == 2'(lane) ? port_wdata : ram_rdata[32 * lane +: 32];
+    end
   end
 
   always_ff @(posedge clk) begin
