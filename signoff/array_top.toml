@@ -20,6 +20,38 @@ sdc = ["constraints/array_top_shift.sdc"]
 name = "bist"
 sdc = ["constraints/array_top_bist.sdc"]
 
+# Every other port, in every mode, with the edge links' 440 ps as the loosest
+# budget (specification, I/O budgets)
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Register port, 40% of the 10 ns rp_clk period outside the array
+[[timing.port]]
+name = "rp_*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Test pins from the chip's test controller
+[[timing.port]]
+name = "bist_*"
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # The hardened tile, from its own run
 [[macro]]
 name = "tile"

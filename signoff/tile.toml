@@ -15,26 +15,10 @@ sdc = ["constraints/tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/tile_shift.sdc"]
 
-# Neighbor links, 440 ps each way (specification, I/O budgets)
+# Every port, in every mode: the neighbor links' 440 ps is the loosest budget
+# (specification, I/O budgets), with the top's driver and load
 [[timing.port]]
-name = "e_*"
-modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "s_*"
-modes = ["func"]
-input_ns = [0.0, 0.44]
-output_ns = [0.0, 0.44]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "w_*"
-modes = ["func"]
+name = "*"
 input_ns = [0.0, 0.44]
 output_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
@@ -43,7 +27,6 @@ load_ff = 10
 # Memory network ports at the N edge, 560 ps
 [[timing.port]]
 name = "n_*"
-modes = ["func"]
 input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
@@ -51,7 +34,6 @@ load_ff = 10
 
 [[timing.port]]
 name = "ctl_*"
-modes = ["func"]
 input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
@@ -59,7 +41,21 @@ load_ff = 10
 
 [[timing.port]]
 name = "tile_*"
-modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The synchronized reset and the scan wiring come from the top's N strip
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
 input_ns = [0.0, 0.56]
 output_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
