@@ -170,9 +170,10 @@ Array top ports
      - scan shift enable and test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 40
+     - 65
      - W
-     - scan chains
+     - scan chains: 64 that each carry one tile chain and part of the top's
+       ``clk`` flops, and one for the ``rp_clk`` flops
    * - ``bist_mode``
      - in
      - 1

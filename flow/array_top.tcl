@@ -46,6 +46,8 @@ set place_density 0.60
 # unconstrained endpoints do not stop the flow here yet
 set macros_timed 0
 
-# Scan: 40 chains at the top's pins, none mixing clk and rp_clk flops
-set scan_chains 40
+# Scan: one chain for each of the 64 tile chains, which the top's own clk flops
+# extend behind a lockup latch, and one for the rp_clk flops, so no chain mixes
+# clock domains and none passes 1,600 flops
+set scan_chains 65
 set chain_limit 1600

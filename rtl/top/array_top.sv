@@ -75,8 +75,8 @@ module array_top
   // test
   input  logic         scan_en,
   input  logic         scan_mode,
-  input  logic [39:0]  scan_in,
-  output logic [39:0]  scan_out,
+  input  logic [64:0]  scan_in,
+  output logic [64:0]  scan_out,
   input  logic         bist_mode,
   output logic         bist_done,
   output logic         bist_fail
