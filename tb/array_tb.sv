@@ -22,8 +22,10 @@ module array_tb;
   localparam int PASS_WORD = 100;
   localparam logic [31:0] PASS_INSTRUCTION = (32'(SN_W) << 3) | (32'(SN_E) << 9) | (32'(PASS_WORD) << 18);
 
-  // Reply headers from a bank to an edge: source and column are not compared
-  localparam logic [31:0] REPLY_MASK = 32'hC07F_FFFF;
+  // rp_clk period. A port that has not yet seen a reset of the other side may still finish an
+  // access within three rp_clk edges of the reset, as rp_ack may after rp_rst_n falls.
+  localparam realtime RP_PERIOD_NS = 9.974;
+  localparam realtime RESET_SEEN_NS = 3 * RP_PERIOD_NS;
 
   // Clocks
   real period_ns;
@@ -434,11 +436,13 @@ module array_tb;
     endcase
   endfunction
 
-  function automatic logic [31:0] edge_reply(input int link, input logic [3:0] operation,
+  // Replies name their bank as source, and the edge's column
+  function automatic logic [31:0] edge_reply(input int link, input int bank, input logic [3:0] operation,
                                              input int length, input int parameter_value);
-    logic [1:0] kind;
-    kind = (link < 4) ? DEST_WEST : DEST_EAST;
-    return header(kind, 0, (link % 4) / 2, 0, operation, length, parameter_value);
+    if (link < 4) begin
+      return header(DEST_WEST, 0, (link % 4) / 2, bank, operation, length, parameter_value);
+    end
+    return header(DEST_EAST, 3, (link % 4) / 2, bank, operation, length, parameter_value);
   endfunction
 
   // Reset of both domains at the start
@@ -556,7 +560,7 @@ module array_tb;
     while (traffic_on) begin
       bank = (dma_loads[link] * 3 + link) % 8;
       word = (dma_loads[link] * 5 + link) % 16;
-      link_expect(link, edge_reply(link, OP_LOAD_REPLY, 1, 0), REPLY_MASK);
+      link_expect(link, edge_reply(link, bank, OP_LOAD_REPLY, 1, 0), '1);
       link_expect(link, data_pattern(bank, word), '1);
       link_send(link, header(DEST_BANK, bank % 4, bank / 4, edge_source(link), OP_LOAD, 1, 0));
       link_send(link, data_byte_address(bank, word));
@@ -697,7 +701,33 @@ module array_tb;
       host.check_error(1'b1, unmapped[i]);
       host.check(data_rp_address(i % 8, 1), data_pattern(i % 8, 1));
     end
+
+    // accesses the map refuses, leaving the registers as they were
+    for (int tile = 0; tile < TILES; tile += 3) begin
+      for (int register = 0; register < 4; register++) begin
+        host.check_error(1'b0, control_address(tile, 4'(register)));
+      end
+      host.check_error(1'b1, control_address(tile, 4'd4));
+      host.check_error(1'b1, control_address(tile, 4'd15));
+    end
+    for (int bank = 0; bank < 8; bank += 7) begin
+      host.check_error(1'b1, stream_address(bank, 6));
+      host.check_error(1'b1, stream_address(bank, 7));
+      host.check_error(1'b0, stream_address(bank, 8));
+      host.check_error(1'b1, stream_address(bank, 15));
+      host.check(stream_address(bank, 6), 32'd0);
+      host.check(stream_address(bank, 7), 32'd0);
+    end
+    host.check_error(1'b1, 16'h4000);
+    host.check_error(1'b1, 16'h4001);
+
+    // bit 0 of a base or a length reads as zero
+    host.write(stream_address(3, 0), 32'h41);
+    host.check(stream_address(3, 0), 32'h40);
+    host.write(stream_address(3, 4), 32'h9);
+    host.check(stream_address(3, 4), 32'h8);
     host.check(16'h4000, 32'h0000_2000);
+    host.check(16'h4001, 32'd0);
   endtask
 
   // reset_core: rst_n alone in mid-traffic
@@ -707,6 +737,10 @@ module array_tb;
     int result;
     int waited;
     bit access_done;
+    realtime fall_time;
+    realtime release_time;
+    string outcome;
+    bit correct;
 
     preset_data();
     start_pass_through();
@@ -762,7 +796,7 @@ module array_tb;
       link_send(link, {4'(link), 28'h0FF_0001});
     end
     for (int link = 1; link < 8; link += 2) begin
-      link_expect(link, edge_reply(link, OP_LOAD_REPLY, 1, 0), REPLY_MASK);
+      link_expect(link, edge_reply(link, link, OP_LOAD_REPLY, 1, 0), '1);
       link_expect(link, data_pattern(link, 9), '1);
       link_send(link, header(DEST_BANK, link % 4, link / 4, edge_source(link), OP_LOAD, 1, 0));
       link_send(link, data_byte_address(link, 9));
@@ -802,25 +836,23 @@ module array_tb;
     flush_links();
     hold_receivers(1'b0);
 
-    // an access raised while the core side is in reset: refused, or served once the reset ends
+    // a write raised while the core side is in reset waits, and is carried out after it
     repeat (6) @(posedge rp_clk);
-    access_done = 1'b0;
     fork
-      begin
-        host.access(1'b0, data_rp_address(2, 5), '0, data, err, result);
-        access_done = 1'b1;
-      end
+      host.access(1'b1, data_rp_address(2, 5), 32'h5E70_0205, data, err, result);
       begin
         repeat (12) @(posedge rp_clk);
         #(3.1);
         rst_n = 1'b1;
+        release_time = $realtime;
       end
     join
-    if (result == 0 && err === 1'b0 && data !== data_pattern(2, 5)) begin
-      $display("ERROR read raised in the core reset gave %08h without rp_err", data);
+    if (result != 0 || err !== 1'b0 || host.ack_time < release_time) begin
+      $display("ERROR write raised in the core reset ended with rp_err %b at %0.1f ns, reset ended at %0.1f ns",
+               err, host.ack_time, release_time);
       errors++;
     end
-    host.check(data_rp_address(2, 5), data_pattern(2, 5));
+    host.check(data_rp_address(2, 5), 32'h5E70_0205);
 
     // traffic again after the reset
     for (int link = 0; link < 8; link++) begin
@@ -835,7 +867,9 @@ module array_tb;
     traffic_on = 1'b0;
     wait_links_drained(2000);
 
-    // the core reset falls at every point of a read's way: rp_err, or the right word
+    // the core reset falls at every point of a read's way. Acknowledged before the fall, or
+    // before the port can see it: the word, or rp_err. Then in the reset: rp_err. Carried out
+    // after it: the word.
     for (int step = 0; step < 24; step++) begin
       fork
         host.access(1'b0, data_rp_address(3, 6), '0, data, err, result);
@@ -843,17 +877,35 @@ module array_tb;
           wait (rp_req === 1'b1);
           #(0.7 + 1.9 * step);
           rst_n = 1'b0;
+          fall_time = $realtime;
+          repeat (RESET_CYCLES) @(posedge clk);
+          waited = 0;
+          while (host.phase == host.REQUEST && waited < 30) begin
+            @(posedge rp_clk);
+            waited++;
+          end
+          rst_n = 1'b1;
+          release_time = $realtime;
         end
       join
-      $display("core reset %0.1f ns into a read: result %0d, rp_err %b, data %08h", 0.7 + 1.9 * step,
-               result, err, data);
-      if (result != 0 || (err !== 1'b1 && data !== data_pattern(3, 6))) begin
-        $display("ERROR read across a core reset %0.1f ns into it gave %08h with rp_err %b",
-                 0.7 + 1.9 * step, data, err);
+      correct = err === 1'b0 && data === data_pattern(3, 6);
+      if (result != 0) begin
+        outcome = "no answer";
+      end else if (host.ack_time < fall_time) begin
+        outcome = correct ? "" : "before the reset";
+      end else if (host.ack_time < fall_time + RESET_SEEN_NS) begin
+        outcome = (correct || err === 1'b1) ? "" : "as the reset fell";
+      end else if (host.ack_time < release_time) begin
+        outcome = (err === 1'b1) ? "" : "in the reset";
+      end else begin
+        outcome = correct ? "" : "after the reset";
+      end
+      $display("core reset %0.1f ns into a read: acknowledged %0.1f ns after the fall, rp_err %b, data %08h",
+               0.7 + 1.9 * step, host.ack_time - fall_time, err, data);
+      if (outcome != "") begin
+        $display("ERROR read acknowledged %s gave %08h with rp_err %b", outcome, data, err);
         errors++;
       end
-      repeat (RESET_CYCLES) @(posedge clk);
-      rst_n = 1'b1;
       wait_link_resets(1'b1);
       host.check(data_rp_address(3, 6), data_pattern(3, 6));
     end
@@ -866,14 +918,17 @@ module array_tb;
     logic err;
     int result;
     bit write_done_clean;
+    bit correct;
     logic [31:0] write_value;
-    real offsets [6] = '{3.0, 9.0, 14.0, 21.0, 28.0, 36.0};
+    realtime fall_time;
+    realtime offsets [6] = '{3.0, 9.0, 14.0, 21.0, 28.0, 36.0};
 
     preset_data();
     start_pass_through();
     start_traffic();
     repeat (200) @(posedge clk);
 
+    // reads, then writes; the host holds its request through the reset, or drops it with the port
     foreach (offsets[i]) begin
       host.drop_on_reset = (i % 2 == 1);
       write_value = 32'h7700_0000 | i;
@@ -889,21 +944,23 @@ module array_tb;
           wait (rp_req === 1'b1);
           #(offsets[i]);
           rp_rst_n = 1'b0;
+          fall_time = $realtime;
           repeat (RP_RESET_CYCLES) @(posedge rp_clk);
           #(2.3);
           rp_rst_n = 1'b1;
         end
       join
+      $display("port reset %0.1f ns into a %s, request %s: result %0d, acknowledged %0.1f ns after the fall, rp_err %b",
+               offsets[i], i < 4 ? "read" : "write", host.drop_on_reset ? "dropped" : "held", result,
+               host.ack_time - fall_time, err);
 
-      $display("port reset %0d, %0.1f ns into a %s access held %0s: result %0d, rp_err %b, data %08h", i,
-               offsets[i], i < 4 ? "read" : "write", host.drop_on_reset ? "no" : "yes", result, err, data);
-
-      // held access: rp_err, or served in full once the port is out of reset
-      if (result == 0 && err !== 1'b1) begin
-        if (err !== 1'b0 || (i < 4 && data !== data_pattern(1, 10))) begin
-          $display("ERROR access %0d across the port reset gave %08h with rp_err %b", i, data, err);
-          errors++;
-        end
+      // acknowledged before the fall: done; as it fell: done or rp_err; held through it: rp_err
+      correct = err === 1'b0 && (i >= 4 || data === data_pattern(1, 10));
+      if (result == 1 || (result == 0 && host.ack_time < fall_time && !correct) ||
+          (result == 0 && host.ack_time < fall_time + RESET_SEEN_NS && !correct && err !== 1'b1) ||
+          (result == 0 && host.ack_time >= fall_time + RESET_SEEN_NS && err !== 1'b1)) begin
+        $display("ERROR access across the port reset gave %08h with rp_err %b", data, err);
+        errors++;
       end
       write_done_clean = (i >= 4 && result == 0 && err === 1'b0);
       host.drop_on_reset = 1'b0;
@@ -937,25 +994,57 @@ module array_tb;
       errors++;
     end
     host.write(data_rp_address(0, 0), 32'h0BAD_F00D);
+    host.write(code_rp_address(1, 7), 32'h0BAD_C0DE);
+    // bist_mode rises just after an edge, and bist_done is sampled just after each edge
     @(posedge clk);
-    bist_mode <= 1'b1;
+    #0.1;
+    bist_mode = 1'b1;
     waited = 0;
     while (bist_done !== 1'b1 && waited < 200000) begin
       @(posedge clk);
+      #0.1;
       waited++;
+
+      // the port refuses bank accesses while BIST owns the SRAMs
+      if (waited == 100) begin
+        fork
+          begin
+            host.check_error(1'b0, data_rp_address(6, 3));
+            host.check_error(1'b1, code_rp_address(0, 9));
+            host.check(16'h4001, 32'd0);
+          end
+        join_none
+      end
     end
+
     $display("BIST took %0d cycles", waited);
     if (bist_done !== 1'b1) begin
       $display("ERROR BIST not done after %0d cycles", waited);
       errors++;
-    end else if (bist_fail !== 1'b0) begin
-      $display("ERROR BIST failed on good SRAM models");
+    end else if (waited != 2567) begin
+      $display("ERROR bist_done rose %0d cycles after bist_mode, not 2,567", waited);
+      errors++;
+    end
+    if (bist_fail !== 1'b0) begin
+      $display("ERROR bist_fail %b on good SRAM models", bist_fail);
       errors++;
     end
     host.check(16'h4001, 32'h0000_0001);
     @(posedge clk);
     bist_mode <= 1'b0;
     repeat (16) @(posedge clk);
+
+    // the result holds after bist_mode falls, and every SRAM holds zeros
+    if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
+      $display("ERROR after bist_mode fell bist_done %b bist_fail %b", bist_done, bist_fail);
+      errors++;
+    end
+    host.check(16'h4001, 32'h0000_0001);
+    host.check(data_rp_address(0, 0), 32'd0);
+    host.check(data_rp_address(6, 3), 32'd0);
+    host.check(data_rp_address(7, 511), 32'd0);
+    host.check(code_rp_address(1, 7), 32'd0);
+    host.check(code_rp_address(0, 9), 32'd0);
 
     // the banks serve the port again
     host.write(data_rp_address(7, 300), 32'h1357_9BDF);

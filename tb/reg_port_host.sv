@@ -17,6 +17,10 @@ module reg_port_host (
   localparam int ACK_TIMEOUT = 400;
   localparam int RESET_SETTLE = 3;
 
+  // The host acts and samples this long after each rp_clk edge, once the port's outputs have
+  // settled, so every simulator orders it the same way against the port
+  localparam realtime SKEW_NS = 0.1;
+
   phase_e phase = IDLE;
   bit armed = 1'b0;
   bit drop_on_reset = 1'b0;
@@ -24,6 +28,8 @@ module reg_port_host (
   int accesses = 0;
   int settle = 0;
   bit trace;
+  realtime request_time;
+  realtime ack_time;
 
   initial begin
     trace = $test$plusargs("trace");
@@ -59,20 +65,24 @@ module reg_port_host (
     err = 1'bx;
     result = 0;
     @(posedge rp_clk);
-    rp_req <= 1'b1;
-    rp_we <= we;
-    rp_addr <= addr;
-    rp_wdata <= wdata;
+    request_time = $realtime;
+    #(SKEW_NS);
+    rp_req = 1'b1;
+    rp_we = we;
+    rp_addr = addr;
+    rp_wdata = wdata;
     phase = REQUEST;
     accesses = accesses + 1;
 
-    // wait for the acknowledge
+    // wait for the acknowledge; ack_time is the edge that raised it
     waited = 0;
     do begin
       @(posedge rp_clk);
+      ack_time = $realtime;
+      #(SKEW_NS);
       waited = waited + 1;
       if (drop_on_reset && rp_rst_n !== 1'b1) begin
-        rp_req <= 1'b0;
+        rp_req = 1'b0;
         phase = IDLE;
         result = 2;
         return;
@@ -81,26 +91,32 @@ module reg_port_host (
     if (rp_ack !== 1'b1) begin
       $display("ERROR register port: no rp_ack for %s %04h", we ? "write" : "read", addr);
       errors = errors + 1;
-      rp_req <= 1'b0;
+      rp_req = 1'b0;
       phase = IDLE;
       result = 1;
       return;
     end
     rdata = rp_rdata;
     err = rp_err;
+    if ((we || err !== 1'b0) && rdata !== '0) begin
+      $display("ERROR register port: %s %04h with rp_err %b returned data %08h", we ? "write" : "read",
+               addr, err, rdata);
+      errors = errors + 1;
+    end
     if (trace) begin
       $display("%0t rp %s %04h %08h -> %08h err %b after %0d", $realtime, we ? "write" : "read", addr,
                wdata, rdata, err, waited);
     end
 
     // release; address and data change so that a late sample shows
-    rp_req <= 1'b0;
-    rp_addr <= ~addr;
-    rp_wdata <= ~wdata;
+    rp_req = 1'b0;
+    rp_addr = ~addr;
+    rp_wdata = ~wdata;
     phase = RELEASE;
     waited = 0;
     do begin
       @(posedge rp_clk);
+      #(SKEW_NS);
       waited = waited + 1;
     end while (rp_ack !== 1'b0 && waited < ACK_TIMEOUT);
     if (rp_ack !== 1'b0) begin
