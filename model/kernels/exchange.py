@@ -131,6 +131,7 @@ def case_stores(program, tile):
     program.li(6, data_byte_address(tile, STORE_WORD))
     program.li(5, 0x11223344)
     program.sw(5, 0, 6)
+    program.sw(0, 4, 6)
     program.li(7, 0xA5)
     program.sb(7, 1, 6)
     program.sb(7, 7, 6)
