@@ -52,6 +52,12 @@ output_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Power from the workload's steady-state window, which the bench prints
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # The hardened tile, from its own run
 [[macro]]
 name = "tile"

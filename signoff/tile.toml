@@ -61,6 +61,12 @@ output_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Power from the array workload's steady-state window, which the bench prints
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
 # Scan is added after synthesis and checked by the project's own shift simulation
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -76,3 +82,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# The tile-level bench for FPU, ISA and network corners, with the memory side played by the bench
+[[extra_bench]]
+top = "tile_tb"
+files = ["tb/edge_link.sv", "tb/tile_tb.sv"]
+plusargs = ["+test=alu", "+test=memory", "+test=fpu_arith", "+test=fpu_misc", "+test=fpu_divsqrt", "+test=network", "+test=fault"]
