@@ -165,7 +165,8 @@ check-floorplan-test: build/tile/place.odb
 # equivalence of the placed netlist
 ci-flow: tile-place check-floorplan check-floorplan-test tile-eqcheck
 
-ci: ci-flow
+# The README's test command
+ci: ci-signoff ci-flow ci-early unit
 
 # Sign-off's early run on each level: constraints, exceptions and taps, on the
 # placed tile and on the top's synthesized netlist

@@ -21,4 +21,4 @@ vectors-check:
 model-test:
 	python3 -m unittest discover -s model/tests -t .
 
-ci: model-test
+ci: model-test vectors-check

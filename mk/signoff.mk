@@ -1,0 +1,12 @@
+# The sign-off command's checks that CI runs on every landing, each level with
+# its own output folder
+
+SIGNOFF_JOBS ?= 8
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci-signoff ci-signoff-tile ci-signoff-array_top
+
+ci-signoff-%:
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-$*
+
+ci-signoff: ci-signoff-tile ci-signoff-array_top
