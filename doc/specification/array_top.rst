@@ -173,7 +173,7 @@ The bank makes one access a cycle, granted in this order:
 #. the write half of a read-modify-write whose read was granted in the
    previous cycle (parser or stream engine),
 #. the request parser and the reply sender, taking turns when both ask,
-#. the stream engine, whose write and read streams take turns.
+#. the stream engine, which asks for one of its two streams at a time.
 
 A request's access therefore waits at most two cycles: one for the write half
 of a stream's read-modify-write and one for a reply read that had the turn.
@@ -205,13 +205,17 @@ length, and a length of 0 stands for 512 words.
 
 The write stream keeps the tile's even word in a register and writes it with
 the odd word that follows as one 64-bit write, so at a word a cycle it writes
-every second cycle. If the partner has not arrived by the cycle after the even
-word was taken, and nothing is at the FIFO head, the even word is written
-alone by read-modify-write. When the partner comes, the pair is written whole,
-and the even word is counted once. A stream that stops after an odd count
-thus leaves no word outside the bank, and disabling the write stream writes a
-waiting word in the same way. The write stream takes words from the link only
-while it is enabled, so the tile stalls by credit meanwhile.
+every second cycle. The odd word normally goes to the bank straight from the
+FIFO head. If the pair write does not get the bank, the odd word is popped
+into a second register all the same, and the pair is written from the two
+registers in a later cycle, while the next even word is taken. If the partner
+has not arrived by the cycle after the even word was taken, and nothing is at
+the FIFO head, the even word is written alone by read-modify-write. When the
+partner comes, the pair is written whole, and the even word is counted once. A
+stream that stops after an odd count thus leaves no word outside the bank, and
+disabling the write stream writes a waiting word in the same way. The write
+stream takes words from the link only while it is enabled, so the tile stalls
+by credit meanwhile.
 
 The read stream reads a pair every second cycle and sends a word a cycle, with
 the same buffer as the reply sender. In follow mode (``RD_CTL`` bit 1) it
@@ -221,8 +225,26 @@ count is zero and reads single words where only one is written, and the
 writer waits while the region is full. The occupancy is cleared when
 ``WR_CTL`` enables the write stream.
 
-Both streams together use every cycle of the bank at a word a cycle each. A
-register write that sets an enable bit that was clear restarts that stream at
+Both streams together use every cycle of the bank at a word a cycle each, so
+neither can make up a cycle that it loses. The read stream asks first, because
+a read that waits leaves its buffer empty and costs a word on the link. A pair
+write whose odd word already waits in its register asks ahead of the read, and
+one that still takes the odd word from the FIFO head yields and moves that
+word into the register. A write denied in cycle ``t`` is then granted in
+``t + 1``, when the read that won has its row arriving and asks for nothing,
+and the write link is still popped every cycle. The two streams settle in opposite
+cycles from any start, and a stall of the tile that shifts one of them by a
+cycle costs no further word.
+
+The odd register is needed even though the bank has no cycle to spare. With
+the write's odd word only at the FIFO head, every collision costs a word, and
+in the workload the loss feeds itself: a read that waits a cycle for a credit
+meets the next pair write, the write loses, the tile's N output gets its
+credit a cycle late, the tile's routes stall for a cycle, and that delays the
+read's next credit. This repeats every seven cycles and holds every static
+link to 6 words in 7 (857 per 1,000 cycles).
+
+A register write that sets an enable bit that was clear restarts that stream at
 its region's first word and clears its count. ``RD_COUNT`` counts words sent on
 the link and ``WR_COUNT`` words written to the bank, 16 bits each.
 

@@ -4,7 +4,9 @@
 // has not come by the next cycle is written alone by read-modify-write, so no
 // word waits outside the bank. The read stream sends a ring of words to the
 // tile, reading a pair every second cycle. In follow mode it reads the write
-// region as a FIFO, by single words where only one is written.
+// region as a FIFO, by single words where only one is written. Reads go first,
+// and a pair write that loses its cycle keeps its odd word in a register and
+// goes next, so neither stream drops a link cycle to the other.
 module stream_engine (
   input  logic        clk,
   input  logic        rst,
@@ -62,6 +64,11 @@ module stream_engine (
   logic        held_valid;
   logic        held_written;
   logic [31:0] held_data;
+  logic        odd_valid;
+  logic [31:0] odd_data;
+  logic        odd_take;
+  logic        pair_written;
+  logic        even_take;
   logic        waited;
   logic        merge_write;
   logic [9:0]  fill;
@@ -87,7 +94,6 @@ module stream_engine (
   logic        tx_push;
 
   // Choice between the streams
-  logic        write_turn;
   logic        pick_write;
   logic        pick_read;
   logic        write_granted;
@@ -150,20 +156,24 @@ module stream_engine (
     .pop       (head_pop)
   );
 
-  // Write stream: hold the even word, write it with its odd partner
+  // Write stream: hold the even word, write it with its odd partner, which
+  // comes from the FIFO head or from the odd register after a lost cycle
   assign wr_address = {wr_base, 1'b0} + wr_offset;
-  assign want_pair = wr_enable && held_valid && head_valid &&
+  assign want_pair = held_valid && (odd_valid || (wr_enable && head_valid)) &&
                      (!rd_follow || 10'(fill) + (held_written ? 10'd1 : 10'd2) <= {wr_len, 1'b0} || wr_len == '0);
-  assign want_single = held_valid && !held_written && !head_valid && (waited || !wr_enable) && !merge_write &&
-                       (!rd_follow || fill < {wr_len, 1'b0} || wr_len == '0);
-  assign head_pop = (wr_enable && head_valid && !held_valid) || (write_granted && !merge_write && want_pair);
+  assign want_single = held_valid && !held_written && !odd_valid && !head_valid && (waited || !wr_enable) &&
+                       !merge_write && (!rd_follow || fill < {wr_len, 1'b0} || wr_len == '0);
+  assign pair_written = write_granted && !merge_write && want_pair;
+  assign even_take = wr_enable && head_valid && (!held_valid || (pair_written && odd_valid));
+  assign odd_take = want_pair && !odd_valid && !pair_written;
+  assign head_pop = even_take || odd_take || (pair_written && !odd_valid);
 
   // Words committed this cycle, for the counts and the FIFO fill
   always_comb begin
     wr_added = 2'd0;
     if (write_granted && merge_write) begin
       wr_added = 2'd1;
-    end else if (write_granted && want_pair) begin
+    end else if (pair_written) begin
       wr_added = held_written ? 2'd1 : 2'd2;
     end
   end
@@ -174,25 +184,38 @@ module stream_engine (
       held_written <= 1'b0;
       waited <= 1'b0;
       merge_write <= 1'b0;
+      odd_valid <= 1'b0;
       wr_offset <= '0;
     end else begin
       waited <= held_valid && !head_valid;
       merge_write <= write_granted && want_single && !merge_write;
-      if (wr_enable && head_valid && !held_valid) begin
+      if (pair_written) begin
+        wr_offset <= (10'(wr_offset) + 10'd2 == {wr_len, 1'b0}) ? 9'd0 : wr_offset + 9'd2;
+      end
+      if (even_take) begin
         held_valid <= 1'b1;
         held_written <= 1'b0;
-      end else if (write_granted && !merge_write && want_pair) begin
+      end else if (pair_written) begin
         held_valid <= 1'b0;
-        wr_offset <= (10'(wr_offset) + 10'd2 == {wr_len, 1'b0}) ? 9'd0 : wr_offset + 9'd2;
       end else if (write_granted && merge_write) begin
         held_written <= 1'b1;
+      end
+      if (odd_take) begin
+        odd_valid <= 1'b1;
+      end else if (pair_written) begin
+        odd_valid <= 1'b0;
       end
     end
   end
 
+  // A pair written from the odd register makes room for the next even word in
+  // the same cycle
   always_ff @(posedge clk) begin
-    if (wr_enable && head_valid && !held_valid) begin
+    if (even_take) begin
       held_data <= head_data;
+    end
+    if (odd_take) begin
+      odd_data <= head_data;
     end
   end
 
@@ -282,27 +305,19 @@ module stream_engine (
     .data      (buffer_data)
   );
 
-  // One bank request a cycle; the write half of a read-modify-write is granted
-  // by the arbiter without asking, the two streams otherwise take turns
-  assign pick_write = merge_write || ((want_pair || want_single) && (write_turn || !want_read));
+  // One bank request a cycle. The write half of a read-modify-write is granted
+  // by the arbiter without asking. Otherwise the read goes first, because its
+  // buffer runs dry if it waits, while a pair write that waits moves its odd
+  // word into the odd register and goes in the next cycle.
+  assign pick_write = merge_write || ((want_pair || want_single) && (odd_valid || !want_read));
   assign pick_read = !pick_write && want_read;
   assign write_granted = bank_grant && pick_write;
   assign read_granted = bank_grant && pick_read;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_turn <= 1'b1;
-    end else if (write_granted) begin
-      write_turn <= 1'b0;
-    end else if (read_granted) begin
-      write_turn <= 1'b1;
-    end
-  end
 
   assign bank_request = pick_write || pick_read;
   assign bank_write = merge_write || (pick_write && want_pair);
   assign bank_lock = pick_write && !merge_write && !want_pair && want_single;
   assign bank_row = pick_write ? wr_address[8:1] : rd_address[8:1];
-  assign bank_wdata = merge_write ? {bank_rdata[63:32], held_data} : {head_data, held_data};
+  assign bank_wdata = merge_write ? {bank_rdata[63:32], held_data} : {odd_valid ? odd_data : head_data, held_data};
 
 endmodule
