@@ -416,6 +416,15 @@ outstanding, and ``fence`` waits until all are acknowledged. Loads and stores
 pass block commands still queued in ``net_if``. Refill requests leave through
 the tile's own N port and never cross the mesh.
 
+Two program rules follow from this, and DMA blocks at the array edges keep
+them too. A bank arbiter holds only a descriptor for a block read and reads
+the bank as the reply leaves, so a program must receive the last word of a
+block read before it stores to any word of that block. Because loads and
+stores pass queued block commands, a program must pop a block write's
+completion from x31 before it loads or stores any of the words written. A load
+after the same tile's store to the same word always sees the store, since
+requests from one tile to one bank arrive in order.
+
 Data space and banks
 --------------------
 
