@@ -35,7 +35,7 @@ FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
 .PHONY: FORCE all synth floorplan place tile-synth tile-floorplan tile-place \
 	array_top-synth array_top-floorplan array_top-place check-floorplan check-floorplan-top \
-	check-floorplan-test tile-eqcheck tile-pictures ci-flow ci ci-early clean-flow
+	check-floorplan-test tile-equivalence tile-pictures ci-flow ci ci-early clean-flow
 FORCE:
 
 all: place
@@ -95,7 +95,7 @@ build/tile/views/tile.lef: build/tile/stamps/abstract
 	$(call layout,tile,abstract)
 
 # Equivalence of the placed netlist with the RTL, scan outputs aside
-tile-eqcheck: build/tile/place.odb
+tile-equivalence: build/tile/place.odb
 	@$(call EQUIVALENCE_JOB,tile,$(TILE_RTL),build/tile/place.v)
 
 tile-pictures: build/tile/place.odb
@@ -163,7 +163,7 @@ check-floorplan-test: build/tile/place.odb
 
 # What CI runs of the flow: the tile through placement, its checks and the
 # equivalence of the placed netlist
-ci-flow: tile-place check-floorplan check-floorplan-test tile-eqcheck
+ci-flow: tile-place check-floorplan check-floorplan-test tile-equivalence
 
 # The README's test command
 ci: ci-signoff ci-flow ci-early unit
