@@ -107,6 +107,7 @@ module net_if
   logic [31:0] slot_data;
   logic [3:0]  slot_mask;
   logic        slot_take;
+  logic        load_take;
 
   // Refill request
   logic        refill_pending;
@@ -207,8 +208,9 @@ module net_if
 
   // Request slot: a load waits while a load or block transfer is out, a store
   // while four stores are unacknowledged
-  assign mem_ready = !slot_valid && mem_valid &&
+  assign mem_ready = !rst && !slot_valid && mem_valid &&
                      (mem_store ? store_count != 3'd4 : !(load_outstanding || transfer_outstanding));
+  assign load_take = mem_ready && !mem_store;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,8 +232,8 @@ module net_if
   end
 
   // Refill requests, one at a time, the core's first on a tie
-  assign core_refill_ack = !refill_pending && !refill_outstanding && core_refill_req;
-  assign router_refill_ack = !refill_pending && !refill_outstanding && !core_refill_req && router_refill_req;
+  assign core_refill_ack = !rst && !refill_pending && !refill_outstanding && core_refill_req;
+  assign router_refill_ack = !rst && !refill_pending && !refill_outstanding && !core_refill_req && router_refill_req;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -255,7 +257,10 @@ module net_if
 
   // Sender: one message at a time through the output register
   assign out_free = !inj_valid || inj_ready;
-  assign command_ready = cmd_valid && !slot_valid && !load_outstanding && !transfer_outstanding &&
+
+  // A load taken in this cycle is outstanding from the next, so a command
+  // waits rather than leave beside it
+  assign command_ready = cmd_valid && !slot_valid && !load_take && !load_outstanding && !transfer_outstanding &&
                          done_free != 2'd0 &&
                          (cmd_head[31] ? {1'b0, bw_free} <= 5'(BLOCK_WORDS - 1) - 5'(cmd_head[30:28])
                                        : br_free > 4'(cmd_head[30:28]));
@@ -426,7 +431,7 @@ module net_if
   assign stores_pending = store_count != 3'd0;
 
   // Receiver: every message is taken as it arrives
-  assign ej_ready = 1'b1;
+  assign ej_ready = !rst;
   assign take_word = ej_valid;
   assign take_op = ej_data[HDR_OP_MSB:HDR_OP_LSB];
   assign take_len = ej_data[HDR_LEN_MSB:HDR_LEN_LSB];
