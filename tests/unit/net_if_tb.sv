@@ -2,6 +2,9 @@
 // router's side by a model of the network and the banks that checks every
 // request against the protocol's limits and answers it.
 module net_if_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import trumpeter_pkg::*;
 
   // Tile 6, so every bank but its own is reached over the mesh
