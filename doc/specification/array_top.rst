@@ -290,8 +290,9 @@ free.
 
 The last word is on the tile's input in cycle ``c + 20``, so the array top
 takes 20 cycles of a 16-word refill and 4 more than the 16 cycles the words
-themselves need. The tile adds the cycles from its miss to ``c`` and from the
-last word to the block's valid bit.
+themselves need. The tile adds 2 cycles from its miss to ``c`` and 2 from the
+last word to the fetch that hits, so the whole refill takes 24 cycles
+(:doc:`net_if`, Refill timing).
 
 SRAM wrappers and BIST
 ----------------------

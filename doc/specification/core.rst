@@ -165,8 +165,11 @@ A fetch that misses stalls IF, which sends bubbles into ID. IF raises
 instruction that will stop the core, and the core is not draining after a
 faulting jump. At that point the missing address is certain to be executed. The
 request names the block base (the pc rounded down to a multiple of
-``STORE_DEPTH`` words), is held until ``refill_ack``, and IF then waits for the
-fetch to hit. Start and stop withdraw a request that has not been acknowledged.
+``STORE_DEPTH`` words). It rises in the cycle of the miss itself, straight
+from the store's hit logic, and ``net_if`` can take it in that cycle. A
+request not taken at once is held in a register until ``refill_ack``. IF then
+waits for the fetch to hit. Start and stop withdraw a request that has not been
+acknowledged, and no request rises in their cycle.
 
 A fall-through fetch past the last word of a loop therefore never refills. A
 loop closed by a backward branch or ``jal`` in the block's last word never
@@ -388,7 +391,7 @@ result to its port.
    * - ALU result to its port
      - pushed at the end of its EX cycle
    * - refill
-     - ``refill_req`` rises in the cycle after the first miss on the retiring
+     - ``refill_req`` rises in the cycle of the first miss on the retiring
        path; the fetch proceeds in the cycle the block becomes valid
 
 Local store
@@ -423,7 +426,7 @@ as ``u_istore`` for the core and ``u_rstore`` for the static router.
    * - ``fill_valid``, ``fill_data[31:0]``
      - in
      - one word per pulse, in address order from the base, from the cycle
-       after ``fill_start``
+       of ``fill_start`` on
    * - ``fill_active``
      - out
      - high from the cycle after ``fill_start`` to the cycle of the last word

@@ -4,7 +4,8 @@
 // target. A redirect from EX is registered and fetched from in the next cycle.
 // The fold register remembers the last jal x0 fetched, and a later fetch of the
 // word before it goes straight to the jal's target. A miss asks for a refill
-// only once no older instruction can redirect fetch.
+// only once no older instruction can redirect fetch, in the cycle it is seen,
+// and holds the request until the network interface takes it.
 module core_fetch
   import trumpeter_pkg::*;
 (
@@ -44,6 +45,8 @@ module core_fetch
   logic [9:0] fold_to;
   logic       fold_here;
   logic       fold_capture;
+  logic       refill_held;
+  logic [9:0] held_addr;
   logic       refill_wait;
   logic       request;
 
@@ -112,20 +115,23 @@ module core_fetch
     end
   end
 
-  // Refill request on the retiring path
-  assign request = running & ~fetch_hit & ~refill_req & ~refill_wait & ~older_may_redirect;
+  // Refill request on the retiring path. It goes out in the cycle of the miss,
+  // which saves a cycle of every refill, and is held if not taken at once. A
+  // cycle that clears the pipeline asks for nothing, as the held request is
+  // dropped too.
+  assign request = running & ~clear & ~fetch_hit & ~refill_held & ~refill_wait & ~older_may_redirect;
+  assign refill_req = request | refill_held;
+  assign refill_addr = refill_held ? held_addr : current - (current % 10'(STORE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
-      refill_req <= 1'b0;
+      refill_held <= 1'b0;
       refill_wait <= 1'b0;
-    end else if (refill_req) begin
-      if (refill_ack) begin
-        refill_req <= 1'b0;
-        refill_wait <= 1'b1;
-      end
+    end else if (refill_req & refill_ack) begin
+      refill_held <= 1'b0;
+      refill_wait <= 1'b1;
     end else if (request) begin
-      refill_req <= 1'b1;
+      refill_held <= 1'b1;
     end else if (fetch_hit | redirect_pending) begin
       refill_wait <= 1'b0;
     end
@@ -133,9 +139,9 @@ module core_fetch
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      refill_addr <= 10'd0;
+      held_addr <= 10'd0;
     end else if (request) begin
-      refill_addr <= current - (current % 10'(STORE_DEPTH));
+      held_addr <= refill_addr;
     end
   end
 

@@ -1,7 +1,8 @@
 // Local store: one aligned block of DEPTH instruction words held in flops.
 // A fill invalidates the block, takes its new base and then writes one word per
-// fill_valid in address order. Reads are combinational from the flops, and hit
-// only while the block is valid and the address falls in_block it.
+// fill_valid in address order, the first possibly in the start cycle itself.
+// Reads are combinational from the flops, and hit only while the block is
+// valid and the address falls in it.
 module local_store
   import trumpeter_pkg::*;
 #(
@@ -29,9 +30,13 @@ module local_store
   logic [INDEX_BITS-1:0] read_index;
   logic                  in_block;
   logic                  last_word;
+  logic                  fill_write;
+  logic [INDEX_BITS-1:0] fill_slot;
 
   // Fill sequence
   assign last_word = (fill_index == INDEX_BITS'(DEPTH - 1));
+  assign fill_write = fill_valid & (fill_active | fill_start);
+  assign fill_slot = fill_start ? '0 : fill_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -41,7 +46,7 @@ module local_store
     end else if (fill_start) begin
       valid <= 1'b0;
       fill_active <= 1'b1;
-      fill_index <= '0;
+      fill_index <= fill_valid ? INDEX_BITS'(1) : '0;
     end else if (fill_valid & fill_active) begin
       fill_index <= fill_index + 1'b1;
       if (last_word) begin
@@ -58,8 +63,8 @@ module local_store
   end
 
   always_ff @(posedge clk) begin
-    if (fill_valid & fill_active) begin
-      words[fill_index] <= fill_data;
+    if (fill_write) begin
+      words[fill_slot] <= fill_data;
     end
   end
 

@@ -4,6 +4,8 @@
 // Messages leave whole from a single output register, refills first, then the
 // request slot, then queued block commands, so loads and stores pass commands
 // still queued. Every reply finds its space reserved before its request left.
+// A refill request goes out in the cycle it is taken when the output is free,
+// and refill words go to the stores as they leave the router.
 module net_if
   import trumpeter_pkg::*;
 (
@@ -115,6 +117,8 @@ module net_if
   logic        refill_target;
   logic [9:0]  refill_base;
   logic        refill_send;
+  logic        refill_now;
+  logic        refill_take;
 
   // Outstanding work
   logic        load_outstanding;
@@ -234,14 +238,17 @@ module net_if
   // Refill requests, one at a time, the core's first on a tie
   assign core_refill_ack = !rst && !refill_pending && !refill_outstanding && core_refill_req;
   assign router_refill_ack = !rst && !refill_pending && !refill_outstanding && !core_refill_req && router_refill_req;
+  assign refill_now = core_refill_ack || router_refill_ack;
+  assign refill_take = refill_pending || refill_now;
 
+  // A request that finds the output busy waits here
   always_ff @(posedge clk) begin
     if (rst) begin
       refill_pending <= 1'b0;
-    end else if (core_refill_ack || router_refill_ack) begin
-      refill_pending <= 1'b1;
     end else if (refill_send) begin
       refill_pending <= 1'b0;
+    end else if (refill_now) begin
+      refill_pending <= 1'b1;
     end
   end
 
@@ -264,9 +271,9 @@ module net_if
                          done_free != 2'd0 &&
                          (cmd_head[31] ? {1'b0, bw_free} <= 5'(BLOCK_WORDS - 1) - 5'(cmd_head[30:28])
                                        : br_free > 4'(cmd_head[30:28]));
-  assign refill_send = send_state == SEND_IDLE && out_free && refill_pending;
-  assign slot_take = send_state == SEND_IDLE && out_free && !refill_pending && slot_valid;
-  assign command_send = send_state == SEND_IDLE && out_free && !refill_pending && !slot_valid && command_ready;
+  assign refill_send = send_state == SEND_IDLE && out_free && refill_take;
+  assign slot_take = send_state == SEND_IDLE && out_free && !refill_take && slot_valid;
+  assign command_send = send_state == SEND_IDLE && out_free && !refill_take && !slot_valid && command_ready;
   assign cmd_pop = command_send;
   assign bank = command_send ? cmd_head[BANK_MSB:BANK_LSB] : slot_addr[BANK_MSB:BANK_LSB];
   assign bw_take = send_state == SEND_BLOCK && out_free;
@@ -276,14 +283,14 @@ module net_if
   always_comb begin
     header = '0;
     header[HDR_SRC_MSB:HDR_SRC_LSB] = tile_number;
-    if (refill_pending) begin
+    if (refill_take) begin
       header[HDR_KIND_MSB:HDR_KIND_LSB] = DEST_BANK;
       header[HDR_X_MSB:HDR_X_LSB] = tile_x;
       header[HDR_Y] = tile_y;
       header[HDR_OP_MSB:HDR_OP_LSB] = OP_REFILL;
       header[HDR_LEN_MSB:HDR_LEN_LSB] = 5'd1;
       header[12:8] = REFILL_COUNT;
-      header[0] = refill_target;
+      header[0] = refill_pending ? refill_target : (core_refill_ack ? REFILL_ISTORE : REFILL_RSTORE);
     end else begin
       header[HDR_KIND_MSB:HDR_KIND_LSB] = DEST_BANK;
       header[HDR_X_MSB:HDR_X_LSB] = bank[1:0];
@@ -367,7 +374,7 @@ module net_if
       block_left <= '0;
       next_data_valid <= 1'b0;
     end else if (refill_send) begin
-      next_address <= {22'd0, refill_base};
+      next_address <= {22'd0, refill_pending ? refill_base : (core_refill_ack ? core_refill_addr : router_refill_addr)};
       next_data_valid <= 1'b0;
       block_left <= '0;
     end else if (slot_take) begin
@@ -489,28 +496,25 @@ module net_if
                      (take_word && take_state == TAKE_HEADER && take_op == OP_BLOCK_DONE);
   assign done_push_data = transfer_command;
 
-  // Refill words into the store that asked
+  // Refill words into the store that asked. The start is registered, and the
+  // words are written straight from the router's local output, a cycle sooner.
+  // The store's own clock gate opens on the start and stays open through the
+  // fill, so no gate enable waits on this path.
   always_ff @(posedge clk) begin
     if (rst) begin
       ifill_start <= 1'b0;
       rfill_start <= 1'b0;
-      ifill_valid <= 1'b0;
-      rfill_valid <= 1'b0;
     end else begin
       ifill_start <= take_word && take_state == TAKE_HEADER && take_op == OP_REFILL_DATA &&
                      ej_data[0] == REFILL_ISTORE;
       rfill_start <= take_word && take_state == TAKE_HEADER && take_op == OP_REFILL_DATA &&
                      ej_data[0] == REFILL_RSTORE;
-      ifill_valid <= take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_ISTORE;
-      rfill_valid <= take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_RSTORE;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_word) begin
-      fill_data <= ej_data;
-    end
-  end
+  assign ifill_valid = take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_ISTORE;
+  assign rfill_valid = take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_RSTORE;
+  assign fill_data = ej_data;
 
   assign fill_base = refill_base;
 
@@ -539,7 +543,7 @@ module net_if
 
   assign busy = refill_pending || refill_outstanding || slot_valid || cmd_valid || load_outstanding ||
                 transfer_outstanding || stores_pending || inj_valid || send_state != SEND_IDLE ||
-                take_state != TAKE_HEADER || load_valid || ifill_start || rfill_start || ifill_valid ||
-                rfill_valid || core_start || core_stop || router_start || router_stop;
+                take_state != TAKE_HEADER || load_valid || ifill_start || rfill_start || core_start ||
+                core_stop || router_start || router_stop;
 
 endmodule
