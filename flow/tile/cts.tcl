@@ -68,6 +68,32 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 
+# Later repairs see these trees as constant again and take buffers out of
+# them, so their buffers and inverters are kept as they are now
+set tree_cells {}
+set nets {}
+foreach port {scan_en scan_mode} {
+    lappend nets [[$block findBTerm $port] getNet]
+}
+while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            lappend tree_cells [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+set_dont_touch $tree_cells
+puts "cts: [llength $tree_cells] cells of the scan_en and scan_mode trees kept as repaired"
+
 # Port budgets now count from the tree's mean arrival
 set ::clock_tree_built 1
 read_constraints $func_sdc
