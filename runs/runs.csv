@@ -4,3 +4,12 @@ regions_disjoint,tile,place,0.0,0.0,,0.0966,,3896.1,23859,tile_regions.rst,lande
 first_synthesis,tile,synth,5.0,,,,,3914.9,25859,tile_first_synthesis.rst,STORE_DEPTH 16; slack as synthesis estimates it after layout
 first_placement,tile,place,0.0,0.0,,0.0961,,4525.7,27533,tile_first_synthesis.rst,ideal clocks; worst end +78 ps in the FPU
 first_placement,array_top,place,0.0,0.0,,,,7144.3,44601,array_top_first_placement.rst,tile abstract without timing; paths through tiles untimed
+gates_where_placed,tile,cts,19.5,0.0,15.0,,,,25342,tile_clock_tree.rst,stand-in network interface; unit gates where placement left them; latency 202 to 266 ps and skew 64 ps at SS
+gates_at_centre,tile,cts,48.1,0.0,15.0,,,,25387,tile_clock_tree.rst,stand-in network interface; unit gates at the die centre; latency 181 to 260 ps and skew 79 ps at SS
+gates_at_clock_pin,tile,cts,53.9,0.0,15.0,,,,25123,tile_clock_tree.rst,stand-in network interface; unit gates above the clk pin; latency 191 to 257 ps and skew 66 ps at SS
+skew_bound_25,tile,cts,98.5,0.0,15.0,,,,25603,tile_clock_tree.rst,stand-in network interface; latency up to 334 ps for 3 ps less skew; bound kept at 50 ps
+first_backend,tile,route,89.5,0.0,13.3,0,2,4684.8,29241,tile_backend.rst,full tile; sign-off setup +98 ps and hold +10 ps; 9 slew misses on the scan_en tree
+scan_tree_repair,tile,route,34.7,0.0,13.2,0,2,4701.4,29281,tile_backend.rst,scan trees repaired at the clock tree only; 18 slew misses at sign-off
+scan_tree_kept,tile,route,57.9,0.0,14.0,0,2,4705.2,29293,tile_backend.rst,scan trees repaired and kept; sign-off setup +69 ps and hold +10 ps; electrical passed
+pins_clear_of_straps,tile,route,25.7,0.0,13.7,0,0,,29304,tile_backend.rst,trial with N and S pins 0.084 um clear of the M5 straps; no router marker
+eco_tight_uncertainty,tile,eco,6.0,0.0,4.8,0,2,,29002,tile_backend.rst,stand-in network interface; test of the ECO stage with 100 ps setup and 30 ps hold uncertainty; from -16.3 ps setup and -8.8 ps hold
