@@ -368,6 +368,70 @@ module tile_tb;
     end
   endtask
 
+  // Dynamic messages through the tile to the other row, all leaving by S
+  function automatic logic [31:0] passing(input int length, input int tag);
+    logic [31:0] word;
+    word = '0;
+    word[HDR_KIND_MSB:HDR_KIND_LSB] = DEST_TILE;
+    word[HDR_X_MSB:HDR_X_LSB] = tile_x;
+    word[HDR_Y] = ~tile_y;
+    word[HDR_SRC_MSB:HDR_SRC_LSB] = 4'((tile_number + 1) % 8);
+    word[HDR_OP_MSB:HDR_OP_LSB] = length == 0 ? OP_STORE_ACK : OP_BLOCK_DATA;
+    word[HDR_LEN_MSB:HDR_LEN_LSB] = 5'(length);
+    word[HDR_PARAM_MSB:HDR_PARAM_LSB] = 14'(tag);
+    return word;
+  endfunction
+
+  // S output arbitration, with the bench's S receiver holding its credits. A
+  // three-word message from W takes S, and a header from E waits behind it
+  // while the rest of the message is still to come. It goes next, since the
+  // grant to W leaves E first, and spends the last credit. Two headers then
+  // queue on each of W and E, and leave in turn from W once credits return.
+  task automatic router_order();
+    logic [31:0] filler [3];
+    logic [31:0] east [2];
+    logic [31:0] west [2];
+    int waited;
+
+    filler[0] = passing(2, 14'h0F0);
+    filler[1] = 32'hF111_0001;
+    filler[2] = 32'hF111_0002;
+    east[0] = passing(0, 14'h0E1);
+    east[1] = passing(0, 14'h0E2);
+    west[0] = passing(0, 14'h0A1);
+    west[1] = passing(0, 14'h0A2);
+    u_s_dn.pop_wait = 1000000;
+
+    u_w_dn.send(filler[0]);
+    repeat (12) @(posedge clk);
+    u_e_dn.send(passing(0, 14'h0E0));
+    repeat (12) @(posedge clk);
+    u_w_dn.send(filler[1]);
+    u_w_dn.send(filler[2]);
+    u_w_dn.send(west[0]);
+    u_w_dn.send(west[1]);
+    u_e_dn.send(east[0]);
+    u_e_dn.send(east[1]);
+    repeat (24) @(posedge clk);
+
+    foreach (filler[i]) u_s_dn.expect_word(filler[i], '1);
+    u_s_dn.expect_word(passing(0, 14'h0E0), '1);
+    u_s_dn.expect_word(west[0], '1);
+    u_s_dn.expect_word(east[0], '1);
+    u_s_dn.expect_word(west[1], '1);
+    u_s_dn.expect_word(east[1], '1);
+    u_s_dn.pop_wait = 0;
+    waited = 0;
+    while (u_s_dn.pending_expects() != 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 200) begin
+      $display("ERROR S dynamic output gave %0d of 8 words", 8 - u_s_dn.pending_expects());
+      errors++;
+    end
+  endtask
+
   task automatic control(input logic [3:0] register, input logic [31:0] value);
     u_n_dn.send(header(DEST_TILE, OP_CONTROL, 1, int'(register)));
     u_n_dn.send(value);
@@ -421,6 +485,10 @@ module tile_tb;
     fork
       serve_messages();
     join_none
+
+    if (params[6] != 0) begin
+      router_order();
+    end
 
     // static words
     for (int i = 0; i < EDGE_MAX && edge_in_words[i] !== END_EDGE; i++) begin

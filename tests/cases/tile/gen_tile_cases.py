@@ -64,6 +64,7 @@ class Case:
         self.fault = 0
         self.max_refills = 0
         self.watchdog = 60000
+        self.router_order = 0
         self.program.li(10, tile * 2048)
 
     def store(self, register, value):
@@ -88,7 +89,8 @@ class Case:
                 code[address] = word
             router_pc = self.route_program.base_word
         program_blocks = (len(self.program.items) + STORE_DEPTH - 1) // STORE_DEPTH
-        params = [self.watchdog, self.tile, 0, router_pc, self.fault, self.max_refills or program_blocks + 1]
+        params = [self.watchdog, self.tile, 0, router_pc, self.fault, self.max_refills or program_blocks + 1,
+                  self.router_order]
 
         def emit(file_name, lines):
             with open(os.path.join(folder, file_name), "w") as handle:
@@ -576,6 +578,7 @@ def network_case():
     route.route(None, P0="W", P1="N", E="P0", S="P1")
     route.route("top", S="P1")
     case.route_program = route
+    case.router_order = 1
     for a, b in zip(operands_w, operands_n):
         case.edge_in.append((W_SN, a))
         case.edge_in.append((N_SN, b))
