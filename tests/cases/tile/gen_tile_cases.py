@@ -316,6 +316,17 @@ def memory_case():
     p.mv(4, 31)
     case.store(4, (7 << 28) | (address8 & 0x3FFC))
 
+    # a store in flight holds up only a fence: seven issue slots between two cycle reads
+    p.fence()
+    p.align(STORE_DEPTH)
+    case.store(0, 0)
+    p.rdcycle(20)
+    for register in range(21, 27):
+        p.addi(register, 0, register)
+    p.rdcycle(27)
+    p.sub(27, 27, 20)
+    case.store(27, 7)
+
     p.fence()
     p.ecall()
     for word, value in after.items():
