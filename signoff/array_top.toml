@@ -61,7 +61,7 @@ to_ns = "power_to_ns"
 # The hardened tile, from its own run
 [[macro]]
 name = "tile"
-lef = "build/tile/views/tile.lef"
+lef = "build/tile/views/tile_final.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/views/tile_slow.lib", fast = "build/tile/views/tile_fast.lib", typical = "build/tile/views/tile_typical.lib" }
 

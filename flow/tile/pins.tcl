@@ -23,13 +23,15 @@ for {set y 0.012} {$y < $height} {set y [expr {$y + 0.048}]} {
     lappend m4_tracks [expr {round($y * 1000) / 1000.0}]
 }
 
-# M5 straps close the tracks beneath them, with a track's spacing either side
+# M5 straps close the tracks beneath them and beside them: a wide M5 strap
+# needs 0.072 um to the next shape, so a pin keeps 0.084 um from its edge
+set strap_keepout 0.084
 set closed {}
 foreach net {VDD VSS} {
     foreach wire [[$block findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
-            lappend closed [expr {[$box xMin] / 1000.0 - 0.036}] [expr {[$box xMax] / 1000.0 + 0.036}]
+            lappend closed [expr {[$box xMin] / 1000.0 - $strap_keepout}] [expr {[$box xMax] / 1000.0 + $strap_keepout}]
         }
     }
 }
