@@ -494,3 +494,4 @@ The sections below give each unit's operation in detail.
    specification/array_top
    specification/model
    specification/floorplan
+   specification/backend
