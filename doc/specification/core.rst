@@ -426,14 +426,17 @@ as ``u_istore`` for the core and ``u_rstore`` for the static router.
    * - ``fill_valid``, ``fill_data[31:0]``
      - in
      - one word per pulse, in address order from the base, from the cycle
-       of ``fill_start`` on
+       after ``fill_start``
    * - ``fill_active``
      - out
      - high from the cycle after ``fill_start`` to the cycle of the last word
 
 The block is valid, and reads hit, from the cycle after its last word is
-written. A ``fill_valid`` outside a fill is ignored. With a power-of-two
-``DEPTH`` the hit is a tag compare on the upper address bits. Any other depth
-allowed by the plan (8 to 24) works too, with a subtract and compare on the
-address, and a block near the top of the code space then holds fewer usable
-words because the code space wraps at 1,024 words.
+written. A read of any other word of the block already hits in the cycle the
+last word is written, since that word is in its flops by then. This saves a
+cycle of every refill whose missing fetch is not the block's last word. A
+``fill_valid`` outside a fill is ignored. With a power-of-two ``DEPTH`` the hit
+is a tag compare on the upper address bits. Any other depth allowed by the
+plan (8 to 24) works too, with a subtract and compare on the address, and a
+block near the top of the code space then holds fewer usable words because the
+code space wraps at 1,024 words.

@@ -1,8 +1,8 @@
 // Local store: one aligned block of DEPTH instruction words held in flops.
 // A fill invalidates the block, takes its new base and then writes one word per
-// fill_valid in address order, the first possibly in the start cycle itself.
-// Reads are combinational from the flops, and hit only while the block is
-// valid and the address falls in it.
+// fill_valid in address order. Reads are combinational from the flops, and hit
+// while the block is valid and the address falls in it, and already in the
+// cycle the last word is written for any other word of the block.
 module local_store
   import trumpeter_pkg::*;
 #(
@@ -30,13 +30,10 @@ module local_store
   logic [INDEX_BITS-1:0] read_index;
   logic                  in_block;
   logic                  last_word;
-  logic                  fill_write;
-  logic [INDEX_BITS-1:0] fill_slot;
+  logic                  completing;
 
   // Fill sequence
   assign last_word = (fill_index == INDEX_BITS'(DEPTH - 1));
-  assign fill_write = fill_valid & (fill_active | fill_start);
-  assign fill_slot = fill_start ? '0 : fill_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -46,7 +43,7 @@ module local_store
     end else if (fill_start) begin
       valid <= 1'b0;
       fill_active <= 1'b1;
-      fill_index <= fill_valid ? INDEX_BITS'(1) : '0;
+      fill_index <= '0;
     end else if (fill_valid & fill_active) begin
       fill_index <= fill_index + 1'b1;
       if (last_word) begin
@@ -63,8 +60,8 @@ module local_store
   end
 
   always_ff @(posedge clk) begin
-    if (fill_write) begin
-      words[fill_slot] <= fill_data;
+    if (fill_valid & fill_active) begin
+      words[fill_index] <= fill_data;
     end
   end
 
@@ -81,7 +78,10 @@ module local_store
     end
   endgenerate
 
-  assign read_hit = valid & in_block;
+  // Every word but the last is in its flops while the last one is written, so
+  // a fetch of one of them need not wait for the valid bit
+  assign completing = fill_valid & fill_active & last_word & (read_index != INDEX_BITS'(DEPTH - 1));
+  assign read_hit = in_block & (valid | completing);
   assign read_data = words[read_index];
 
 endmodule

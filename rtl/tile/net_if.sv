@@ -4,8 +4,7 @@
 // Messages leave whole from a single output register, refills first, then the
 // request slot, then queued block commands, so loads and stores pass commands
 // still queued. Every reply finds its space reserved before its request left.
-// A refill request goes out in the cycle it is taken when the output is free,
-// and refill words go to the stores as they leave the router.
+// A refill request goes out in the cycle it is taken when the output is free.
 module net_if
   import trumpeter_pkg::*;
 (
@@ -496,25 +495,28 @@ module net_if
                      (take_word && take_state == TAKE_HEADER && take_op == OP_BLOCK_DONE);
   assign done_push_data = transfer_command;
 
-  // Refill words into the store that asked. The start is registered, and the
-  // words are written straight from the router's local output, a cycle sooner.
-  // The store's own clock gate opens on the start and stays open through the
-  // fill, so no gate enable waits on this path.
+  // Refill words into the store that asked
   always_ff @(posedge clk) begin
     if (rst) begin
       ifill_start <= 1'b0;
       rfill_start <= 1'b0;
+      ifill_valid <= 1'b0;
+      rfill_valid <= 1'b0;
     end else begin
       ifill_start <= take_word && take_state == TAKE_HEADER && take_op == OP_REFILL_DATA &&
                      ej_data[0] == REFILL_ISTORE;
       rfill_start <= take_word && take_state == TAKE_HEADER && take_op == OP_REFILL_DATA &&
                      ej_data[0] == REFILL_RSTORE;
+      ifill_valid <= take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_ISTORE;
+      rfill_valid <= take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_RSTORE;
     end
   end
 
-  assign ifill_valid = take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_ISTORE;
-  assign rfill_valid = take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_RSTORE;
-  assign fill_data = ej_data;
+  always_ff @(posedge clk) begin
+    if (take_word) begin
+      fill_data <= ej_data;
+    end
+  end
 
   assign fill_base = refill_base;
 
@@ -543,7 +545,7 @@ module net_if
 
   assign busy = refill_pending || refill_outstanding || slot_valid || cmd_valid || load_outstanding ||
                 transfer_outstanding || stores_pending || inj_valid || send_state != SEND_IDLE ||
-                take_state != TAKE_HEADER || load_valid || ifill_start || rfill_start || core_start ||
-                core_stop || router_start || router_stop;
+                take_state != TAKE_HEADER || load_valid || ifill_start || rfill_start || ifill_valid ||
+                rfill_valid || core_start || core_stop || router_start || router_stop;
 
 endmodule

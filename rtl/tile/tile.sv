@@ -186,13 +186,13 @@ module tile
   logic [9:0]        router_start_pc;
 
   // Gate enables, each open through its unit's reset and in test mode. The
-  // core asks for a refill only while it runs, and a store takes refill words
-  // only from its fill start on, so neither the request nor the words, both
-  // combinational, reach a gate enable.
-  assign enable_core = rst | scan_mode | core_running | core_start | ifill_start | ifill_active;
+  // core asks for a refill only while it runs, so its request, which is
+  // combinational, stays out of the enables.
+  assign enable_core = rst | scan_mode | core_running | core_start
+                     | ifill_start | ifill_valid | ifill_active;
   assign enable_fpu = rst | scan_mode | fpu_busy | fpu_valid;
   assign enable_sw = rst | scan_mode | router_running | core_running | router_start | core_start
-                   | router_refill_req | rfill_start | rfill_active;
+                   | router_refill_req | rfill_start | rfill_valid | rfill_active;
   assign enable_dyn = rst | scan_mode | core_running | dyn_busy | net_if_busy | (|dn_rx_valid)
                     | router_refill_req;
 
