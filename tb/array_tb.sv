@@ -18,6 +18,11 @@ module array_tb;
   localparam int RP_RESET_CYCLES = 4;
   localparam int SETUP_LIMIT = 400000;
 
+  // Bounds of the refill run's figures: a result reaches a neighbor's ALU in at
+  // most 4 cycles, and a 16-entry refill takes at most 24
+  localparam int HOP_LIMIT = 4;
+  localparam int REFILL_OVERHEAD_LIMIT = 8;
+
   // Pass-through routing instruction (E from W, W from E), looping on itself
   localparam int PASS_WORD = 100;
   localparam logic [31:0] PASS_INSTRUCTION = (32'(SN_W) << 3) | (32'(SN_E) << 9) | (32'(PASS_WORD) << 18);
@@ -1205,12 +1210,24 @@ module array_tb;
     for (int i = 0; i < FIGURE_MAX && figure_words[i] !== END_FIGURE; i++) begin
       host.read(figure_words[i][23:8], value);
       case (figure_words[i][7:0])
-        8'h01: $display("FIGURE hop_latency_cycles %0d", value);
+        8'h01: begin
+          $display("FIGURE hop_latency_cycles %0d", value);
+          if (value > HOP_LIMIT) begin
+            $display("ERROR hop latency of %0d cycles, at most %0d allowed", value, HOP_LIMIT);
+            errors++;
+          end
+        end
         8'h02: begin
           link_figure = int'(value);
           have_link_figure = 1'b1;
         end
-        8'h03: $display("FIGURE refill_overhead_cycles %0d", value);
+        8'h03: begin
+          $display("FIGURE refill_overhead_cycles %0d", value);
+          if (value > REFILL_OVERHEAD_LIMIT) begin
+            $display("ERROR refill overhead of %0d cycles, at most %0d allowed", value, REFILL_OVERHEAD_LIMIT);
+            errors++;
+          end
+        end
         default: $display("FIGURE figure_%02h %0d", figure_words[i][7:0], value);
       endcase
     end

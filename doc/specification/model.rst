@@ -195,7 +195,7 @@ Runs
    * - ``refill``
      - loops that fit (R15), a measured refill, the hop latency (R9)
      - 18,713
-     - 20
+     - 21
      - 0x0000
    * - ``exchange``
      - exchange across one link in one instruction (R14), then every RV32I
@@ -223,7 +223,8 @@ No check depends on timing, and the kernels are written so that none can:
   ring positions written at least 128 words before the end, and to edge words
   before the last 32.
 * Figures come from cycle differences read within one core. They are printed,
-  never compared with the model's values.
+  never compared with the model's values. The bench holds the hop latency and
+  the refill overhead to their bounds in the specification, 4 and 8 cycles.
 
 Figures
 -------
@@ -233,21 +234,27 @@ cycle count here is the difference of two ``rdcycle`` results in one core.
 
 **hop_latency_cycles** (figure 01, bank 0 word 400). Tiles 0, 1, 5 and 4 form
 a ring of four hops: E from tile 0 to tile 1, S to tile 5, west to tile 4 and
-S back to tile 0. Each router runs one instruction that receives and sends.
+S back to tile 0. Each router runs one instruction for each lap, which receives
+and sends, and the last one sends from P1.
 Tile 0 sends a token round once, so that every other core waits in EX on its
 next pass. Then it reads ``cycle``, sends a word from an ALU instruction,
 waits for it with the next instruction, reads ``cycle`` again (difference
-``d_alu``), and does the same with ``fmadd.s`` in every tile (``d_fma``). The
-production cycle is EX for the ALU and the cycle the FPU's result is offered
-to the port, issue plus ``FPU_LATENCY``, for the FPU. Then::
+``d_alu``), and does the same with ``fmadd.s`` in every tile, once writing
+x28 (``d_fma``) and once x29 (``d_fma29``), since each port has its own
+result queue. The production cycle is EX for the ALU and the cycle the
+FPU's result is offered to the port, issue plus ``FPU_LATENCY``, for the FPU.
+Then::
 
    hop_alu = ceil((d_alu - 2) / 4)
    hop_fma = ceil((d_fma - 2 - 4 * FPU_LATENCY) / 4)
-   hop_latency_cycles = max(hop_alu, hop_fma)
+   hop_fma29 = ceil((d_fma29 - 2 - 4 * FPU_LATENCY) / 4)
+   hop_latency_cycles = max(hop_alu, hop_fma, hop_fma29)
 
 where the 2 counts the producer after the first ``rdcycle`` and the second
 ``rdcycle`` after the consumer. The specification's four-cycle path gives
-``d_alu = 18``, ``d_fma = 34`` and a figure of 4, which the model reproduces.
+``d_alu = 18``, ``d_fma = d_fma29 = 34`` and a figure of 4, which the model
+reproduces. A result held one cycle on its way to the port adds 4 to a lap
+and makes the figure 5.
 
 **refill_overhead_cycles** (figure 03, bank 2 word 400). Tile 2 times two
 jumps by ``jalr``, each between two ``rdcycle`` instructions: one to a target

@@ -5,8 +5,9 @@ last entry of its block, then times a jalr to a resident target and a jalr
 into a block not in the store. Tile 3 passes 16,000 words around a ring
 through its static router (P1 from P0), whose 16 routing instructions fill
 one block and loop on themselves. Tiles 0, 1, 5 and 4 pass a word around a
-ring of four hops, once from the ALU and once from the FPU, and tile 0 times
-each lap. Every figure and flag is computed by the program and stored.
+ring of four hops, once from the ALU and once from the FPU through each of
+x28 and x29, and tile 0 times each lap. Every figure and flag is computed by
+the program and stored.
 """
 
 from ..core import FPU_LATENCY
@@ -33,6 +34,7 @@ RING_TILES = (0, 1, 5, 4)
 HOP_WORD = 544
 HOP_ROUTER_WORD = 640
 HOPS = 4
+P0_LAPS = 3
 
 RESULT_WORD = 400
 
@@ -197,19 +199,28 @@ def hop_programs():
     first.fmadd_s(28, 8, 5, 0)
     first.add(9, 28, 0)
     first.rdcycle(12)
+    first.fmadd_s(29, 9, 5, 0)
+    first.add(18, 28, 0)
+    first.rdcycle(19)
 
     # hop = laps less the two instructions around them and the FPU latencies, over four hops, rounded up
     first.sub(13, 11, 10)
     first.sub(14, 12, 11)
+    first.sub(20, 19, 12)
     first.addi(15, 13, -2 + HOPS - 1)
     first.srli(15, 15, 2)
     first.addi(16, 14, -2 - HOPS * FPU_LATENCY + HOPS - 1)
     first.srli(16, 16, 2)
+    first.addi(21, 20, -2 - HOPS * FPU_LATENCY + HOPS - 1)
+    first.srli(21, 21, 2)
     first.mv(17, 15)
     first.bgeu(15, 16, "larger")
     first.mv(17, 16)
     first.label("larger")
-    store_words(first, 0, [17, 15, 16, 13, 14, 8, 9])
+    first.bgeu(17, 21, "largest")
+    first.mv(17, 21)
+    first.label("largest")
+    store_words(first, 0, [17, 15, 16, 13, 14, 8, 9, 21, 20, 18])
     first.ecall()
 
     others = Program(HOP_WORD + 64)
@@ -217,18 +228,21 @@ def hop_programs():
     others.add(28, 28, 0)
     others.add(28, 28, 0)
     others.fmadd_s(28, 28, 5, 0)
+    others.fmadd_s(29, 28, 5, 0)
     others.ecall()
     return first, others
 
 
 def hop_routers():
-    routes = {0: {"E": "P0", "P0": "S"}, 1: {"P0": "W", "S": "P0"}, 5: {"P0": "S", "E": "P0"},
-              4: {"P0": "W", "S": "P0"}}
+    """The token, ALU and first FPU laps leave each core through P0, the last through P1."""
+    routes = {0: ("E", "P0", "S"), 1: ("S", "P0", "W"), 5: ("E", "P0", "S"), 4: ("S", "P0", "W")}
     programs = {}
-    for tile, route in routes.items():
+    for tile, (out, into, source) in routes.items():
         program = RouteProgram(HOP_ROUTER_WORD + 4 * (tile % 4))
-        program.label("loop")
-        program.route("loop", **route)
+        for _ in range(P0_LAPS):
+            program.route(None, **{out: "P0", into: source})
+        program.label("last")
+        program.route("last", **{out: "P1", into: source})
         programs[tile] = program
     return programs
 
@@ -270,6 +284,6 @@ def build():
 
     # tile 0: hop figure and the words that went round
     run.figure(0, RESULT_WORD, "hop_latency_cycles")
-    run.check_data(0, RESULT_WORD + 5, 2)
-    run.check_data(0, RESULT_WORD + 6, 2)
+    for index in (5, 6, 9):
+        run.check_data(0, RESULT_WORD + index, 2)
     return run
