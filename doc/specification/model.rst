@@ -193,9 +193,10 @@ Runs
      - 62
      - 0x0000
    * - ``refill``
-     - loops that fit (R15), a measured refill, the hop latency (R9)
-     - 18,713
-     - 21
+     - loops that fit (R15), a measured refill, the hop latency (R9), the
+       FMA datapath, issue behind a store in flight
+     - 18,617
+     - 145
      - 0x0000
    * - ``exchange``
      - exchange across one link in one instruction (R14), then every RV32I
@@ -210,7 +211,8 @@ no folder.
 Results that depend on timing
 -----------------------------
 
-No check depends on timing, and the kernels are written so that none can:
+No check depends on the network's timing, and the kernels are written so that
+none can:
 
 * Two tiles never access one word unless a token over the static network,
   after a ``fence``, orders them. Each of the four R17 rounds waits for the
@@ -225,6 +227,8 @@ No check depends on timing, and the kernels are written so that none can:
 * Figures come from cycle differences read within one core. They are printed,
   never compared with the model's values. The bench holds the hop latency and
   the refill overhead to their bounds in the specification, 4 and 8 cycles.
+* One checked word is a cycle count inside one core, tile 6's seven issue
+  slots behind a store, which the core's one instruction per cycle fixes.
 
 Figures
 -------
@@ -281,6 +285,16 @@ expects to be 1:
   in 1,333 iterations of 14 instructions with 12 passes each. That is 16,000
   routing instructions, or 1,000 times through a 16-entry block that loops
   on itself. The flag is ``loop - 1,333 * 14 <= 16``.
+
+Tile 6 runs in the same time. It rounds 24 products of dense operands and
+takes the exact error of each with ``fmsub.s``, so that every partial-product
+column reaches a result, and runs one ``fmadd.s`` for each leading-one
+position of the FMA window from bit 2 to bit 75, which takes every
+normalization shift but those of the window's three end bits, which no sum
+with an exact count reaches. The operands come from bank 6 and each result replaces
+its case's first operand. It then stores a word and reads ``cycle`` on either
+side of six ALU instructions, which a store in flight must not hold up. The
+difference, 7, is checked.
 
 Workload rates
 --------------
