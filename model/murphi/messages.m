@@ -1163,19 +1163,17 @@ ruleset b : tile_t do
     arbiter[b].sender.msg := m;
   end;
 
+  -- The register port's control writes leave from the tile's own arbiter
   rule "send a control message"
-    b = 0 & !arbiter[b].sender.active & arbiter[b].refill != F_READY &
-    (control_pending[0] > 0 | control_pending[1] > 0)
+    !arbiter[b].sender.active & arbiter[b].refill != F_READY & control_pending[b] > 0
   ==>
   var m : message_t;
-  var t : tile_t;
   begin
     undefine m;
-    if control_pending[0] > 0 then t := 0; else t := 1; end;
     m.op := CONTROL;
-    m.dest := endpoint_of(t);
+    m.dest := endpoint_of(b);
     m.length := 1;
-    control_pending[t] := control_pending[t] - 1;
+    control_pending[b] := control_pending[b] - 1;
     arbiter[b].sender.active := true;
     arbiter[b].sender.sent_first := false;
     arbiter[b].sender.msg := m;
