@@ -9,8 +9,10 @@ SYNTH_REFERENCE = gatesyn ref --threads $(THREADS)
 # The summary lines of a synthesis log: cells, area and the estimated slack
 SYNTH_SUMMARY = grep -h -E "^Note: \[FLOW-040\]" $(1) || true
 
-# Place and route, one Tcl script a stage
+# Place and route, one Tcl script a stage, and the tool's own settings that
+# the array top's stages source
 LAYOUT = laypnr -threads $(THREADS) -no_splash -no_init -exit
+export LAYOUT_SETTINGS := tools/layout_top.tcl
 
 # Equivalence of a netlist against the RTL
 EQUIVALENCE = eqcheck
