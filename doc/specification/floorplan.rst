@@ -35,6 +35,14 @@ multiple of 0.048 um), which the tile turned by 180 degrees needs.
    * - Utilization after the scan swap, taps and port buffers
      - 66.6%
 
+``STORE_DEPTH`` stays at 16. The planned 28,000 cells are placed cells, and at
+16 the first placement held 27,533 and the routed tile 28,304 (run
+``first_placement`` and the tile back end in ``runs/``). Synthesis of copies
+at 20 and 24 gave 26,750 and 26,587 cells against 25,859 at 16, so 20 would
+land about as near 28,000 after placement, but neither 20 nor 24 divides the
+1,024-word code space into whole blocks, and the kernels align their loops to
+the block.
+
 A scan flop (``SDFHx1``, 1.35 um wide) is a quarter wider than the flop that
 synthesis maps (``DFFHQNx1``, 1.08 um). Flops hold nearly half of the tile's
 cell area, so the swap alone moves utilization from 58% to about 65%.
