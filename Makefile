@@ -120,7 +120,9 @@ build/array_top/synth.v: build/array_top/stamps/synth
 		|| { tail -40 build/array_top/logs/synth.log; exit 1; }
 	@$(call SYNTH_SUMMARY,build/array_top/logs/synth.log)
 
-TOP_FLOW := $(FLOW_COMMON) flow/array_top.tcl constraints/array_top_func.sdc build/tile/views/tile.lef
+# The top is built on the routed tile's abstract and timing views
+TILE_VIEWS := build/tile/views/tile_final.lef $(foreach corner,slow fast typical,build/tile/views/tile_$(corner).lib)
+TOP_FLOW := $(FLOW_COMMON) flow/array_top.tcl constraints/array_top_func.sdc $(TILE_VIEWS)
 
 build/array_top/stamps/floorplan: build/array_top/synth.v $(TOP_FLOW) flow/array_top/floorplan.tcl flow/scan_swap.tcl FORCE
 	$(call stamp)
@@ -132,7 +134,7 @@ build/array_top/stamps/grid: build/array_top/floorplan.odb $(TOP_FLOW) flow/arra
 build/array_top/grid.odb: build/array_top/stamps/grid
 	$(call layout,array_top,grid)
 
-build/array_top/stamps/place: build/array_top/grid.odb $(TOP_FLOW) flow/array_top/place.tcl flow/report_place.tcl FORCE
+build/array_top/stamps/place: build/array_top/grid.odb $(TOP_FLOW) flow/array_top/place.tcl flow/array_top/scan.tcl flow/report_place.tcl FORCE
 	$(call stamp)
 build/array_top/place.odb: build/array_top/stamps/place
 	$(call layout,array_top,place)

@@ -49,11 +49,22 @@ set_output_delay {*}$core_outside -min 0 $edge_outputs
 set_output_delay {*}$core_outside -max 560 [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core_outside -min 0 [get_ports {bist_done bist_fail}]
 
-# Scan chain ends
-set_input_delay {*}$core_outside -max 560 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 560 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Scan chain ends. Chains 0 to 63 shift on clk, and chain 64, which holds
+# the register port's flops, on rp_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 64} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_outside -max 560 [get_ports $core_scan_in]
+set_input_delay {*}$core_outside -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max 560 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$port_outside -max 560 [get_ports {scan_in[64]}]
+set_input_delay {*}$port_outside -min 0 [get_ports {scan_in[64]}]
+set_output_delay {*}$port_outside -max 560 [get_ports {scan_out[64]}]
+set_output_delay {*}$port_outside -min 0 [get_ports {scan_out[64]}]
 
 # Register port pins, synchronous to rp_clk, with 40% of its period outside
 set host_inputs [get_ports {rp_req rp_we rp_addr* rp_wdata*}]

@@ -2,13 +2,18 @@
 
 set design array_top
 set build build/array_top
-set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram_256x128.lef build/tile/views/tile.lef]
 set macro_libs [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
+
+# The routed tile's abstract, and its timing views a corner each
+set tile_views build/tile/views
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram_256x128.lef $tile_views/tile_final.lef]
+set tile_libs [dict create slow $tile_views/tile_slow.lib fast $tile_views/tile_fast.lib typical $tile_views/tile_typical.lib]
 set func_sdc constraints/array_top_func.sdc
 
-# Routing layers: signals up to M7 over the tiles, which close M1 to M6
+# Routing layers: signals up to M7 over the tiles, which close M1 to M6, and
+# clocks on the wide upper layers
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 # Floorplan (um). Tiles of a row stand apart by the gap that their facing E
 # and W pins need, and the rows meet S edge to S edge across the channel.
@@ -42,12 +47,14 @@ set pin_pitch 0.288
 
 set place_density 0.60
 
-# Paths through the tiles are untimed until the tile has a timing view, so
-# unconstrained endpoints do not stop the flow here yet
-set macros_timed 0
+# Every endpoint must be timed, the tiles' pins included
+set macros_timed 1
 
 # Scan: one chain for each of the 64 tile chains, which the top's own clk flops
 # extend behind a lockup latch, and one for the rp_clk flops, so no chain mixes
 # clock domains and none passes 1,600 flops
 set scan_chains 65
 set chain_limit 1600
+set lockup_cell DLLx1_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
+set tile_place_log build/tile/logs/place.log

@@ -66,7 +66,24 @@ puts [format "place: %d cells, %.1f um2, utilization %.1f%% of the core beside m
 
 # Stops
 check_setup -verbose -unconstrained_endpoints > $build/reports/place_unconstrained.txt
-if {[file size $build/reports/place_unconstrained.txt] > 0} {
+
+# The check also lists ends that a set_max_delay from an asynchronous pin
+# bounds, as at a reset synchronizer's first stage, so those are struck off
+set report [open $build/reports/place_unconstrained.txt]
+set unbounded {}
+foreach line [lrange [split [read $report] \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set pins [concat [get_pins -quiet $name] [get_ports -quiet $name]]
+    if {![llength $pins] || ![llength [find_timing_paths -path_delay max -to $pins]]} {
+        lappend unbounded $name
+    }
+}
+close $report
+set report [open $build/reports/place_unconstrained.txt w]
+puts -nonewline $report [join $unbounded \n]
+close $report
+if {[llength $unbounded]} {
     if {$macros_timed} {
         error "place: unconstrained endpoints, see $build/reports/place_unconstrained.txt"
     }

@@ -79,6 +79,12 @@ scheme = "reset"
 from = ["rst_n", "rp_rst_n"]
 reason = "asynchronous resets at the top's pins, each synchronized into its domain"
 
+# Lockup latches of the scan chains, which the stitch adds after placement
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1_ASAP7_75t_R lockup latches, open while clk is low, where each of the 64 clk chains passes from a tile's clock tree to the top's; they hold the tile's last bit for half a cycle so that the top's first flop cannot take the next one on a late clock"
+
 # Scan is added after synthesis and checked by the project's own shift simulation
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/array_top.tcl
+lappend macro_libs [dict get $tile_libs slow]
 load_netlist $build/synth.v $design $func_sdc
 
 set db [ord::get_db]
@@ -73,6 +74,26 @@ dict for {number inst} $tiles {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$row == 0 ? "R0" : "R180"}]
 }
 
+# A turned SRAM's pins are M4 squares on the edge that faces the array, and
+# the router reaches them only by a via from M5 above. Each must therefore lie
+# on an M4 track in y and on an M5 track in x, which place_macro does not see
+# to for a turned macro. The pins keep the tracks' 0.048 um pitch, so the
+# macro moves up and right by under a pitch until its clock pin does.
+proc onto_tracks {inst} {
+    set track_offset [expr {round(0.012 * $::um)}]
+    set track_pitch [expr {round(0.048 * $::um)}]
+    set pin [[$inst findITerm clk] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set dx [expr {($track_offset - $x) % $track_pitch}]
+    set dy [expr {($track_offset - $y) % $track_pitch}]
+    lassign [$inst getLocation] left bottom
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$left + $dx}] [expr {$bottom + $dy}]
+    $inst setPlacementStatus $status
+}
+
 # SRAM rows, W to E: two data banks, the code bank, two data banks, spread
 # evenly over the array's width. The N row is turned by 90 degrees and the S
 # row by 270, so that the pins on each macro's left edge face the array.
@@ -87,6 +108,7 @@ foreach {row first y orient} [list 0 0 $north_sram_y R90 1 4 $south_sram_y R270]
     foreach inst $order {
         set width [expr {[[$inst getMaster] getHeight] / double($um)}]
         place_macro -macro_name [$inst getName] -location [list [snap $x 0.432] $y] -orientation $orient
+        onto_tracks $inst
         set x [expr {$x + $width + $spare}]
     }
 }

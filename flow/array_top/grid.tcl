@@ -4,6 +4,7 @@
 
 source flow/common.tcl
 source flow/array_top.tcl
+lappend macro_libs [dict get $tile_libs slow]
 load_stage $build/floorplan.odb $func_sdc
 
 set db [ord::get_db]
