@@ -27,20 +27,21 @@ model-messages model-ports: model-%:
 		|| { grep -E "failed|deadlock|not hit" $(MURPHI_BUILD)/$*.log; echo "model: $* FAIL"; exit 1; }
 	@echo "model: $* $$(grep -E 'states, ' $(MURPHI_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
 
-# Every fault switch of both models must give an error
+# Every fault switch of both models must give an error of its own kind, an
+# assertion, an invariant or a deadlock, and not only a cover left unreached
+MURPHI_FAULT_RUNS := $(foreach fault,$(MURPHI_FAULTS_messages),messages:$(fault)) \
+	$(foreach fault,$(MURPHI_FAULTS_ports),ports:$(fault))
+
 model-faults:
 	@mkdir -p $(MURPHI_BUILD)/faults
-	@for model in messages ports; do \
-	  for fault in $(MURPHI_FAULTS_messages); do \
-	    [ $$model = ports ] && ! echo " $(MURPHI_FAULTS_ports) " | grep -q " $$fault " && continue; \
-	    name=$(MURPHI_BUILD)/faults/$${model}_$$fault; \
-	    sed "s/^  FAULT : 0;/  FAULT : $$fault;/" $(MURPHI_DIR)/$$model.m > $$name.m; \
-	    options=""; [ $$model = messages ] && options="$(MURPHI_OPTIONS_messages)"; \
-	    rumur --quiet --colour off --threads $(MURPHI_THREADS) $$options -o $$name.c $$name.m || exit 1; \
-	    cc $(MURPHI_CFLAGS) -o $$name $$name.c -lpthread || exit 1; \
-	    if $$name > $$name.log 2>&1; then \
-	      echo "model-faults: $$model fault $$fault was not found"; exit 1; \
-	    fi; \
-	    echo "model-faults: $$model fault $$fault: $$(grep -m1 -E 'Assertion failed|deadlock|invariant' $$name.log | sed 's/^[[:space:]]*//; s/^Assertion failed: [^ ]* //')"; \
-	  done; \
+	@for run in $(MURPHI_FAULT_RUNS); do \
+	  model=$${run%:*}; fault=$${run#*:}; name=$(MURPHI_BUILD)/faults/$${model}_$$fault; \
+	  case $$model in messages) options="$(MURPHI_OPTIONS_messages)";; *) options="$(MURPHI_OPTIONS_ports)";; esac; \
+	  sed "s/^  FAULT : 0;/  FAULT : $$fault;/" $(MURPHI_DIR)/$$model.m > $$name.m; \
+	  rumur --quiet --colour off --threads $(MURPHI_THREADS) $$options -o $$name.c $$name.m || exit 1; \
+	  cc $(MURPHI_CFLAGS) -o $$name $$name.c -lpthread || exit 1; \
+	  $$name > $$name.log 2>&1; \
+	  found=$$(grep -m1 -E 'Assertion failed|deadlock|invariant .* failed' $$name.log | sed 's/^[[:space:]]*//; s/^Assertion failed: [^ ]* //'); \
+	  if [ -z "$$found" ]; then echo "model-faults: $$model fault $$fault was not found"; exit 1; fi; \
+	  echo "model-faults: $$model fault $$fault: $$found"; \
 	done

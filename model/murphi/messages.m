@@ -334,7 +334,7 @@ begin
       case 0: return refill();
       case 1: return token_send();
       case 2: return token_wait();
-      case 3: return load(0, 7 - 1);
+      case 3: return load(0, 6);
       else return finish();
       end;
     elsif r = 1 then
