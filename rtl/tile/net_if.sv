@@ -124,7 +124,6 @@ module net_if
   logic        transfer_outstanding;
   logic [31:0] transfer_command;
   logic [2:0]  store_count;
-  logic        store_sent;
   logic        store_acked;
 
   // Sender
@@ -276,7 +275,6 @@ module net_if
   assign cmd_pop = command_send;
   assign bank = command_send ? cmd_head[BANK_MSB:BANK_LSB] : slot_addr[BANK_MSB:BANK_LSB];
   assign bw_take = send_state == SEND_BLOCK && out_free;
-  assign store_sent = slot_take && slot_store;
 
   // Header of the message that starts this cycle
   always_comb begin
