@@ -349,7 +349,10 @@ dynamic messages in link order, with register port accesses between them.
   the arbiter last. Which that is, is free.
 * A requester must have received a block read's last word before it writes
   to that block, and must have received a block write's ``BLOCK_DONE`` before
-  it reads the words written.
+  it reads the words written. For a tile program that means popping the
+  read's last word from x30 before a store to the block, and popping the
+  write's completion from x31 before a load or store of its words, because a
+  tile's loads and stores pass its block commands still queued.
 * A register port write to a code bank and a refill of the same block meet
   in free order: the refill returns each word old or new.
 
