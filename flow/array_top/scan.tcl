@@ -1,10 +1,4 @@
-# Array top scan chains, stitched by location after the first global
-# placement. Chain k < 64 enters tile k / 8 at its scan_in[k % 8], leaves it
-# at scan_out[k % 8] through a lockup latch beside the tile's pin, and then
-# runs through a share of the top's own clk flops to the top's scan_out[k].
-# The last chain holds the rp_clk flops alone. The top's clk flops are shared
-# out by their angle around the die's centre, in the order of the chains'
-# latches, so that each chain takes the flops that lie toward its tile.
+# Array top scan chains, stitched by location after the first global placement
 
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
@@ -146,9 +140,11 @@ if {!$tile_chain} {
     error "scan: no chain length in $tile_place_log"
 }
 
-# Tiles by number, and a lockup latch beside each tile scan output. The
-# latch takes the top's clock, and a row 1 tile is turned, so its N edge
-# faces S.
+# Chain k < 64 enters tile k / 8 at its scan_in[k % 8] and leaves it at
+# scan_out[k % 8] through a lockup latch beside the pin. The latch is open
+# while the top's clock is low, so the bit that the tile shifts out stays put
+# for half a cycle after the edge, and the top's first flop takes it whichever
+# tree clocks first. A row 1 tile is turned, so its N edge faces S.
 set tiles {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tile_cell && [regexp {(\d+)} [$inst getName] -> number]} {
@@ -179,7 +175,9 @@ for {set chain 0} {$chain < 64} {incr chain} {
     dict set anchors $chain [list $x $y $latch]
 }
 
-# The top's clk flops in equal shares, matched to the chains by angle
+# The top's clk flops follow in equal shares. Flops and latches are sorted by
+# their angle around the die's centre, and each chain takes the next share,
+# so that it runs through the flops that lie toward its own tile.
 proc angle {x y} {
     set die [[ord::get_db_block] getDieArea]
     expr {atan2(($y - $::centre_y) / [$die dy], ($x - $::centre_x) / [$die dx])}
@@ -214,7 +212,7 @@ foreach item $chain_order {
     set longest [expr {max($longest, $length)}]
 }
 
-# The rp_clk chain, from its scan input's pin
+# Chain 64 holds the rp_clk flops alone, from its scan input's pin
 set pin [lindex [[$block findBTerm "scan_in\[64\]"] getBPins] 0]
 set flops [walk [dict get $domains rp_clk] [[$pin getBBox] xMin] [[$pin getBBox] yMin]]
 stitch 64 [port_net "scan_in\[64\]"] $flops
