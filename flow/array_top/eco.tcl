@@ -1,0 +1,98 @@
+# Array top ECO on the routed database: setup and hold repair on extracted
+# parasitics, with only the changed nets routed again
+
+source flow/common.tcl
+source flow/array_top.tcl
+source flow/array_top/backend.tcl
+load_backend $build/route.odb
+
+# Parasitics of sign-off's own extraction where a run on this routing has left
+# them, else ours
+set signoff_spef build/signoff/$design/parasitics
+if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
+        && [file mtime $signoff_spef/SS.spef] > [file mtime $build/route.odb]} {
+    read_spef -corner slow $signoff_spef/SS.spef
+    read_spef -corner fast $signoff_spef/FF.spef
+    puts "eco: parasitics from $signoff_spef"
+} else {
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    puts "eco: parasitics from the routed database"
+}
+report_stage routed
+
+set block [ord::get_db_block]
+
+# Where each net's pins stand, so that the nets the repair touches can be found
+proc pin_places {} {
+    set places {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set places [$net getName] [lsort $pins]
+    }
+    return $places
+}
+set before [pin_places]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Only ends that fail are repaired, since every padded net is routed again
+global_route -start_incremental
+repair_design
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 5
+}
+if {[worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 5
+}
+
+# Cells that the repair left alone stay put during legalization
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of every net whose pins changed or moved go, so that the router
+# joins them again
+set changed 0
+dict for {name pins} [pin_places] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "eco: $changed nets to route again"
+global_route -end_incremental
+
+if {$changed > 0} {
+    set antennas [check_antennas]
+    if {$antennas > 0} {
+        repair_antennas -ratio_margin 10
+    }
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+}
+
+save_stage eco
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage eco
