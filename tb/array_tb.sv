@@ -605,9 +605,26 @@ module array_tb;
     join_none
   endtask
 
+  // Cycle counter check: a block of code at CYCLE_WORD + 16 * column, and a
+  // result word of bank 0 for each tile from CYCLE_RESULT_WORD on
+  localparam int CYCLE_WORD = 128;
+  localparam int CYCLE_RESULT_WORD = 64;
+  localparam logic [31:0] READ_CYCLE = 32'hC000_22F3;
+  localparam logic [31:0] FENCE = 32'h0FF0_000F;
+  localparam logic [31:0] ECALL = 32'h0000_0073;
+  localparam logic [31:0] SPIN = 32'h0000_006F;
+
+  // sw x5, offset(x0)
+  function automatic logic [31:0] store_x5(input int offset);
+    logic [11:0] immediate;
+    immediate = 12'(offset);
+    return {immediate[11:5], 5'd5, 5'd0, 3'b010, immediate[4:0], 7'b0100011};
+  endfunction
+
   // reg_port: every region of the address map
   task automatic run_reg_port();
     logic [31:0] value;
+    int entry;
     logic [15:0] unmapped [12] = '{16'h1800, 16'h1BFF, 16'h1FFF, 16'h2080, 16'h2FFF, 16'h3080,
                                    16'h3FFF, 16'h4002, 16'h4FFF, 16'h7FFF, 16'h8000, 16'hFFFF};
     int words [6] = '{0, 1, 2, 3, 510, 511};
@@ -733,6 +750,28 @@ module array_tb;
     host.check(stream_address(3, 4), 32'h8);
     host.check(16'h4000, 32'h0000_2000);
     host.check(16'h4001, 32'd0);
+
+    // a start clears the cycle counter: a core spinning in a block is started
+    // again at the block's first word, which reads cycle as 1 and stores it
+    for (int tile = 0; tile < TILES; tile++) begin
+      entry = CYCLE_WORD + 16 * (tile % 4);
+      host.write(code_rp_address(tile / 4, entry), READ_CYCLE);
+      host.write(code_rp_address(tile / 4, entry + 1), store_x5(4 * (CYCLE_RESULT_WORD + tile)));
+      host.write(code_rp_address(tile / 4, entry + 2), FENCE);
+      host.write(code_rp_address(tile / 4, entry + 3), ECALL);
+      host.write(code_rp_address(tile / 4, entry + 4), SPIN);
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      entry = CYCLE_WORD + 16 * (tile % 4);
+      host.write(control_address(tile, CTL_CORE_PC), 32'(4 * (entry + 4)));
+      host.write(control_address(tile, CTL_CORE_RUN), 32'd1);
+      host.write(control_address(tile, CTL_CORE_PC), 32'(4 * entry));
+      host.write(control_address(tile, CTL_CORE_RUN), 32'd1);
+    end
+    wait_status(32'd0, 8);
+    for (int tile = 0; tile < TILES; tile++) begin
+      host.check(data_rp_address(0, CYCLE_RESULT_WORD + tile), 32'd1);
+    end
   endtask
 
   // reset_core: rst_n alone in mid-traffic
