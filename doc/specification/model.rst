@@ -193,16 +193,16 @@ Runs
      - 62
      - 0x0000
    * - ``refill``
-     - loops that fit (R15), a measured refill, the hop latency (R9), the
-       FMA datapath, issue behind a store in flight
-     - 18,617
-     - 145
+     - loops that fit (R15), a measured refill, the hop latency (R9)
+     - 18,713
+     - 21
      - 0x0000
    * - ``exchange``
      - exchange across one link in one instruction (R14), then every RV32I
-       and Zfinx instruction class; tile 7 ends on an illegal instruction
-     - 370
-     - 152
+       and Zfinx instruction class, then the checks that every tile repeats;
+       tile 7 ends on an illegal instruction
+     - 13,984
+     - 224
      - 0x8000
 
 The reset, register port and BIST runs use the bench's own stimulus and have
@@ -227,8 +227,9 @@ none can:
 * Figures come from cycle differences read within one core. They are printed,
   never compared with the model's values. The bench holds the hop latency and
   the refill overhead to their bounds in the specification, 4 and 8 cycles.
-* One checked word is a cycle count inside one core, tile 6's seven issue
-  slots behind a store, which the core's one instruction per cycle fixes.
+* Two checked words of each tile in the ``exchange`` run rest on cycle counts
+  inside one core, which the core's one instruction per cycle fixes (see
+  below).
 
 Figures
 -------
@@ -286,15 +287,38 @@ expects to be 1:
   routing instructions, or 1,000 times through a 16-entry block that loops
   on itself. The flag is ``loop - 1,333 * 14 <= 16``.
 
-Tile 6 runs in the same time. It rounds 24 products of dense operands and
-takes the exact error of each with ``fmsub.s``, so that every partial-product
-column reaches a result, and runs one ``fmadd.s`` for each leading-one
-position of the FMA window from bit 2 to bit 75, which takes every
-normalization shift but those of the window's three end bits, which no sum
-with an exact count reaches. The operands come from bank 6 and each result replaces
-its case's first operand. It then stores a word and reads ``cycle`` on either
-side of six ALU instructions, which a store in flight must not hold up. The
-difference, 7, is checked.
+Checks that every tile repeats
+------------------------------
+
+A fault can sit in any one of the eight tiles, so after its share of the
+instruction sweep every tile of the ``exchange`` run jumps to one copy per
+row of the same checks. Each section folds its results into a signature
+(``s = 33 s ^ r``), and the tile stores the signatures to its own bank from
+word 140 on. The FMA section's signature and flags are also worked out from
+the reference arithmetic alone, and must agree with the model.
+
+* 16 products of dense operands, each rounded and then its exact error
+  taken with ``fmsub.s``, so every partial-product column reaches a result,
+  and one ``fmadd.s`` for each leading-one position of the FMA window from
+  bit 2 to bit 75, which takes every normalization shift but those of the
+  window's three end bits. The operands come from bank 1.
+* ``fdiv.s`` and ``fsqrt.s`` of subnormal operands at every normalizing
+  shift and of quotients across the exponent range, from bank 6.
+* ``flt.s``, ``fle.s``, ``feq.s``, ``fmin.s`` and ``fmax.s`` of a value
+  against the 32 values that differ from it in one bit.
+* Reads of ``frm``, ``fflags`` and ``fcsr`` after writes of each.
+* Ten FPU results on each of x28 and x29 before the first is read. The
+  router loops each output FIFO back to its input FIFO after the exchange, so
+  both FIFOs and the core's result queue fill. Then three FPU results and an
+  ALU write to each port, which must leave last.
+* An FPU result into each of x1 to x27, each used by the next instruction.
+* Seven issue slots between two ``rdcycle`` with a store in flight, which
+  must read 7, and a 40-pass loop closed by a folded ``jal``, whose flag is
+  1 when it takes fewer than 128 cycles. An unfolded ``jal`` costs 40 more.
+
+The register port run also starts every core twice in one block, first on a
+``jal`` to itself and then at the block's first word, which reads ``cycle``
+as 1 because a start clears the counter.
 
 Workload rates
 --------------

@@ -11,11 +11,13 @@ so the final status shows its fault bit.
 
 from ..encode import Program, RouteProgram
 from ..image import Run, data_byte_address
+from . import every_tile
 from .common import f32
 
 ROUNDS = 8
 CORE_WORD = 128
 ROUTER_WORD = 512
+SWEEP_CODE_WORD = 576
 RESULT_WORD = 100
 LOAD_WORD = 64
 STORE_WORD = 80
@@ -320,18 +322,19 @@ def core_program(tile, cases):
             stored.append((offset // 4, None if expected is None else expected[index]))
             offset += 4
     program.fence()
-    if tile == 7:
-        program.word(0)
-    else:
-        program.ecall()
+    program.li(every_tile.TILE, tile)
+    program.li(every_tile.BASE, data_byte_address(tile, every_tile.SWEEP_WORD))
+    program.j(4 * SWEEP_CODE_WORD - program.here)
     return program, stored
 
 
 def router_program(tile):
     partner, edge = PARTNERS[tile]
     program = RouteProgram(ROUTER_WORD + 16 * (tile % 4))
-    program.label("exchange")
-    program.route("exchange", **{edge: "P0", "P0": edge})
+    for _ in range(ROUNDS):
+        program.route(None, **{edge: "P0", "P0": edge})
+    program.label("loopback")
+    program.route("loopback", P0="P0", P1="P1")
     return program
 
 
@@ -369,6 +372,13 @@ def build():
         if any(name.startswith("sb, sh") for name in names):
             run.check_data(tile, STORE_WORD, 0xBEEFA544)
             run.check_data(tile, STORE_WORD + 1, 0xA500BEEF)
+    sweep_code = every_tile.sweep_program(SWEEP_CODE_WORD)
+    if SWEEP_CODE_WORD + len(sweep_code.items) > 1024:
+        raise ValueError(f"the shared sweep is {len(sweep_code.items)} words")
+    run.place_both_rows(sweep_code.words())
+    every_tile.place_tables(run)
+    for tile in range(8):
+        every_tile.check_tile(run, tile)
     for tile in range(8):
         run.start_router(tile, ROUTER_WORD + 16 * (tile % 4))
     for tile in range(8):

@@ -1,4 +1,4 @@
-"""Operands that exercise the FMA datapath, for the refill run and the tile bench.
+"""Operands that exercise the FMA datapath, for the exchange run and the tile bench.
 
 The pairs fill the multiplier's partial-product columns with dense
 significands, and a fused multiply-subtract of each pair's rounded product

@@ -6,17 +6,14 @@ into a block not in the store. Tile 3 passes 16,000 words around a ring
 through its static router (P1 from P0), whose 16 routing instructions fill
 one block and loop on themselves. Tiles 0, 1, 5 and 4 pass a word around a
 ring of four hops, once from the ALU and once from the FPU through each of
-x28 and x29, and tile 0 times each lap. Meanwhile tile 6 takes every
-multiplier column and normalization shift of the FMA datapath, with operands
-from its bank, and times seven instructions behind a store in flight. Every
-figure and flag is computed by the program and stored.
+x28 and x29, and tile 0 times each lap. Every figure and flag is computed by
+the program and stored.
 """
 
 from ..core import FPU_LATENCY
 from ..encode import Program, RouteProgram
 from ..image import Run, STORE_DEPTH, data_byte_address
 from .common import f32
-from .fma_operands import emit_loops, normalization_triples, operand_words, product_pairs, results
 
 # Tile 2: fitting loop and refill measurement
 LOOP_COUNT = 1000
@@ -38,12 +35,6 @@ HOP_WORD = 544
 HOP_ROUTER_WORD = 640
 HOPS = 4
 P0_LAPS = 3
-
-# Tile 6: FMA datapath and issue behind a store
-DATAPATH_TILE = 6
-DATAPATH_WORD = 128
-DATAPATH_PAIRS = 24
-ISSUE_SLOTS = 7
 
 RESULT_WORD = 400
 
@@ -256,43 +247,6 @@ def hop_routers():
     return programs
 
 
-def datapath_program(run):
-    bank = DATAPATH_TILE
-    pairs = product_pairs(DATAPATH_PAIRS)
-    triples = normalization_triples()
-    operands = operand_words(pairs, triples)
-    if len(operands) > RESULT_WORD:
-        raise ValueError("refill: FMA operands reach the result words")
-    for index, word in enumerate(operands):
-        run.set_data(bank, index, word)
-
-    program = Program(DATAPATH_WORD)
-    program.li(11, data_byte_address(bank, 0))
-    emit_loops(program, pairs, triples, STORE_DEPTH)
-    program.csrrw(5, "fflags", 0)
-
-    # seven issue slots between two cycle reads, a store in flight
-    program.li(12, data_byte_address(bank, RESULT_WORD))
-    program.fence()
-    program.align(STORE_DEPTH)
-    program.sw(5, 0, 12)
-    program.rdcycle(20)
-    for register in range(21, 27):
-        program.addi(register, 0, register)
-    program.rdcycle(27)
-    program.sub(27, 27, 20)
-    program.sw(27, 4, 12)
-    program.fence()
-    program.ecall()
-
-    values, flags = results(pairs, triples)
-    for word, value in values.items():
-        run.check_data(bank, word, value)
-    run.check_data(bank, RESULT_WORD, flags)
-    run.check_data(bank, RESULT_WORD + 1, ISSUE_SLOTS)
-    return program
-
-
 def build():
     run = Run("refill")
     run.description = "loops that fit, a measured refill and the hop latency"
@@ -305,8 +259,6 @@ def build():
     routers = hop_routers()
     for tile, program in routers.items():
         run.place(tile // 4, program.words())
-    datapath = datapath_program(run)
-    run.place(DATAPATH_TILE // 4, datapath.words())
 
     for tile in RING_TILES:
         run.start_router(tile, routers[tile].base_word)
@@ -316,7 +268,6 @@ def build():
     run.start_core(0, first.base_word * 4)
     run.start_core(3, TILE3_WORD * 4)
     run.start_core(2, TILE2_WORD * 4)
-    run.start_core(DATAPATH_TILE, DATAPATH_WORD * 4)
 
     # tile 2: overhead figure, flag, cycle counts, loop results
     run.figure(2, RESULT_WORD, "refill_overhead_cycles")
