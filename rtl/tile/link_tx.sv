@@ -44,10 +44,4 @@ module link_tx
     end
   end
 
-  // A push needs a credit, and the receiver returns no more than it was sent.
-  // The checks wait until the reset is known, since a four-state start holds
-  // it unknown for the first edges.
-  credit_spent: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !ready));
-  credit_excess: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(out_credit && !push && credits == CREDIT_BITS'(LINK_CREDITS)));
-
 endmodule

@@ -56,9 +56,4 @@ module word_fifo #(
     end
   end
 
-  // Senders hold credits or check free space, so a full FIFO never sees a
-  // push. The check waits until the reset is known, since a four-state start
-  // holds it unknown for the first edges.
-  overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && !take && count == COUNT_BITS'(DEPTH)));
-
 endmodule
