@@ -27,6 +27,10 @@ module array_tb;
   localparam int PASS_WORD = 100;
   localparam logic [31:0] PASS_INSTRUCTION = (32'(SN_W) << 3) | (32'(SN_E) << 9) | (32'(PASS_WORD) << 18);
 
+  // The same routes one word on, in the same store block, written only after a core reset
+  localparam int RESTART_WORD = PASS_WORD + 1;
+  localparam logic [31:0] RESTART_INSTRUCTION = (32'(SN_W) << 3) | (32'(SN_E) << 9) | (32'(RESTART_WORD) << 18);
+
   // rp_clk period. A port that has not yet seen a reset of the other side may still finish an
   // access within three rp_clk edges of the reset, as rp_ack may after rp_rst_n falls.
   localparam realtime RP_PERIOD_NS = 9.974;
@@ -858,12 +862,16 @@ module array_tb;
       end
     end
 
-    // the static words wait in the stopped routers until they run again
+    // the static words wait in the stopped routers until they run again. The
+    // routers start one word on, in the block that they held before the reset,
+    // whose new word only a refill after the reset brings in.
     for (int link = 0; link < 8; link += 2) begin
       link_expect(far_link(link), {4'(link), 28'h0FF_0001}, '1);
     end
+    host.write(code_rp_address(0, RESTART_WORD), RESTART_INSTRUCTION);
+    host.write(code_rp_address(1, RESTART_WORD), RESTART_INSTRUCTION);
     for (int tile = 0; tile < TILES; tile++) begin
-      host.write(control_address(tile, CTL_ROUTER_PC), PASS_WORD);
+      host.write(control_address(tile, CTL_ROUTER_PC), RESTART_WORD);
       host.write(control_address(tile, CTL_ROUTER_RUN), 32'd1);
     end
     wait_links_drained(2000);
