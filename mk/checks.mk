@@ -15,8 +15,8 @@ CHECK_STAGE ?= place
 .PHONY: checks checks-test check-scan check-scan-top check-scan-test check-slvt check-slvt-top check-slvt-test \
 	check-clock check-clock-top check-clock-test
 
-checks: check-scan check-slvt check-clock
-checks-test: check-scan-test check-slvt-test check-clock-test
+checks: check-scan check-slvt check-clock check-power
+checks-test: check-scan-test check-slvt-test check-clock-test check-power-test
 
 # A test passes only when the check exits 1 with the expected reason, so that
 # a check that stops for any other cause is not taken for a refusal.
@@ -35,16 +35,20 @@ build/tile/final.v build/tile/final.spef: build/tile/final.def
 SCAN_HOLD := scan_en=1 scan_mode=1 rst_n=1
 SCAN_HOLD_TOP := $(SCAN_HOLD) rp_rst_n=1 bist_mode=0
 
+# The chain lengths to expect are those that the stitch printed at placement
+STITCH_LOG ?= $(CHECK_TILE)/logs/place.log
+STITCH_LOG_TOP ?= $(CHECK_TOP)/logs/place.log
+
 scan_shift = python3 scripts/scan_shift.py $(foreach netlist,$(2),--netlist $(netlist)) --top $(1) --stitch-log $(3) \
 		$(foreach clock,$(4),--clock $(clock)) $(foreach hold,$(5),--hold $(hold)) \
 		$(foreach lib,$(CHECK_LIBS),--liberty $(lib)) $(foreach model,$(7),--model $(model)) --threads $(THREADS) --build $(6)
 
 check-scan: $(CHECK_TILE)/$(CHECK_STAGE).v
-	@$(call scan_shift,tile,$<,$(CHECK_TILE)/logs/place.log,clk,$(SCAN_HOLD),$(CHECK_BUILD)/scan/tile_$(CHECK_STAGE))
+	@$(call scan_shift,tile,$<,$(STITCH_LOG),clk,$(SCAN_HOLD),$(CHECK_BUILD)/scan/tile_$(CHECK_STAGE))
 
 # The top with every tile as its own netlist, and the bench's SRAM models
 check-scan-top: $(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_TILE)/$(CHECK_STAGE).v
-	@$(call scan_shift,array_top,$^,$(CHECK_TOP)/logs/place.log,clk rp_clk,$(SCAN_HOLD_TOP),$(CHECK_BUILD)/scan/array_top_$(CHECK_STAGE),tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv)
+	@$(call scan_shift,array_top,$^,$(STITCH_LOG_TOP),clk rp_clk,$(SCAN_HOLD_TOP),$(CHECK_BUILD)/scan/array_top_$(CHECK_STAGE),tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv)
 
 # Two chains of three flops, the second inverted once more at its output
 check-scan-test:
@@ -99,3 +103,71 @@ check-clock-test:
 	@CHECK_LEVEL=tile CHECK_CORNER=slow CHECK_NETLIST=tests/cases/clock_tree_too_deep.v CHECK_SPEF=none \
 		CHECK_SDC=tests/cases/clock_tree_too_deep.sdc $(STA) flow/check_clock.tcl > $(CHECK_BUILD)/clock/test.log 2>&1; \
 		$(call refused,check-clock-test,$(CHECK_BUILD)/clock/test.log,FAIL latency)
+
+# ---------------------------------------------------------------- power ratios
+
+# Activity of the array bench's runs over the windows that they print, on the
+# tile's netlist of CHECK_STAGE (a placed one has no clock tree yet) and the
+# top's placed netlist, at the typical corner; SRAMs from their accesses
+POWER_BUILD := $(CHECK_BUILD)/power
+POWER_RUNS := workload dyn_load idle two_tiles
+POWER_CORNER ?= TT
+POWER_TOP_STAGE ?= place
+POWER_TILES := $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
+POWER_SCOPE := power_window/bench/dut
+POWER_OUT = $(POWER_BUILD)/$(CHECK_STAGE)_$(POWER_CORNER)
+POWER_SPEF = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_TILE)/final.spef,none)
+POWER_BASIS = RTL activity on the tile's $(CHECK_STAGE) netlist and the top's $(POWER_TOP_STAGE) netlist at $(POWER_CORNER), SRAMs as the specification gives
+POWER_BENCH := $(POWER_BUILD)/bench/Vpower_window
+
+.PHONY: check-power check-power-test
+
+$(POWER_BENCH): $(ARRAY_RTL) $(BENCH_MODELS) $(ARRAY_BENCH_FILES) scripts/power_window.sv
+	@mkdir -p $(POWER_BUILD)
+	@$(VERILATE) --trace-saif --top-module power_window $(addprefix -I,$(ARRAY_INC)) $(BENCH_MODELS) $(ARRAY_RTL) \
+		$(ARRAY_BENCH_FILES) scripts/power_window.sv -Mdir $(POWER_BUILD)/bench -o Vpower_window \
+		> $(POWER_BUILD)/bench.log 2>&1 || { tail -n 30 $(POWER_BUILD)/bench.log; exit 1; }
+
+# A run goes once to its verdict, which prints its window, and is then dumped
+# twice, to the window's start and to its end
+$(POWER_BUILD)/dumps/%.window: $(POWER_BENCH)
+	@mkdir -p $(@D)
+	@$(POWER_BENCH) +test=$* +period_ns=$(BENCH_PERIOD_NS) > $(@D)/$*.log 2>&1; \
+		grep -q "^BENCH PASS" $(@D)/$*.log || { echo "check-power: FAIL run $* did not pass, see $(@D)/$*.log"; exit 1; }
+	@from=$$(awk '$$2 == "power_from_ns" { print $$3 }' $(@D)/$*.log); to=$$(awk '$$2 == "power_to_ns" { print $$3 }' $(@D)/$*.log); \
+		[ -n "$$from" ] && [ -n "$$to" ] || { echo "check-power: FAIL run $* printed no window"; exit 1; }; \
+		$(POWER_BENCH) +test=$* +period_ns=$(BENCH_PERIOD_NS) +power_end_ns=$$from +power_file=$(@D)/$*_before.saif > $(@D)/$*_before.log 2>&1 \
+		&& $(POWER_BENCH) +test=$* +period_ns=$(BENCH_PERIOD_NS) +power_end_ns=$$to +power_file=$(@D)/$*_through.saif > $(@D)/$*_through.log 2>&1 \
+		|| { echo "check-power: FAIL the dumps of run $* stopped"; exit 1; }; \
+		echo "$$from $$to" > $@
+
+# One timer session for each run and level, side by side on a thread each
+POWER_OPENROAD := openroad -no_splash -threads 1 -exit
+power_session = POWER_LEVEL=$(1) POWER_DEF=$(2) POWER_SPEF=$(3) POWER_CORNER=$(POWER_CORNER) \
+	POWER_ACTIVITY='$(4)' POWER_OUT=$(5)/reports $(POWER_OPENROAD) flow/power_report.tcl > $(5)/$(1).log 2>&1 \
+	|| { grep "^power-report" $(5)/$(1).log; exit 1; }
+
+check-power: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/dumps/$(run).window) $(CHECK_TILE)/$(CHECK_STAGE).v $(CHECK_TOP)/$(POWER_TOP_STAGE).v
+	@mkdir -p $(POWER_OUT)
+	@for run in $(POWER_RUNS); do \
+		read from to < $(POWER_BUILD)/dumps/$$run.window; \
+		python3 scripts/power_activity.py --before $(POWER_BUILD)/dumps/$${run}_before.saif \
+			--through $(POWER_BUILD)/dumps/$${run}_through.saif --window-ns $$(awk "BEGIN { print $$to - $$from }") \
+			--period-ns $(BENCH_PERIOD_NS) --scope $(POWER_SCOPE) --tile-def $(CHECK_TILE)/$(CHECK_STAGE).def \
+			$(foreach tile,$(POWER_TILES),--tile $(tile)) --top-def $(CHECK_TOP)/$(POWER_TOP_STAGE).def \
+			--out $(POWER_OUT)/$$run > $(POWER_OUT)/$$run.activity.log; \
+		status=$$?; sed "s/^/$$run: /" $(POWER_OUT)/$$run.activity.log; [ $$status -eq 0 ] || exit 1; \
+	done
+	@for run in $(POWER_RUNS); do \
+		echo "$(call power_session,tile,$(CHECK_TILE)/$(CHECK_STAGE).def,$(POWER_SPEF),$(foreach tile,$(POWER_TILES),$(POWER_OUT)/$$run/$(tile).activity),$(POWER_OUT)/$$run)"; \
+		echo "$(call power_session,array_top,$(CHECK_TOP)/$(POWER_TOP_STAGE).def,none,$(POWER_OUT)/$$run/array_top.activity,$(POWER_OUT)/$$run)"; \
+	done | xargs -d '\n' -P $(THREADS) -I SESSION bash -c SESSION
+	@python3 scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--run $(run)=$(POWER_OUT)/$(run)) \
+		--copies $$(echo $(POWER_TILES) array_top | tr ' ' ,) --basis "$(POWER_BASIS)"
+
+# Four runs whose idle cells draw 20% of full load
+check-power-test:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--run $(run)=tests/cases/power_idle_over/$(run)) \
+		--copies t0 --banks 1 > $(CHECK_BUILD)/power_test.log 2>&1; \
+		$(call refused,check-power-test,$(CHECK_BUILD)/power_test.log,FAIL idle cells 20.0% of full load)

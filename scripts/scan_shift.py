@@ -129,17 +129,24 @@ def cell_models(libraries, used, defined, folder):
 
 
 def expected_lengths(log, chains):
-    """Chain lengths as the stitch reported them: equal shares, the last one short."""
-    lines = [line for line in open(log) if line.startswith("scan:") and "chains of up to" in line]
-    if not lines:
-        fail(f"no stitch line in {log}")
-    match = re.match(r"scan: (\d+) flops in (\d+) chains of up to (\d+)", lines[-1])
-    if not match:
-        fail(f"stitch line not understood: {lines[-1].strip()}")
-    flops, count, share = (int(value) for value in match.groups())
-    if count != chains:
-        fail(f"the stitch made {count} chains, the netlist has {chains}")
-    return [max(0, min(share, flops - chain * share)) for chain in range(count)]
+    """Chain lengths as the stitch printed them: each chain's own, or for
+    equal shares the share, with the last chain short."""
+    lines = [line.strip() for line in open(log) if line.startswith("scan:")]
+    for line in reversed(lines):
+        match = re.match(r"scan: chain lengths ([\d,]+), the longest \d+$", line)
+        if match:
+            lengths = [int(length) for length in match.group(1).split(",")]
+            break
+        match = re.match(r"scan: (\d+) flops in (\d+) chains of up to (\d+)$", line)
+        if match:
+            flops, count, share = (int(value) for value in match.groups())
+            lengths = [max(0, min(share, flops - chain * share)) for chain in range(count)]
+            break
+    else:
+        fail(f"no stitch line with the chain lengths in {log}")
+    if len(lengths) != chains:
+        fail(f"the stitch made {len(lengths)} chains, the netlist has {chains}")
+    return lengths
 
 
 def measure(inputs, outputs):
