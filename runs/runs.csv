@@ -13,3 +13,7 @@ scan_tree_repair,tile,route,34.7,0.0,13.2,0,2,4701.4,29281,tile_backend.rst,scan
 scan_tree_kept,tile,route,57.9,0.0,14.0,0,2,4705.2,29293,tile_backend.rst,scan trees repaired and kept; sign-off setup +69 ps and hold +10 ps; electrical passed
 pins_clear_of_straps,tile,route,25.7,0.0,13.7,0,0,,29304,tile_backend.rst,trial with N and S pins 0.084 um clear of the M5 straps; no router marker
 eco_tight_uncertainty,tile,eco,6.0,0.0,4.8,0,2,,29002,tile_backend.rst,stand-in network interface; test of the ECO stage with 100 ps setup and 30 ps hold uncertainty; from -16.3 ps setup and -8.8 ps hold
+noise_cures_on,array_top,route,,,,,,,53300,array_top_backend.rst,trial; crosstalk buffering put 26778 buffers on nets into or over the tiles at global routing; GRT-0232 congestion
+sram_pins_off_track,array_top,route,-371.9,-6736.9,15.0,0,,8151.2,53475,array_top_backend.rst,trial; noise cures off; global routes clean; DRT-0073 no access to 1646 turned SRAM pins
+buffer_distance_60,array_top,cts,20.6,0.0,15.0,,,8043.1,52908,array_top_backend.rst,trial; 60 um between tree buffers; clk latency 798 to 978 ps at SS; dropped
+first_make_backend,array_top,eco,10.5,0.0,11.6,0,4219,8282.4,55912,array_top_backend.rst,make array_top-backend; turned SRAM pins leave the router's violations; clk latency 495 to 621 ps and skew 126 ps at SS

@@ -183,3 +183,154 @@ lines (``views/tile_CORNER.sdc``), since a driving cell on ``clk`` would be
 counted into every arc and the top times its own drivers. The abstract is
 written from the final database, with every layer up to M6 closed over the
 die.
+
+Array top
+---------
+
+The top is built on the routed tile. Its floorplan, grid and placement read
+the tile's abstract ``views/tile_final.lef`` and its SS timing view, and the
+back-end stages read the SS and FF views into their own corners. Every top
+stage depends on the four view files, so make rebuilds the top from its
+floorplan whenever the tile's views change. The stages follow the tile's,
+under ``flow/array_top/``, and ``mk/backend_top.mk`` runs them
+(``make array_top-backend``, or ``array_top-cts``, ``-route``, ``-eco``,
+``-finish`` and ``-gds`` one at a time).
+
+.. list-table:: Top stages after placement
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Writes
+   * - scan chains, inside placement
+     - ``scan.tcl``
+     - ``place.odb``
+   * - clock trees
+     - ``cts.tcl``
+     - ``cts.odb``
+   * - routing
+     - ``route.tcl``
+     - ``route.odb``
+   * - ECO
+     - ``eco.tcl``
+     - ``eco.odb``
+   * - finishing
+     - ``finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``,
+       ``final.sdc``
+   * - GDS
+     - ``flow/gds.py``
+     - ``final.gds``
+
+The repair margins, the scan enable tree repair and the ECO rules are the
+tile's. The layout tool would also buffer every net that enters or crosses a
+tile to an edge rate of its own for crosstalk, which no sign-off limit asks
+for. That repair is switched off for the top through the tool layer
+(``tools/``), because on the first global routes it added 26,778 buffers and
+the strips overflowed.
+
+Scan chains
+~~~~~~~~~~~
+
+The stitch runs after the first global placement, as in the tile. Chain
+``k`` of 0 to 63 enters tile ``t = k / 8`` at its ``scan_in[k % 8]``, leaves
+it at ``scan_out[k % 8]`` and then runs through a share of the top's own
+``clk`` flops to ``scan_out[k]``. Chain 64 holds the ``rp_clk`` flops alone.
+A lockup latch (``DLLx1_ASAP7_75t_R``, open while the clock is low) sits
+beside each tile scan output, clocked by the top's tree. The bit that the
+tile shifts out then stays put for half a cycle after the edge, so the top's
+first flop takes the right bit whichever tree clocks first.
+
+The top's ``clk`` flops are shared out by place. Flops and latches are sorted
+by their angle around the die's centre, and each chain takes the next equal
+share of flops, so that it runs through the flops that lie toward its own
+tile. Inside a share the chain walks to the nearest flop next. A
+synchronizer's first stage is always followed by its own second stage, so
+that it feeds no other flop and no chain ends on it.
+
+.. list-table:: Chains on the placed top
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+   * - 0 to 63
+     - 789 in the tile, then 172 to 174 of the top's, 961 to 963 in all
+   * - 64
+     - 96 ``rp_clk`` flops
+
+The scan ports had no loads when the ports were buffered, so the stitch puts
+a ``BUFx2`` at each of them. ``scan_in[64]`` and ``scan_out[64]`` are timed
+on ``rp_clk`` in every mode, and the other scan ports on ``clk``.
+
+Clock trees
+~~~~~~~~~~~
+
+``clk`` enters at the W edge at mid-height, and its trunk runs along the
+channel between the rows, where the eight tile clock pins face each other.
+The tile's timing view gives the delay of the tile's own tree
+(``min_clock_tree_path`` and ``max_clock_tree_path``, 205 to 320 ps at SS by
+slew), and the tree builder takes it into account, so a tile pin is clocked
+earlier than the top's flops by about that much and the tile's registers meet
+the top's. The SRAM clock pins sit behind their wrappers' clock gates, which
+are sinks of the register tree. ``rp_clk`` gets a tree of its own in the W
+strip.
+
+Clock wires are estimated as M6 along the channel and strips and M7 across
+them, and route on M5 to M7. The tree's skew is bounded at 50 ps as in the
+tile. A limit of 60 um between the tree's buffers made the tree deeper (16 to
+23 levels) and its latency 200 ps longer, so the tree builder keeps its own
+spacing.
+
+.. list-table:: Clock figures of the routed top, SS, with derates
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Result
+   * - ``clk`` latency at every register, the tiles' included
+     - at most 600 ps
+     - 495 to 621 ps
+   * - ``clk`` skew over the same registers
+     - at most 100 ps
+     - 126 ps (74 ps at FF)
+   * - ``rp_clk`` latency
+     -
+     - 179 to 221 ps
+
+The flow's skew holds the 5% early and late derates, about 55 ps at this
+latency, and its latest arrival the late one, about 30 ps. These figures rest
+on the tile's timing view for the tile's registers, so they are estimates
+until flat timing confirms them. The same flow on an earlier tile gave 413 to
+539 ps, so the latest arrival moves by some 80 ps with the tile's views and
+the placement.
+
+Routing and the SRAM pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M5 to M7, and the detailed router may
+use M1 to reach pins. The tiles close M1 to M6 over themselves, so wires
+cross a tile only on M7.
+
+The SRAMs are turned by 90 and 270 degrees so that their pins face the array.
+Their pins are M4 squares of 0.024 um on the turned macro's long edge, and
+the floorplan moves each macro by under a track pitch so that every pin lies
+on an M4 track and under an M5 track. Without that the router finds no way
+into 1,646 pins. Even on the tracks, a turned pin can only be reached by a
+via from M5, and that via's M4 enclosure (0.046 um along the edge) overlaps
+the M4 obstruction that covers the whole macro, and comes within 0.024 um of
+the ends of the macro's M4 supply stripes. The routed top therefore keeps
+about 4,100 router violations along the SRAM pin edges (M4 shorts with the
+obstruction, spacing to the supply stripes), and a few dozen elsewhere. An
+unturned SRAM, whose pins the router enters along M4 from outside the macro,
+does not have them, but the 84 um code bank then needs a new place in the
+floorplan.
+
+Finishing and GDS
+~~~~~~~~~~~~~~~~~
+
+Finishing is the tile's. Extraction refuses a layout with shorts, so while
+the SRAM pin violations stand the hand-off parasitics are extracted despite
+them, and the log says so. ``flow/gds.py`` takes the tile's ``final.gds`` as
+a block: its top cell ``tile`` replaces the abstract, and the kit cells that
+it brings along are joined to the kit's own, so that each kit cell stands
+once in the GDS. The SRAMs have no layout in the kit and stay empty cells.
