@@ -6,7 +6,10 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 
 .PHONY: ci-signoff ci-signoff-tile ci-signoff-array_top
 
-ci-signoff-%:
-	signoff run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-$*
+ci-signoff-tile:
+	signoff run signoff/tile.toml --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-tile
+
+ci-signoff-array_top:
+	signoff run signoff/array_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/ci-array_top
 
 ci-signoff: ci-signoff-tile ci-signoff-array_top
