@@ -11,7 +11,7 @@ vectors:
 
 # The committed vectors must be what the model writes now
 vectors-check:
-	@rm -rf build/model/data
+	@rm -rf build/model/data && mkdir -p build/model
 	@python3 -m model.gen_vectors --out build/model/data $(VECTOR_RUNS) > build/model/vectors.log
 	@for run in $(VECTOR_RUNS); do \
 	  diff -r -q tb/data/$$run build/model/data/$$run > /dev/null \
