@@ -182,9 +182,10 @@ Runs
      - 59
      - 0x0000
    * - ``streams``
-     - streams at the ends of regions, wrapping, odd counts, single words
-     - 495
-     - 42
+     - streams at the ends of regions, wrapping, odd counts, single words,
+       each case on two banks, one in each row
+     - 267
+     - 84
      - 0x0000
    * - ``ordering``
      - store, fence and token (R17), own stores, back-to-back block writes
