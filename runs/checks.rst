@@ -1,0 +1,192 @@
+Project checks of the targets that sign-off does not measure
+=============================================================
+
+Four short checks of our own cover what the sign-off command leaves out: a
+scan shift through every chain, the SLVT share of cells, clock insertion and
+skew, flat across the tiles at the top, and the idle and two-tile power
+ratios. Each prints one verdict line and fails on a missed target, a missing
+input, a line it can't read or a tool that stops. ``make checks`` runs them
+on the tile and ``make checks-test`` runs each one on a bad case from
+``tests/cases/``, which it must refuse for the expected reason. The figures
+below were taken on 20 December 2026.
+
+.. list-table:: Figures
+   :header-rows: 1
+
+   * - Check
+     - Design
+     - Target
+     - Result
+   * - ``check-scan``
+     - tile, placed (6,305 flops)
+     - chains as stitched, at most 1,600
+     - pass: 8 chains of 789 (the last 782), every one inverting as its
+       length says, over 1,834 shift cycles
+   * - ``check-scan``
+     - tile, routed (6,433 flops)
+     - as above
+     - pass: 8 chains of 805 (the last 798)
+   * - ``check-scan-top``
+     - top placed (65 chains), with eight placed tiles
+     - as above
+     - fail: 8 chains 7 flops shorter than the stitch printed
+   * - ``check-slvt``
+     - tile, placed
+     - at most 28%
+     - 2.43% (654 of 26,942 cells)
+   * - ``check-slvt``
+     - tile, routed
+     - at most 28%
+     - 3.34% (978 of 29,293 cells)
+   * - ``check-slvt-top``
+     - top placed, with eight placed tiles
+     - at most 28%
+     - 2.92% (7,664 of 262,277 cells)
+   * - ``check-clock``
+     - tile, routed, SS
+     - insertion at most 350 ps, skew at most 100 ps
+     - 216.7 to 282.6 ps, skew 65.9 ps
+   * - ``check-clock``
+     - tile, routed, FF
+     - as above
+     - 112.5 to 153.2 ps, skew 40.7 ps
+   * - ``check-power`` (estimate)
+     - routed tile, placed top, TT
+     - idle cells at most 15%, two tiles at most 35% of full load
+     - idle 5.7%, two tiles 15.5%
+
+The routed tile is the one that the back end built from the placement of
+6,433 flops, before the RTL moved on. Its parasitics are those of its own
+finishing stage. The place log of that placement has since been overwritten,
+so its scan check read the stitch's line as that placement printed it
+(``scan: 6433 flops in 8 chains of up to 805``) from a copy. No routed top
+exists yet, so the flat clock check at the top (600 ps from the top's ``clk``
+pin) was not run.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` builds the netlist in Verilator with cell models
+that Yosys writes from the kit's Liberty (the clock gate, whose latch
+``read_liberty`` leaves out, gets a model of our own), holds ``scan_en`` and
+``scan_mode`` high and shifts a different pseudo-random pattern into each
+chain. Every chain must give its pattern back at ``scan_out`` after exactly
+the number of flops that the stitch printed, true for an even length and
+inverted for an odd one, since each SDFH flop inverts. The tile's stitch
+prints equal shares (``scan: 6305 flops in 8 chains of up to 789``), the top's
+stitch each chain's length. The bad case is two chains of three flops, the
+second with an inverter before its output.
+
+At the top every chain shifts and inverts as its length says, but the chains
+that carry a tile's last chain (7, 15, 23 and so on to 63) are 7 flops shorter
+than the top's stitch prints (955 against 962 for chain 7). The tile's last
+chain holds 782 flops, not 789 (6,305 = 7 x 789 + 782), and the top's stitch
+counts every tile chain as 789. The chains themselves are sound, so the fix
+belongs in the lengths that the top's stitch prints, which a tester reads.
+The top's run took 22 minutes, 17 of them in the simulator's build of
+230,000 cells.
+
+While the test target was written, its first version counted a refusal when
+the check did not run at all (the shell could not find the command), so every
+test now needs exit status 1 and the expected reason in the log.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the cells of a DEF or netlist by their
+threshold suffix (``_R``, ``_L``, ``_SL``), with fill, taps and SRAMs aside.
+At the top each tile copy counts with the tile's own cells. The bad case is a
+DEF of ten cells, three of them SLVT.
+
+Clock insertion and skew
+------------------------
+
+``flow/check_clock.tcl`` reads a level's final netlist and parasitics in the
+timer, one corner a session, with the level's functional SDC and propagated
+clocks, and takes the rising clock's arrival at every register. Insertion is
+the range from the earliest early arrival to the latest late one, and skew is
+that range, so it includes the 5% derates, as the back end's stage reports
+count it. Late arrivals alone spread over 29.7 ps at SS, so the derates add
+about 36 ps. At the top it links the top's netlist with the tile's and reads
+each copy's parasitics with ``read_spef -path``. The bad case is a flop behind
+twelve delay cells beside one on the clock pin.
+
+Power ratios
+------------
+
+The array bench's runs ``workload``, ``dyn_load``, ``idle`` and ``two_tiles``
+are built once more with SAIF output (``scripts/power_window.sv``). The
+simulator counts a dump from time 0 whenever it starts, so each run is dumped
+twice, to the start and to the end of the window that it prints, and
+``scripts/power_activity.py`` takes the difference. It gives every register
+output and input port of each tile copy and of the top its toggle rate and
+duty, and counts each SRAM's accesses from its gated clock. A register that
+the dump lacks takes the mean rate, because the timer otherwise iterates its
+activity passes without end. ``flow/power_report.tcl`` then runs
+``report_power`` once for each copy, and ``scripts/power_ratios.py`` adds the
+copies' standard-cell power (the total less macros) and the SRAMs at the
+specification's figures, and takes the higher of ``workload`` and
+``dyn_load`` as full load.
+
+.. list-table:: Power at TT (mW), estimate
+   :header-rows: 1
+
+   * - Run
+     - Eight tiles
+     - Top's own cells
+     - SRAMs
+     - Total
+   * - workload
+     - 113.7
+     - 13.4
+     - 32.4
+     - 159.5
+   * - dyn_load
+     - 23.1
+     - 5.6
+     - 8.1
+     - 36.8
+   * - idle
+     - 2.7
+     - 4.5
+     - 2.0
+     - 9.2
+   * - two_tiles
+     - 13.3
+     - 5.4
+     - 6.1
+     - 24.7
+
+Idle cells draw 7.2 mW against 127.1 mW at full load (5.7%), and two tiles
+with their SRAMs 24.7 mW against 159.5 mW (15.5%). These are estimates. They
+rest on RTL activity carried to the netlist through the registers alone (the
+timer spreads it through the logic by probability), on the routed tile and
+the top's placement, which has no clock tree yet, on the typical corner, and
+on the specification's SRAM figures rather than the macro's Liberty. All of the
+top's registers and 97.7% of the routed tile's were found in the dumps. The
+tile's others are the 128 flops of two static router output FIFOs that the
+RTL has since changed, and 19 registers that the simulator leaves out of its
+dump. An idle tile draws 0.34 mW, three quarters of it in its
+clock tree. The ``two_tiles`` run keeps its two tiles far below full load
+(4.2 and 6.8 mW against about 14 mW a tile in ``workload``), so its ratio says
+little about two tiles at full rate.
+
+The first ``make check-power`` on this data failed, correctly: the top was
+placed again while it ran, and the top's activity, written from the earlier
+placement, no longer matched eight of its pins (``power-report: FAIL
+array_top: 8 of 11266 activities match no pin``). The top's part was run
+again on the new placement. A full run takes about 22 minutes on four
+threads, nearly all of it in ``report_power``, which takes one to two
+minutes a copy.
+
+What was not run
+----------------
+
+* The scan shift on a routed top.
+* The flat clock check at the top, which needs a routed top. Its reading was
+  tried on the placed top with the routed tile: it links the eight copies and
+  reads each one's parasitics (62,595 registers in 3.5 minutes), but with no
+  tree at the top the clock pin drives all of the top's registers at once, so
+  its arrivals (5.1 to 11.3 ns) mean nothing yet.
+* The power ratios on the placed tile, which has no clock tree and so leaves
+  out most of an idle tile's power.
