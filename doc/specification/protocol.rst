@@ -300,22 +300,31 @@ These counterexamples are cases for the core's bench, ``tests/unit/core_tb.sv``.
      - ``test_port_shadow``
    * - 2, an ALU write to x28 does not wait for FPU results to x28
      - ``fdiv x28`` then ``add x28``: the ALU push meets the divider's result
-     - ``test_reservation`` (pipelined FPU), to be added for ``fdiv``
+     - ``test_reservation`` (pipelined FPU), ``test_divide_push_order``
+       (``fdiv``)
    * - 3, FPU issue does not count the slots
      - three FPU writes to x28 with the port not draining: the third result
        finds no slot
      - ``test_reservation``, ``test_fma_burst``
    * - 4, a load's push does not wait for FPU results
      - ``fmul x28`` then ``lw x28``: the load's push meets the FPU result
-     - to be added: an FPU write to x28 followed at once by a load to x28
+     - ``test_load_after_fpu``
    * - 5, refill while a branch is in ID or EX
      - a mispredicted branch in EX and a miss on its wrong path: the refill
        is asked for
-     - ``test_jalr_refill`` (retiring-path rule), to be added for a
-       mispredicted conditional branch
+     - ``test_jalr_refill`` (``jalr``), ``test_wrong_path_miss``
+       (mispredicted conditional branch, in EX and in ID at the miss)
    * - 6, a port write in EX does not wait for a load in MEM
      - ``lw x28`` then ``add x28``: both push in the cycle the load leaves
      - ``test_load_wait``
+
+The cases for faults 2 and 4 check the exact order of the words pushed to
+x28, once with the FPU result still to come and once with it waiting in a slot
+behind a full port. In the case for fault 5 the bench requires the refills to
+be exactly the blocks of the retiring path, in order. A slow load holds the
+branch in EX there, because with the branch leaving EX at once the redirect
+fetches the block's last word again before any refill could replace the block,
+and an early request would go unseen.
 
 What it leaves out
 ~~~~~~~~~~~~~~~~~~

@@ -276,6 +276,8 @@ module core_tb;
   logic        stores_pending_q;
   int          load_countdown;
   int          load_index;
+  int          replies;
+  int          reply_cycle [64];
   int          ack_countdown [4];
   int          acks_outstanding;
   bit          request_waiting;
@@ -287,6 +289,14 @@ module core_tb;
   assign stores_pending = stores_pending_q;
 
   always @(posedge clk) begin
+    if (rst) begin
+      replies = 0;
+    end else if (load_valid_q) begin
+      if (replies < 64) begin
+        reply_cycle[replies] = cycle;
+      end
+      replies++;
+    end
     load_valid_q <= 1'b0;
     load_data_q <= random_word();
     if (rst) begin
@@ -402,6 +412,9 @@ module core_tb;
   assign fpu_out_tag = fpu_out_tag_q;
 
   always @(posedge clk) begin
+    if (fpu_out_valid_q) begin
+      last_fpu_result = cycle;
+    end
     fpu_out_valid_q <= 1'b0;
     if (rst) begin
       pipe_valid = 4'd0;
@@ -464,6 +477,7 @@ module core_tb;
   int         refill_wait;
   int         fill_index;
   int         refills;
+  logic [9:0] refill_bases [64];
   bit         refill_req_seen;
 
   assign refill_ack = refill_ack_q;
@@ -494,6 +508,9 @@ module core_tb;
             end else begin
               refill_ack_q <= 1'b1;
               fill_base_q <= refill_addr;
+              if (refills < 64) begin
+                refill_bases[refills] = refill_addr;
+              end
               if (refill_addr % 10'(STORE_DEPTH) != 10'd0) begin
                 fail("refill address not aligned to the block");
               end
@@ -1099,6 +1116,14 @@ module core_tb;
     checks++;
   endtask
 
+  // The words an output port took, exactly and in order
+  task automatic expect_pushes(input string name, input int k, input logic [31:0] expected [$]);
+    expect_value($sformatf("%s: words pushed", name), 32'(sink_logged[k]), 32'(expected.size()));
+    for (int i = 0; (i < expected.size()) && (i < sink_logged[k]); i++) begin
+      expect_value($sformatf("%s: word %0d", name, i), sink_log[k][i], expected[i]);
+    end
+  endtask
+
   // Arithmetic with values worked out by hand, also a check of the model
   task automatic test_alu();
     clear_code();
@@ -1571,6 +1596,152 @@ module core_tb;
     expect_value("integer write lands after a divide", sink_log[0][2], 32'd2);
   endtask
 
+  // fdiv to x28, then an ALU write to x28: the ALU push waits for the
+  // quotient, first while the divider runs and then while the quotient waits in
+  // a slot behind a full port
+  task automatic test_divide_push_order();
+    int          ran;
+    int          drain_cycle;
+    logic [36:0] first;
+    logic [36:0] second;
+    logic [31:0] expected [$];
+    clear_code();
+    at = 0;
+    emit(addi(1, 0, 3));
+    emit(addi(2, 0, 5));
+    emit(fp(5'b00011, 28, 1, 2, 3'b000));
+    emit(add(28, 1, 2));
+    emit(addi(28, 0, 1));
+    emit(addi(28, 0, 2));
+    emit(fp(5'b00011, 28, 2, 1, 3'b000));
+    emit(add(28, 2, 2));
+    emit(ECALL);
+    quiet_models();
+    sink_percent[0] = 0;
+    model_run(0);
+    fork
+      run_core(0, 2000, ran);
+      begin
+        repeat (100) @(posedge clk);
+        drain_cycle = cycle;
+        sink_percent[0] = 100;
+      end
+    join
+    check_against_model("divide push order");
+    first = fpu_model(FPU_FDIV, 3'd0, 32'd3, 32'd5, 32'd0);
+    second = fpu_model(FPU_FDIV, 3'd0, 32'd5, 32'd3, 32'd0);
+    expected = '{first[31:0], 32'd8, 32'd1, 32'd2, second[31:0], 32'd10};
+    expect_pushes("divide push order", 0, expected);
+    expect_value("second quotient returned before the port drained", 32'(last_fpu_result < drain_cycle), 32'd1);
+  endtask
+
+  // fmul to x28 and at once a load to x28 whose reply comes first: the load
+  // pushes after the product, once straight behind it and once behind a
+  // product held in a slot
+  task automatic test_load_after_fpu();
+    int          ran;
+    int          drain_cycle;
+    logic [36:0] first;
+    logic [36:0] second;
+    logic [31:0] expected [$];
+    clear_code();
+    at = 0;
+    emit(addi(1, 0, 3));
+    emit(addi(21, 0, 256));
+    emit(fp(5'b00010, 28, 1, 1, 3'b000));
+    emit(load(3'b010, 28, 21, 8));
+    emit(addi(28, 0, 1));
+    emit(addi(28, 0, 2));
+    emit(fp(5'b00010, 28, 1, 21, 3'b000));
+    emit(load(3'b010, 28, 21, 12));
+    emit(ECALL);
+    quiet_models();
+    load_latency_min = 1;
+    load_latency_max = 1;
+    sink_percent[0] = 0;
+    model_run(0);
+    fork
+      run_core(0, 2000, ran);
+      begin
+        repeat (100) @(posedge clk);
+        drain_cycle = cycle;
+        sink_percent[0] = 100;
+      end
+    join
+    check_against_model("load after FPU");
+    first = fpu_model(FPU_FMUL, 3'd0, 32'd3, 32'd3, 32'd0);
+    second = fpu_model(FPU_FMUL, 3'd0, 32'd3, 32'd256, 32'd0);
+    expected = '{first[31:0], initial_memory[66], 32'd1, 32'd2, second[31:0], initial_memory[67]};
+    expect_pushes("load after FPU", 0, expected);
+    expect_value("first reply came before the product", 32'(reply_cycle[0] < sink_cycle[0][0]), 32'd1);
+    expect_value("second product returned before the port drained", 32'(last_fpu_result < drain_cycle), 32'd1);
+  endtask
+
+  // A forward branch near the end of the block, predicted not taken and taken:
+  // its wrong path fetches the next block's first word, which misses and must
+  // not ask for a refill. The branch is in EX at the miss in the first program
+  // and in ID in the second.
+  task automatic test_wrong_path_miss();
+    int          filler;
+    logic [31:0] expected [$];
+
+    // Branch in the next to last word, taken to the last word. The retiring
+    // path needs the next block too, but only after the redirect has fetched
+    // the last word again. A slow load ahead holds the branch in EX for 20
+    // cycles, so an early refill would replace the block before that fetch.
+    clear_code();
+    at = 0;
+    emit(addi(1, 0, 5));
+    emit(addi(2, 0, 7));
+    emit(addi(3, 0, 0));
+    emit(addi(21, 0, 256));
+    emit(add(28, 1, 0));
+    filler = 0;
+    while (at < STORE_DEPTH - 3) begin
+      emit(addi(3, 3, 1));
+      filler++;
+    end
+    emit(load(3'b010, 5, 21, 0));
+    emit(branch(3'b001, 1, 2, 4));
+    emit(add(28, 3, 0));
+    emit(add(28, 2, 0));
+    emit(ECALL);
+    quiet_models();
+    load_latency_min = 20;
+    load_latency_max = 20;
+    run_and_check("wrong path miss, branch in EX", 2000);
+    expected = '{32'd5, 32'(filler), 32'd7};
+    expect_pushes("wrong path miss, branch in EX", 0, expected);
+    expect_value("branch in EX: refills", 32'(refills), 32'd2);
+    expect_value("branch in EX: first block", 32'(refill_bases[0]), 32'd0);
+    expect_value("branch in EX: second block", 32'(refill_bases[1]), 32'(STORE_DEPTH));
+
+    // Branch in the last word, taken to a third block
+    clear_code();
+    at = 0;
+    emit(addi(1, 0, 5));
+    emit(addi(2, 0, 7));
+    emit(addi(3, 0, 0));
+    emit(add(28, 1, 0));
+    filler = 0;
+    while (at < STORE_DEPTH - 1) begin
+      emit(addi(3, 3, 1));
+      filler++;
+    end
+    emit(branch(3'b001, 1, 2, 4 * (3 * STORE_DEPTH - at)));
+    emit(add(28, 2, 2));
+    at = 3 * STORE_DEPTH;
+    emit(add(28, 3, 0));
+    emit(ECALL);
+    quiet_models();
+    run_and_check("wrong path miss, branch in ID", 2000);
+    expected = '{32'd5, 32'(filler)};
+    expect_pushes("wrong path miss, branch in ID", 0, expected);
+    expect_value("branch in ID: refills", 32'(refills), 32'd2);
+    expect_value("branch in ID: first block", 32'(refill_bases[0]), 32'd0);
+    expect_value("branch in ID: second block", 32'(refill_bases[1]), 32'(3 * STORE_DEPTH));
+  endtask
+
   // A loop of FMAs on network operands, closed by a folded jal, with results to
   // a port that the router drains each cycle: one FMA issues every cycle
   int fpu_issues = 0;
@@ -1869,6 +2040,9 @@ module core_tb;
       test_reservation();
       test_write_after_fpu();
       test_load_wait();
+      test_divide_push_order();
+      test_load_after_fpu();
+      test_wrong_path_miss();
       test_fma_stream();
       test_fma_burst();
     end
