@@ -123,7 +123,8 @@ bench runs named here are those of the top-level testbench (``+test=NAME``).
        fits, twice per iteration.
      - serious
      - Only a fetch on the retiring path starts a refill.
-     - ``refill``: a loop runs 1,000 times with no refill, in both stores
+     - ``refill``: a loop runs 1,000 times with no refill, in both stores;
+       the core unit bench's wrong-path miss cases
    * - R16
      - A partly sent block write holds the mesh while its sender waits on the
        static network, or a second block read waits for space only the
