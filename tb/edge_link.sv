@@ -67,9 +67,22 @@ module edge_link (
     out_credit = 1'b0;
   end
 
+  // The link counts as in reset until its reset has been seen low once, so a
+  // start from any state is judged only after the reset has acted
+  logic in_reset;
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (link_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign in_reset = link_rst_n !== 1'b1 || !reset_seen;
+
   // Sender toward the array
   always @(posedge clk) begin
-    if (link_rst_n !== 1'b1) begin
+    if (in_reset) begin
       credits <= CREDITS;
       in_valid <= 1'b0;
     end else begin
@@ -99,7 +112,7 @@ module edge_link (
   // Receiver from the array
   always @(posedge clk) begin
     logic [31:0] word;
-    if (link_rst_n !== 1'b1) begin
+    if (in_reset) begin
       buffer.delete();
       out_credit <= 1'b0;
       pop_wait = 0;
