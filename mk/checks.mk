@@ -124,7 +124,7 @@ POWER_BENCH := $(POWER_BUILD)/bench/Vpower_window
 
 $(POWER_BENCH): $(ARRAY_RTL) $(BENCH_MODELS) $(ARRAY_BENCH_FILES) scripts/power_window.sv
 	@mkdir -p $(POWER_BUILD)
-	@$(VERILATE) --trace-saif --top-module power_window $(addprefix -I,$(ARRAY_INC)) $(BENCH_MODELS) $(ARRAY_RTL) \
+	@$(VERILATE) --trace-saif --trace-underscore --top-module power_window $(addprefix -I,$(ARRAY_INC)) $(BENCH_MODELS) $(ARRAY_RTL) \
 		$(ARRAY_BENCH_FILES) scripts/power_window.sv -Mdir $(POWER_BUILD)/bench -o Vpower_window \
 		> $(POWER_BUILD)/bench.log 2>&1 || { tail -n 30 $(POWER_BUILD)/bench.log; exit 1; }
 
@@ -171,3 +171,6 @@ check-power-test:
 	@python3 scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--run $(run)=tests/cases/power_idle_over/$(run)) \
 		--copies t0 --banks 1 > $(CHECK_BUILD)/power_test.log 2>&1; \
 		$(call refused,check-power-test,$(CHECK_BUILD)/power_test.log,FAIL idle cells 20.0% of full load)
+
+# CI refuses every bad case and shifts through the placed tile's chains
+ci: checks-test check-scan check-slvt

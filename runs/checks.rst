@@ -174,10 +174,10 @@ little about two tiles at full rate.
 The first ``make check-power`` on this data failed, correctly: the top was
 placed again while it ran, and the top's activity, written from the earlier
 placement, no longer matched eight of its pins (``power-report: FAIL
-array_top: 8 of 11266 activities match no pin``). The top's part was run
-again on the new placement. A full run takes about 22 minutes on four
-threads, nearly all of it in ``report_power``, which takes one to two
-minutes a copy.
+array_top: 8 of 11266 activities match no pin``). A second full run on the
+new placement passed with the figures above. It took 23 minutes on four
+threads, nearly all of it in ``report_power``, which takes one to two minutes
+a copy.
 
 What was not run
 ----------------
