@@ -110,3 +110,59 @@ about 370 ps of that, and the ECO closes the rest.
 The router left 4,219 violations, the finishing check 5,446 markers (that
 check also marks its own tile edges). Latency counts the tiles' registers
 through their timing view, so it is an estimate until flat timing.
+
+Sign-off
+--------
+
+``signoff run signoff/array_top.toml --only slack,clocks,electrical,placement,grid,routing``
+on this layout (47 minutes on a shared machine)::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    FAIL  electrical   10 of 19 items passed
+    FAIL  slack        52 of 54 items passed
+            fail setup/func/SS: -0.002175 ns ... 1 of 25853 endpoints miss
+    FAIL  routing      4 of 41 items passed
+    PASS  clocks       24 of 24 items passed
+    figures: clock_latency_ns=0.574 clock_skew_ns=0.061 port_skew_ns=0.027 clock_slew_ps=28.1
+             router_violations=7187 wire_length_um=795178 setup_slack_ns=-0.002175 hold_slack_ns=0.011535
+
+Sign-off's mean clock arrival at the top's registers is 574 ps at SS, with
+61 ps of skew, and every port register lies within 27 ps of the mean. Hold
+holds by 11.5 ps at FF and 26 ps at SS. Setup misses by 2.2 ps at one end, a
+bank's stream counter into the register port's read data, which the flow's
+own extraction had at +10.5 ps. Of the 7,187 routing markers, 3,895 lie along
+the SRAM pin edges, and most of the rest in the strips beside them and in the
+channel. The slew misses are one net that the router shorted to another
+(0.784 ns), one register port read net (0.606 ns) and the scan enable tree,
+which routing took to 0.359 ns.
+
+The first whole run followed (without ``--only``). Of the checks that had
+ended when this record was written:
+
+.. list-table:: First whole sign-off run of the top
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, structure, design, bench, coverage, grid, macros, parasitics, corners, power
+     - pass (the 64 lockup latches as listed)
+   * - crossings
+     - 87 register port crossings have no ``[[crossing]]`` entry
+   * - gatesim
+     - every run failed from random starts on the synthesized netlist as well,
+       on an edge link credit, before the bench's edge link models waited for
+       their reset
+   * - electrical, slack, routing
+     - as above
+   * - equiv, rtl
+     - the 64 tile scan inputs differ from the synthesized netlist and the RTL,
+       which tie them low. ``[[inserted]]`` now holds the top's scan inputs
+       low as well. rtl left 88 registers undecided beside them
+   * - lvs
+     - 214 shorts, from the router's
+   * - ir
+     - VDD 5.45%, VSS 3.60% against 1.8%, with each net fed over the grid's
+       seven M9 pin shapes and no bump sites given
+
+Every miss stands in ``signoff/pending``.

@@ -17,3 +17,4 @@ noise_cures_on,array_top,route,,,,,,,53300,array_top_backend.rst,trial; crosstal
 sram_pins_off_track,array_top,route,-371.9,-6736.9,15.0,0,,8151.2,53475,array_top_backend.rst,trial; noise cures off; global routes clean; DRT-0073 no access to 1646 turned SRAM pins
 buffer_distance_60,array_top,cts,20.6,0.0,15.0,,,8043.1,52908,array_top_backend.rst,trial; 60 um between tree buffers; clk latency 798 to 978 ps at SS; dropped
 first_make_backend,array_top,eco,10.5,0.0,11.6,0,4219,8282.4,55912,array_top_backend.rst,make array_top-backend; turned SRAM pins leave the router's violations; clk latency 495 to 621 ps and skew 126 ps at SS
+first_signoff,array_top,signoff,-2.2,-2.2,11.5,0,7187,8283.5,55936,array_top_backend.rst,sign-off on make array_top-backend; clocks pass at 574 ps mean arrival and 61 ps skew; routing and lvs fail on router shorts; electrical 14 slew pins; ir 5.45% VDD

@@ -87,7 +87,7 @@ reason = "DLLx1_ASAP7_75t_R lockup latches, open while clk is low, where each of
 
 # Scan is added after synthesis and checked by the project's own shift simulation
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and scan_mode low"
+reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and scan_mode low, and the tiles' scan inputs, tied low in the RTL, take the top's scan inputs once stitched, so those are held low too"

@@ -289,10 +289,10 @@ spacing.
      - Result
    * - ``clk`` latency at every register, the tiles' included
      - at most 600 ps
-     - 495 to 621 ps
+     - 495 to 621 ps (sign-off's mean at the top's registers: 574 ps)
    * - ``clk`` skew over the same registers
      - at most 100 ps
-     - 126 ps (74 ps at FF)
+     - 126 ps, 74 ps at FF (sign-off: 61 ps)
    * - ``rp_clk`` latency
      -
      - 179 to 221 ps
