@@ -148,7 +148,7 @@ power_session = POWER_LEVEL=$(1) POWER_DEF=$(2) POWER_SPEF=$(3) POWER_CORNER=$(P
 	|| { grep "^power-report" $(5)/$(1).log; exit 1; }
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/dumps/$(run).window) $(CHECK_TILE)/$(CHECK_STAGE).v $(CHECK_TOP)/$(POWER_TOP_STAGE).v
-	@mkdir -p $(POWER_OUT)
+	@rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)
 	@for run in $(POWER_RUNS); do \
 		read from to < $(POWER_BUILD)/dumps/$$run.window; \
 		python3 scripts/power_activity.py --before $(POWER_BUILD)/dumps/$${run}_before.saif \

@@ -54,6 +54,10 @@ below were taken on 20 December 2026.
      - routed tile, placed top, TT
      - idle cells at most 15%, two tiles at most 35% of full load
      - idle 5.7%, two tiles 15.5%
+   * - ``check-power`` (estimate)
+     - placed tile, placed top, TT
+     - as above
+     - idle 4.8%, two tiles 14.2%
 
 The routed tile is the one that the back end built from the placement of
 6,433 flops, before the RTL moved on. Its parasitics are those of its own
@@ -179,6 +183,29 @@ new placement passed with the figures above. It took 23 minutes on four
 threads, nearly all of it in ``report_power``, which takes one to two minutes
 a copy.
 
+``make check-power`` on the placed tile, whose netlist has no clock tree,
+gives lower figures, mostly because an idle tile then draws only its
+registers' clock pins:
+
+.. list-table:: Estimates on the placed and the routed tile (TT)
+   :header-rows: 1
+
+   * - Tile netlist
+     - Idle tile
+     - Full load, cells
+     - Idle ratio
+     - Two-tile ratio
+   * - placed (current RTL, 99.7% of registers found)
+     - 0.11 mW
+     - 112.7 mW
+     - 4.8%
+     - 14.2%
+   * - routed (97.7% found)
+     - 0.34 mW
+     - 127.1 mW
+     - 5.7%
+     - 15.5%
+
 What was not run
 ----------------
 
@@ -188,5 +215,5 @@ What was not run
   reads each one's parasitics (62,595 registers in 3.5 minutes), but with no
   tree at the top the clock pin drives all of the top's registers at once, so
   its arrivals (5.1 to 11.3 ns) mean nothing yet.
-* The power ratios on the placed tile, which has no clock tree and so leaves
-  out most of an idle tile's power.
+* The power ratios at the SS corner, where leakage, and so the idle share,
+  is higher.
