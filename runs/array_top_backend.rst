@@ -137,15 +137,19 @@ channel. The slew misses are one net that the router shorted to another
 (0.784 ns), one register port read net (0.606 ns) and the scan enable tree,
 which routing took to 0.359 ns.
 
-The first whole run followed (without ``--only``). Of the checks that had
-ended when this record was written:
+The first whole run followed (without ``--only``, 74 minutes) and ended in
+``SIGNOFF FAIL``, with 18 checks passed::
+
+    SIGNOFF FAIL array_top (not signed off): 18 passed; failed: gatesim, equiv, rtl, crossings,
+    routing, ir, drc, lvs, slack, electrical, levels, record
 
 .. list-table:: First whole sign-off run of the top
    :header-rows: 1
 
    * - Check
      - Result
-   * - lock, size, placement, structure, design, bench, coverage, grid, macros, parasitics, corners, power
+   * - lock, size, placement, structure, design, bench, coverage, mutants, grid, macros, parasitics,
+       corners, power, clocks, sdc, constrained, exceptions, goals
      - pass (the 64 lockup latches as listed)
    * - crossings
      - 87 register port crossings have no ``[[crossing]]`` entry
@@ -164,5 +168,10 @@ ended when this record was written:
    * - ir
      - VDD 5.45%, VSS 3.60% against 1.8%, with each net fed over the grid's
        seven M9 pin shapes and no bump sites given
+   * - drc
+     - 10 rules on 171 of 851 windows, spacing on M4 to M7 and V4 to V6
+       where the router's violations stand
+   * - levels, record
+     - no whole tile run on this tile GDS, and no recorded top run yet
 
 Every miss stands in ``signoff/pending``.
