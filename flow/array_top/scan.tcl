@@ -129,15 +129,18 @@ proc stitch {chain previous flops} {
     $term connect $previous
 }
 
-# Tile chain lengths from the tile's own stitch
+# Tile chain lengths from the tile's own stitch: equal shares, the last short
 set tile_chain 0
 if {[file exists $tile_place_log]} {
     set log [open $tile_place_log]
-    regexp {scan: \d+ flops in \d+ chains of up to (\d+)} [read $log] -> tile_chain
+    regexp {scan: (\d+) flops in (\d+) chains of up to (\d+)} [read $log] -> tile_flops tile_chains tile_chain
     close $log
 }
 if {!$tile_chain} {
     error "scan: no chain length in $tile_place_log"
+}
+proc tile_chain_length {index} {
+    expr {max(0, min($::tile_chain, $::tile_flops - $index * $::tile_chain))}
 }
 
 # Chain k < 64 enters tile k / 8 at its scan_in[k % 8] and leaves it at
@@ -207,7 +210,7 @@ foreach item $chain_order {
     lassign [dict get $anchors $chain] x y latch
     set flops [walk $share $x $y]
     stitch $chain [output_net $latch Q] $flops
-    set length [expr {$tile_chain + [llength $flops]}]
+    set length [expr {[tile_chain_length [expr {$chain % 8}]] + [llength $flops]}]
     dict set lengths $chain $length
     set longest [expr {max($longest, $length)}]
 }
