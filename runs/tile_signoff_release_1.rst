@@ -1,7 +1,7 @@
 Tile: whole sign-off run of a clean checkout
 ===========================================
 
-Run ``release_1``: a clean checkout of commit ``03472cc``, ``make
+Run ``release_1``: a clean checkout of commit ``ddcdfc9``, ``make
 tile-backend``, then ``signoff run signoff/tile.toml -j 5 --record``, which
 wrote ``runs/signoff.csv``. The build was made again from the committed files
 and gave the same layout as the run before it, cell for cell (28,304 placed
@@ -41,7 +41,7 @@ mirrored about y, where the cell's own V0 meets M1 that the router added over
 it. It is not diagnosed yet and stands in ``signoff/pending``. The earlier
 whole run of the same layout failed gatesim on the link sender's credit
 assertions, which fired before the reset had acted in random and all-ones
-starts; with those assertions moved out of the RTL (``d9d98fc``) and the bench's
-edge models waiting for their link reset (``03472cc``), gatesim passes here.
+starts; with those assertions moved out of the RTL (``d4d3978``) and the bench's
+edge models waiting for their link reset (``ddcdfc9``), gatesim passes here.
 Only 36 of the 81 windows were checked for DRC, so other windows may hold more
 markers.
