@@ -35,7 +35,7 @@ FLOW_COMMON := flow/common.tcl flow/platform.tcl
 
 .PHONY: FORCE all synth floorplan place tile-synth tile-floorplan tile-place \
 	array_top-synth array_top-floorplan array_top-place check-floorplan check-floorplan-top \
-	check-floorplan-test tile-equivalence tile-pictures ci-flow ci ci-early clean-flow
+	check-floorplan-test check-floorplan-top-test tile-equivalence tile-pictures ci-flow ci ci-early clean-flow
 FORCE:
 
 all: place
@@ -162,6 +162,16 @@ check-floorplan-test: build/tile/place.odb
 		CHECK_NETLIST=build/tile/synth.v $(OPENROAD) flow/check_floorplan.tcl > build/tile/logs/check_test.log 2>&1; \
 		then echo "check-floorplan-test: the wrong pin layer passed"; exit 1; \
 		else grep "FAIL" build/tile/logs/check_test.log; echo "check-floorplan-test: refused as it should be"; fi
+
+# The top's check must refuse a placement with one SRAM turned by 90 degrees
+check-floorplan-top-test: build/array_top/place.odb
+	@sed -E '0,/(fakeram_256x64 \+ (FIXED|PLACED) \( [0-9]+ [0-9]+ \)) [A-Z]+ ;/s//\1 W ;/' \
+		build/array_top/place.def > build/array_top/logs/check_test_turned.def
+	@if CHECK_LEVEL=array_top CHECK_SETTINGS=flow/array_top.tcl CHECK_DEF=build/array_top/logs/check_test_turned.def \
+		CHECK_NETLIST=build/array_top/synth.v $(OPENROAD) flow/check_floorplan.tcl > build/array_top/logs/check_test.log 2>&1; \
+		then echo "check-floorplan-top-test: a turned SRAM passed"; exit 1; \
+		else grep "is turned" build/array_top/logs/check_test.log || { echo "check-floorplan-top-test: refused for another reason"; exit 1; }; \
+		echo "check-floorplan-top-test: refused as it should be"; fi
 
 # What CI runs of the flow: the tile through placement, its checks and the
 # equivalence of the placed netlist

@@ -39,7 +39,8 @@ set code_bank_cell fakeram_256x128
 set m7_width 0.544
 set mesh_width 1.6
 set mesh_pitch 50.0
-set sram_strap {width 0.288 spacing 0.096 pitch 2.16}
+set sram_m5_strap {width 0.12 spacing 0.072 pitch 2.16}
+set sram_m6_strap {width 0.288 spacing 0.096 pitch 2.16}
 
 # Pins on M4 at the W and E edges
 set ew_pin_layer M4

@@ -214,15 +214,32 @@ if {$level eq "array_top"} {
         puts [format "check-floorplan: channel %.3f um" $gap]
     }
 
-    # Each SRAM's pins face the array: the N row's on its S edge, the S row's
-    # on its N edge
-    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    # SRAMs stand as drawn along the array's long sides, with the pins on the
+    # W or E edge and rows beside that edge, so the router reaches each pin
+    # along its M4 track. A turned SRAM has its pins on the N or S edge, where
+    # only a via from M5 reaches them into the macro's obstruction.
+    set array_low [tcl::mathfunc::min {*}[lmap inst $tiles { [$inst getBBox] yMin }]]
+    set array_high [tcl::mathfunc::max {*}[lmap inst $tiles { [$inst getBBox] yMax }]]
     foreach inst $srams {
         set box [$inst getBBox]
         set clock [[$inst findITerm clk] getBBox]
-        set north [expr {[$box yMin] > $middle}]
-        if {($north && [$clock yMin] != [$box yMin]) || (!$north && [$clock yMax] != [$box yMax])} {
-            fault "[$inst getName] ([$inst getOrient]) has its pins away from the array"
+        if {[$inst getOrient] ni {R0 MX MY R180}} {
+            fault "[$inst getName] is turned ([$inst getOrient])"
+            continue
+        }
+        if {[$box yMin] < $array_high && [$box yMax] > $array_low} {
+            fault "[$inst getName] stands beside the array, not along a long side"
+        }
+        if {[$clock xMin] == [$box xMin]} {
+            set room [expr {([$box xMin] - [$die xMin]) / 1000.0}]
+        } elseif {[$clock xMax] == [$box xMax]} {
+            set room [expr {([$die xMax] - [$box xMax]) / 1000.0}]
+        } else {
+            fault "[$inst getName] ([$inst getOrient]) has its pins on neither the W nor the E edge"
+            continue
+        }
+        if {$room < 10.0} {
+            fault "[$inst getName] has [format %.1f $room] um beside its pins"
         }
     }
 }
@@ -290,8 +307,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The next link of a chain from a net: a scan input or the chain's scan
-# output, reached through repeaters alone
+# The next link of a chain from a net: a scan input, a tile's scan input, a
+# lockup latch or the chain's scan output, reached through repeaters alone
 proc chain_next {net out} {
     set nets [list $net]
     set seen {}
@@ -305,8 +322,13 @@ proc chain_next {net out} {
             }
         }
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            set pin [[$iterm getMTerm] getName]
+            set cell [[$iterm getInst] getMaster]
+            if {$pin eq "SI"} {
                 return [$iterm getInst]
+            }
+            if {[$iterm isInputSignal] && ([string match {scan_in*} $pin] || ([string match $::lockup_family [$cell getName]] && $pin eq "D"))} {
+                return $iterm
             }
             if {![$iterm isOutputSignal] && [repeater [$iterm getInst]]} {
                 lappend nets [[repeater_pin [$iterm getInst] 1] getNet]
@@ -316,7 +338,22 @@ proc chain_next {net out} {
     return ""
 }
 
+# Repair may resize a lockup latch or change its threshold voltage
+set lockup_family [expr {[info exists lockup_cell] ? [regsub {x[0-9]+_ASAP7_75t_[A-Z]+$} $lockup_cell {x*}] : ""}]
+
+# A tile's chain counts as its stitched length, which the tile's placement
+# log gives, and continues from the tile's matching scan output
+set tile_flops 0
+set tile_chain 0
+if {$level eq "array_top"} {
+    if {![file exists $tile_place_log] || ![regexp {scan: (\d+) flops in (\d+) chains of up to (\d+)} \
+            [read [open $tile_place_log]] -> tile_flops tile_chains tile_chain]} {
+        fault "no tile chain length in $tile_place_log"
+    }
+}
+
 set longest 0
+set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -327,6 +364,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             fault "chain $chain stops after $length flops at net [$net getName]"
             break
         }
+        if {[string match *ITerm* $next]} {
+            set inst [$next getInst]
+            set pin [[$next getMTerm] getName]
+            if {$pin eq "D"} {
+                set net [[$inst findITerm Q] getNet]
+                continue
+            }
+            if {![regexp {scan_in\[(\d+)\]} $pin -> index]} {
+                fault "chain $chain enters [$inst getName] at $pin"
+                break
+            }
+            incr length [expr {max(0, min($tile_chain, $tile_flops - $index * $tile_chain))}]
+            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
+            continue
+        }
         if {[dict get $flops [$next getName]]} {
             fault "[$next getName] is on two chains"
             break
@@ -335,16 +387,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr length
         set net [[$next findITerm QN] getNet]
     }
+    lappend lengths $length
     set longest [expr {max($longest, $length)}]
-    if {$length > 1600} {
-        fault "chain $chain holds $length flops, over 1,600"
+    if {$length > $chain_limit} {
+        fault "chain $chain holds $length flops, over $chain_limit"
     }
 }
 set unchained [llength [lmap {name on} $flops { expr {$on ? [continue] : $name} }]]
 if {$unchained} {
     fault "$unchained flops on no chain"
 }
-puts "check-floorplan: [dict size $flops] flops in $scan_chains chains, the longest $longest"
+puts "check-floorplan: [dict size $flops] flops of this level in $scan_chains chains, the longest $longest"
+puts "check-floorplan: chain lengths [join $lengths ,]"
 
 if {$faults} {
     puts "check-floorplan: $faults faults"

@@ -95,10 +95,10 @@ either side. On the S edge a slot is used only if its mirror is free too.
 Array top
 ---------
 
-The top's rows from S to N are the S SRAM row, the S strip, tile row 1 (turned
-by 180 degrees), the channel, tile row 0, the N strip and the N SRAM row. The
-W strip holds the register port, BIST, the reset synchronizers and the W
-relays, and the E strip the E relays.
+The top's rows from S to N are the S SRAM band, the S strip, tile row 1
+(turned by 180 degrees), the channel, tile row 0, the N strip and the N SRAM
+band. The W strip holds the register port, BIST, the reset synchronizers and
+the W relays, and the E strip the E relays.
 
 .. list-table:: Top floorplan (um)
    :header-rows: 1
@@ -119,9 +119,12 @@ relays, and the E strip the E relays.
        a multiple of 0.048 um, so the pins fall on the top's tracks. No rows.
    * - N and S strips
      - 10.8
-     - Arbiters, stream engines and the refill engine, below the SRAM halo.
-       With the gaps between the SRAMs they hold the top's logic at about a
-       third of the free core.
+     - Arbiters, stream engines and the refill engine, between the tiles' N
+       pins and the SRAM bands
+   * - SRAM bands
+     - 84
+     - The code bank's height. The rest of each band holds the top's logic
+       beside and beyond the data banks.
    * - W strip
      - 20.16
      - Register port, BIST, reset synchronizers, W relays, and the W pins
@@ -130,14 +133,27 @@ relays, and the E strip the E relays.
      - E relays and the E pins
    * - SRAM halo
      - 1.08
-     - Rows stop short of each macro, and the strip below its pins holds their
+     - Rows stop short of each macro, and the rows W of its pins hold their
        hold buffers
 
-The SRAM pins all lie on the macro's left edge, so the N row is turned by 90
-degrees and the S row by 270, which brings the pins to the edge facing the
-array. Each row holds, W to E, two data banks, the code bank and two data
-banks, spread evenly over the array's width. With the tile above, the die is
-367.7 x 230.6 um.
+Each band holds, W to E, two data banks, the code bank and two data banks,
+spread evenly over the array's width with about 42 um between them. The
+SRAMs stand as drawn (the N band mirrored top to bottom, so that every clock
+pin is at the end nearest the tiles). Their pins all lie on the macro's W
+edge as M4 squares, and the router enters each one along its M4 track from
+the gap beside it, where the bank's own logic is placed. The data banks stand
+against the strip, nearest the tiles that use them, and the code bank spans
+the band.
+
+We first turned the SRAMs by 90 and 270 degrees to bring the pins to the
+edge facing the array, which kept the bands 16.7 um high and the die at
+367.7 x 230.6 um. A turned pin can be reached only by a via from M5, whose
+M4 shape overlaps the macro's obstruction, and that floorplan routed with
+about 3,900 violations at the SRAM pins (back end, routing). Standing, the
+code bank makes each band 84 um high and the die 364.3 x 363.4 um. The top's
+own logic, at 39,800 cells and 14,300 um\ :sup:`2` synthesized, needs about a
+third of the room that the bands add, so the die is larger than the logic
+alone would ask for.
 
 Clock
 -----
@@ -204,16 +220,19 @@ where an upright tile has them.
      - straps 1.6 wide, each net's 50 um apart, the other net's 25 um from
        them
      - 50 for each net
+   * - M5 over each SRAM
+     - straps 0.12 wide across the macro's M4 stripes, VDD and VSS 0.192
+       apart
+     - 2.16
    * - M6 over each SRAM
-     - straps 0.288 wide across the macro's M4 stripes
+     - straps 0.288 wide across the M5 straps, VDD and VSS 0.384 apart
      - 2.16
 
 The rails are tied to M7 by stacked vias wherever they cross a strap. The bump
 sites lie where same-net M8 and M9 straps cross: every 50 um for each net,
 with the VSS sites half a pitch from the VDD sites in both directions, so the
-bumps alternate over the die. The SRAMs' M4 supply stripes run upright once
-the macros are turned, so M6 straps, not M5, cross them and carry them up to
-M7. V6 and V8 cuts stand 0.078 um and 0.114 um apart, wider than pdngen's own
+bumps alternate over the die. The SRAMs' M4 supply stripes run E to W, so
+M5 straps cross them, and M6 straps carry them across to the M7 straps. V6 and V8 cuts stand 0.078 um and 0.114 um apart, wider than pdngen's own
 pitch, which the kit's spacing rules refuse.
 
 Timing budgets

@@ -1,6 +1,6 @@
 # Array top floorplan: the 2x4 tiles with row 1 turned by 180 degrees, the
-# SRAM rows along both long sides with their pins toward the array, strips
-# between them, rows, taps, pins and the scan flops
+# SRAM bands along both long sides, strips between them, rows, taps, pins and
+# the scan flops
 
 source flow/common.tcl
 source flow/array_top.tcl
@@ -36,10 +36,13 @@ set tile_height [expr {[$tile_master getHeight] / double($um)}]
 set data_master [$db findMaster $data_bank_cell]
 set code_master [$db findMaster $code_bank_cell]
 
-# Turned by 90 degrees, an SRAM is as tall as its LEF is wide
-set sram_height [expr {[$data_master getWidth] / double($um)}]
-set data_width [expr {[$data_master getHeight] / double($um)}]
-set code_width [expr {[$code_master getHeight] / double($um)}]
+# SRAMs stand as drawn, so that the router enters each pin along its M4 track
+# from outside the macro. The code bank is the tallest and sets each band.
+set data_width [expr {[$data_master getWidth] / double($um)}]
+set data_height [expr {[$data_master getHeight] / double($um)}]
+set code_width [expr {[$code_master getWidth] / double($um)}]
+set code_height [expr {[$code_master getHeight] / double($um)}]
+set sram_band [expr {max($data_height, $code_height)}]
 
 # Columns. Tile origins stay on multiples of 0.048 um, so that every tile's
 # pins fall on the top's M4 and M5 tracks.
@@ -49,17 +52,18 @@ for {set column 0} {$column < 4} {incr column} {
     lappend column_x [expr {$west_strip + $column * ($tile_width + $column_gap)}]
 }
 
-# Rows from the S edge: SRAM row, strip, row 1 (turned), channel, row 0,
-# strip, SRAM row. A turned tile's pins land on tracks when its top edge
+# Rows from the S edge: SRAM band, strip, row 1 (turned), channel, row 0,
+# strip, SRAM band. A turned tile's pins land on tracks when its top edge
 # stands 0.024 um over a multiple of 0.048 um.
-set south_sram_y [snap $edge_margin 0.27]
-set row1_top [expr {$south_sram_y + $sram_height + $sram_halo + $strip_height + $tile_height}]
+set south_band_y [snap $edge_margin 0.27]
+set south_band_top [expr {$south_band_y + $sram_band}]
+set row1_top [expr {$south_band_top + $sram_halo + $strip_height + $tile_height}]
 set row1_top [expr {[snap [expr {$row1_top - 0.024}] 0.048] + 0.024}]
 set row1_y [expr {$row1_top - $tile_height}]
 set row0_y [expr {$row1_top + $channel}]
-set north_sram_y [snap [expr {$row0_y + $tile_height + $strip_height + $sram_halo}] 0.27]
+set north_band_y [snap [expr {$row0_y + $tile_height + $strip_height + $sram_halo}] 0.27]
 set die_width [snap [expr {$west_strip + $array_width + $east_strip}] 0.054]
-set die_height [snap [expr {$north_sram_y + $sram_height + $edge_margin}] 0.27]
+set die_height [snap [expr {$north_band_y + $sram_band + $edge_margin}] 0.27]
 puts [format "floorplan: die %.3f x %.3f um, tiles %.3f x %.3f um" $die_width $die_height $tile_width $tile_height]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] -site $site
@@ -74,11 +78,10 @@ dict for {number inst} $tiles {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$row == 0 ? "R0" : "R180"}]
 }
 
-# A turned SRAM's pins are M4 squares on the edge that faces the array, and
-# the router reaches them only by a via from M5 above. Each must therefore lie
-# on an M4 track in y and on an M5 track in x, which place_macro does not see
-# to for a turned macro. The pins keep the tracks' 0.048 um pitch, so the
-# macro moves up and right by under a pitch until its clock pin does.
+# Each SRAM pin is an M4 square on the macro's W edge, and the router enters
+# it along an M4 track. place_macro leaves the pins up to a pitch off the
+# tracks, so the macro moves up and right by under a pitch until its clock pin
+# lies on both the M4 and the M5 track.
 proc onto_tracks {inst} {
     set track_offset [expr {round(0.012 * $::um)}]
     set track_pitch [expr {round(0.048 * $::um)}]
@@ -94,19 +97,24 @@ proc onto_tracks {inst} {
     $inst setPlacementStatus $status
 }
 
-# SRAM rows, W to E: two data banks, the code bank, two data banks, spread
-# evenly over the array's width. The N row is turned by 90 degrees and the S
-# row by 270, so that the pins on each macro's left edge face the array.
-foreach {row first y orient} [list 0 0 $north_sram_y R90 1 4 $south_sram_y R270] {
+# SRAM bands, W to E: two data banks, the code bank, two data banks, spread
+# evenly over the array's width, each with its pins on the W edge and the
+# logic that serves it in the gap W of it. Data banks stand against the
+# strip, nearest the tiles, and the N band is mirrored so that every clock pin
+# lies at the inner end of its macro.
+foreach {row first orient} [list 0 0 MX 1 4 R0] {
     set order [list [dict get $data_banks $first] [dict get $data_banks [expr {$first + 1}]] [dict get $code_banks $row] \
                    [dict get $data_banks [expr {$first + 2}]] [dict get $data_banks [expr {$first + 3}]]]
     set spare [expr {($array_width - 4 * $data_width - $code_width) / 6}]
     if {$spare < 2 * $sram_halo} {
-        error "floorplan: the SRAM row is wider than the tile array"
+        error "floorplan: the SRAM band is wider than the tile array"
     }
     set x [expr {$west_strip + $spare}]
     foreach inst $order {
-        set width [expr {[[$inst getMaster] getHeight] / double($um)}]
+        set master [$inst getMaster]
+        set width [expr {[$master getWidth] / double($um)}]
+        set height [expr {[$master getHeight] / double($um)}]
+        set y [expr {$row == 0 ? $north_band_y : $south_band_top - $height}]
         place_macro -macro_name [$inst getName] -location [list [snap $x 0.432] $y] -orientation $orient
         onto_tracks $inst
         set x [expr {$x + $width + $spare}]

@@ -1,6 +1,6 @@
 # Array top power grid: M1 and M2 rails in the channel and strips, tied up to
 # M7 straps that cross each tile column where its M6 supply patches lie, an
-# M8 and M9 mesh for the bumps, and M6 straps over each SRAM
+# M8 and M9 mesh for the bumps, and M5 and M6 straps over each SRAM
 
 source flow/common.tcl
 source flow/array_top.tcl
@@ -64,13 +64,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells $tile_cell -grid_over_pg_pins -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: turned by 90 degrees, their M4 supply stripes run upright, so M6
-# straps cross them and carry them up to M7
+# SRAMs: their M4 supply stripes run E to W, so M5 straps cross them, and M6
+# straps cross those and reach the M7 straps above
 define_pdn_grid -name srams -macro -cells [list $data_bank_cell $code_bank_cell] -voltage_domains CORE \
     -starts_with GROUND -halo [list $sram_halo $sram_halo $sram_halo $sram_halo]
-add_pdn_stripe -grid srams -layer M6 -width [dict get $sram_strap width] -spacing [dict get $sram_strap spacing] \
-    -pitch [dict get $sram_strap pitch] -offset [expr {[dict get $sram_strap pitch] / 2}]
-add_pdn_connect -grid srams -layers {M4 M6}
+add_pdn_stripe -grid srams -layer M5 -width [dict get $sram_m5_strap width] -spacing [dict get $sram_m5_strap spacing] \
+    -pitch [dict get $sram_m5_strap pitch] -offset [expr {[dict get $sram_m5_strap pitch] / 2}]
+add_pdn_stripe -grid srams -layer M6 -width [dict get $sram_m6_strap width] -spacing [dict get $sram_m6_strap spacing] \
+    -pitch [dict get $sram_m6_strap pitch] -offset [expr {[dict get $sram_m6_strap pitch] / 2}]
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
