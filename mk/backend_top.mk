@@ -49,3 +49,9 @@ array_top-eco: build/array_top/eco.odb
 array_top-finish: build/array_top/final.def
 array_top-gds: build/array_top/final.gds
 array_top-backend: array_top-gds
+
+# Bump feed points for sign-off's IR analysis, from the top's grid. The output
+# is committed, so this runs by hand after a change to the grid.
+.PHONY: bumps
+bumps: build/array_top/grid.odb
+	python3 scripts/bump_sources.py --def build/array_top/grid.def --out signoff/array_top.bumps.toml

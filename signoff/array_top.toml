@@ -1,5 +1,5 @@
 # Trumpeter-TILE array top, sign-off configuration
-include = "signoff/array_top.limits.toml"
+include = ["signoff/array_top.limits.toml", "signoff/array_top.bumps.toml"]
 design = "designs/array_top.json"
 patience = 3
 
@@ -52,7 +52,8 @@ output_ns = [0.0, 0.56]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# Power from the workload's steady-state window, which the bench prints
+# Power from the workload's steady-state window, which the bench prints. The
+# supplies are fed at the bump sites (signoff/array_top.bumps.toml).
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
