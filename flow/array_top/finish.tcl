@@ -28,12 +28,7 @@ save_stage final
 write_verilog $build/final.v
 write_sdc $build/final.sdc
 
-# Extraction refuses a layout with shorts. Such a layout still gets its
-# parasitics, so that its timing can be read, and the log says so.
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
-    puts "finish: parasitics kept despite faults of the layout: $message"
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
-}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
 report_stage final
