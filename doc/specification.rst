@@ -461,9 +461,10 @@ Array top
 
 The top places row 0 as drawn and row 1 turned by 180 degrees. Each long side
 holds, from west to east, data banks 0 and 1 (4 and 5 on the south side), the
-code bank, and data banks 2 and 3 (6 and 7), turned so their pins face the
-array, with the arbiters and the refill engine in the strip between the SRAM
-row and the tiles. The west strip holds the register port, the BIST sequencer,
+code bank, and data banks 2 and 3 (6 and 7), standing as drawn with their
+pins on the W edge. The arbiters, stream engines and refill engine are placed
+in the strip between the tiles and the SRAM band and in the band beside each
+macro's pins. The west strip holds the register port, the BIST sequencer,
 the reset synchronizers and the W boundary relays, and the east strip the E
 relays.
 

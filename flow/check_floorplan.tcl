@@ -241,6 +241,10 @@ if {$level eq "array_top"} {
         if {$room < 10.0} {
             fault "[$inst getName] has [format %.1f $room] um beside its pins"
         }
+        set centre [expr {([$clock yMin] + [$clock yMax]) / 2}]
+        if {($centre - 12) % 48} {
+            fault "[$inst getName] has its pins off the M4 tracks"
+        }
     }
 }
 

@@ -311,26 +311,20 @@ Signals route on M2 to M7 and clocks on M5 to M7, and the detailed router may
 use M1 to reach pins. The tiles close M1 to M6 over themselves, so wires
 cross a tile only on M7.
 
-The SRAMs are turned by 90 and 270 degrees so that their pins face the array.
-Their pins are M4 squares of 0.024 um on the turned macro's long edge, and
-the floorplan moves each macro by under a track pitch so that every pin lies
-on an M4 track and under an M5 track. Without that the router finds no way
-into 1,646 pins. Even on the tracks, a turned pin can only be reached by a
-via from M5, and that via's M4 enclosure (0.046 um along the edge) overlaps
-the M4 obstruction that covers the whole macro, and comes within 0.024 um of
-the ends of the macro's M4 supply stripes. The routed top therefore keeps
-about 4,100 router violations along the SRAM pin edges (M4 shorts with the
-obstruction, spacing to the supply stripes), and a few dozen elsewhere. An
-unturned SRAM, whose pins the router enters along M4 from outside the macro,
-does not have them, but the 84 um code bank then needs a new place in the
-floorplan.
+The SRAMs stand as drawn, with their pins on the W edge as M4 squares of
+0.024 um on the M4 tracks, so the router enters each pin along its track from
+outside the macro. When the SRAMs were turned by 90 and 270 degrees, a pin
+could be reached only by a via from M5, whose M4 enclosure (0.046 um along the
+edge) overlapped the M4 obstruction that covers the whole macro and came
+within 0.024 um of the ends of the macro's M4 supply stripes. That floorplan
+kept about 4,100 router violations along the SRAM pin edges. The standing
+floorplan's first route ended with none (run ``standing_srams``).
 
 Finishing and GDS
 ~~~~~~~~~~~~~~~~~
 
-Finishing is the tile's. Extraction refuses a layout with shorts, so while
-the SRAM pin violations stand the hand-off parasitics are extracted despite
-them, and the log says so. ``flow/gds.py`` takes the tile's ``final.gds`` as
+Finishing is the tile's. Extraction refuses a layout with shorts, and the
+stage then stops. ``flow/gds.py`` takes the tile's ``final.gds`` as
 a block: its top cell ``tile`` replaces the abstract, and the kit cells that
 it brings along are joined to the kit's own, so that each kit cell stands
 once in the GDS. The SRAMs have no layout in the kit and stay empty cells.

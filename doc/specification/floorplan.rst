@@ -21,19 +21,19 @@ multiple of 0.432 um. That is a whole number of 0.054 um sites, and it puts a
 pin at x and its mirror at W - x on the M5 tracks alike (0.012 um over a
 multiple of 0.048 um), which the tile turned by 180 degrees needs.
 
-.. list-table:: Tile die from the first synthesis
+.. list-table:: Tile die from the synthesis that the flow builds on
    :header-rows: 1
 
    * - Figure
      - Value
    * - Synthesized cells
-     - 25,859 (6,422 flops), with ``STORE_DEPTH`` at 16
+     - 25,084 (6,305 flops), with ``STORE_DEPTH`` at 16
    * - Synthesized cell area
-     - 3,914.9 um\ :sup:`2`
+     - 3,821.8 um\ :sup:`2`
    * - Die
-     - 82.728 x 82.620 um
+     - 81.864 x 81.810 um
    * - Utilization after the scan swap, taps and port buffers
-     - 66.6%
+     - 66.8%
 
 ``STORE_DEPTH`` stays at 16. The planned 28,000 cells are placed cells, and at
 16 the first placement held 27,533 and the routed tile 28,304 (run
@@ -141,19 +141,23 @@ spread evenly over the array's width with about 42 um between them. The
 SRAMs stand as drawn (the N band mirrored top to bottom, so that every clock
 pin is at the end nearest the tiles). Their pins all lie on the macro's W
 edge as M4 squares, and the router enters each one along its M4 track from
-the gap beside it, where the bank's own logic is placed. The data banks stand
-against the strip, nearest the tiles that use them, and the code bank spans
-the band.
+the gap beside it, where the bank's own logic is placed. Place_macro leaves
+the pins up to a track pitch off the tracks (the mirrored band by half a
+pitch), so the floorplan then moves each macro up and right by under a pitch
+until its clock pin, and with it every pin, lies on an M4 track. The data
+banks stand against the strip, nearest the tiles that use them, and the code
+bank spans the band.
 
 We first turned the SRAMs by 90 and 270 degrees to bring the pins to the
 edge facing the array, which kept the bands 16.7 um high and the die at
 367.7 x 230.6 um. A turned pin can be reached only by a via from M5, whose
 M4 shape overlaps the macro's obstruction, and that floorplan routed with
 about 3,900 violations at the SRAM pins (back end, routing). Standing, the
-code bank makes each band 84 um high and the die 364.3 x 363.4 um. The top's
-own logic, at 39,800 cells and 14,300 um\ :sup:`2` synthesized, needs about a
-third of the room that the bands add, so the die is larger than the logic
-alone would ask for.
+code bank makes each band 84 um high and the die 364.3 x 363.4 um, the sum
+of the widths and heights in the table above with the tiles' 81.864 x
+81.810 um. After placement the top's own cells fill 10.4% of the core beside
+the macros (run ``standing_srams`` in ``runs/``), so the die is set by the
+SRAMs' shape and the array, not by the logic.
 
 Clock
 -----
@@ -193,8 +197,9 @@ the tile is fed only at short patches under the top's M7 straps.
      - 5.4 for each pair, 10.8 in the routers' band
    * - M6 pins
      - patches 0.8 long on the M6 straps
-     - VDD at k W/8 from the W edge, VSS at W/16 + k W/8, so each net's
-       patches lie W/8 (about 10 um) apart along a strap
+     - VDD at k W/8 from the W edge (k from 1 to 7), VSS at W/16 + k W/8
+       (k from 0 to 7), so each net's patches lie W/8 (about 10 um) apart
+       along a strap
 
 The routers' band is the middle 40% of the side in each direction, where the
 links of all four edges meet. The wider strap pitch there leaves the links
@@ -209,13 +214,14 @@ where an upright tile has them.
      - Shape
      - Pitch
    * - M1, M2
-     - rails, 0.018 wide, in the channel and the strips
+     - rails, 0.018 wide, along every row of the channel, the strips and the
+       SRAM bands
      - 0.27
    * - M7
      - straps 0.544 wide, VSS at W/16 from each tile column's W edge and
        VDD W/16 after it
-     - W/8 for each net over the tiles (about 10 um), the same over the
-       strips
+     - W/8 for each net (about 10 um), over the whole height of the die in
+       each tile column, and at the same pitch over the W and E strips
    * - M8, M9
      - straps 1.6 wide, each net's 50 um apart, the other net's 25 um from
        them
