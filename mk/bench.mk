@@ -3,8 +3,12 @@
 BENCH_BUILD := build/bench
 BENCH_PERIOD_NS := 1.25
 BENCH_JOBS ?= 2
-BENCH_RUNS := workload dyn_load idle two_tiles reset_core reset_rp reg_port streams ordering refill bist exchange
+BENCH_RUNS := workload dyn_load idle two_tiles reset_core reset_rp reg_port streams ordering refill bist bist_fault exchange
 TILE_BENCH_RUNS := alu memory fpu_arith fpu_misc fpu_divsqrt network fault
+
+# Plusargs of a run beyond its name: bist_fault gives data bank 5's SRAM model a stuck bit
+BIST_FAULT_SRAM := g_bank[5].u_data_bank
+BENCH_ARGS_bist_fault := +sram_stuck=$(BIST_FAULT_SRAM)
 
 # Sources come from the design files, so these runs build what sign-off builds; their patterns
 # are expanded in the order given, which keeps the package first
@@ -30,7 +34,8 @@ define run_bench
 	for run in $(2); do \
 	  log=$(BENCH_BUILD)/logs/$(3)$$run.log; \
 	  begin=$$(date +%s.%N); \
-	  $(1) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  args=""; $(foreach run,$(2),$(if $(BENCH_ARGS_$(run)),[ $$run = $(run) ] && args='$(BENCH_ARGS_$(run))';)) \
+	  $(1) +test=$$run $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  end=$$(date +%s.%N); \
 	  verdict=$$(grep -v '^- ' $$log | grep -v '^$$' | tail -n 1); \

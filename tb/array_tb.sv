@@ -1038,9 +1038,40 @@ module array_tb;
     host.check(16'h4000, 32'd0);
   endtask
 
-  // bist: March C- over every SRAM from the good models
-  task automatic run_bist();
+  // bist_fault: the SRAM that +sram_stuck names has a stuck bit, and only its bit of the fail map
+  // may be set. The names are those of the wrappers in array_top, which the netlist keeps.
+  function automatic logic [9:0] stuck_map();
+    string stuck_name;
+    logic [9:0] map;
+    map = '0;
+    if (!$value$plusargs("sram_stuck=%s", stuck_name)) begin
+      $display("ERROR run bist_fault needs +sram_stuck=NAME");
+      errors++;
+      return map;
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      if (stuck_name == $sformatf("g_bank[%0d].u_data_bank", bank)) begin
+        map[bank] = 1'b1;
+      end
+    end
+    for (int row = 0; row < 2; row++) begin
+      if (stuck_name == $sformatf("g_side[%0d].u_code_bank", row)) begin
+        map[8 + row] = 1'b1;
+      end
+    end
+    if (map == '0) begin
+      $display("ERROR +sram_stuck=%s names no SRAM", stuck_name);
+      errors++;
+    end
+    return map;
+  endfunction
+
+  // bist: March C- over every SRAM, from the good models or with one stuck bit. The checks after the
+  // run read words away from the stuck row.
+  task automatic run_bist(input logic [9:0] fail_map);
     int waited;
+    logic [31:0] result;
+    result = {20'd0, fail_map, fail_map != '0, 1'b1};
     if (bist_done !== 1'b0) begin
       $display("ERROR bist_done is %b before BIST", bist_done);
       errors++;
@@ -1077,21 +1108,21 @@ module array_tb;
       $display("ERROR bist_done rose %0d cycles after bist_mode, not 2,567", waited);
       errors++;
     end
-    if (bist_fail !== 1'b0) begin
-      $display("ERROR bist_fail %b on good SRAM models", bist_fail);
+    if (bist_fail !== (fail_map != '0)) begin
+      $display("ERROR bist_fail %b with fail map %b", bist_fail, fail_map);
       errors++;
     end
-    host.check(16'h4001, 32'h0000_0001);
+    host.check(16'h4001, result);
     @(posedge clk);
     bist_mode <= 1'b0;
     repeat (16) @(posedge clk);
 
     // the result holds after bist_mode falls, and every SRAM holds zeros
-    if (bist_done !== 1'b1 || bist_fail !== 1'b0) begin
+    if (bist_done !== 1'b1 || bist_fail !== (fail_map != '0)) begin
       $display("ERROR after bist_mode fell bist_done %b bist_fail %b", bist_done, bist_fail);
       errors++;
     end
-    host.check(16'h4001, 32'h0000_0001);
+    host.check(16'h4001, result);
     host.check(data_rp_address(0, 0), 32'd0);
     host.check(data_rp_address(6, 3), 32'd0);
     host.check(data_rp_address(7, 511), 32'd0);
@@ -1325,7 +1356,8 @@ module array_tb;
       "reg_port": run_reg_port();
       "reset_core": run_reset_core();
       "reset_rp": run_reset_rp();
-      "bist": run_bist();
+      "bist": run_bist('0);
+      "bist_fault": run_bist(stuck_map());
       default: begin
         folder = vector_folder(test_name);
         if (folder != "") begin

@@ -207,7 +207,10 @@ Runs
      - 0x8000
 
 The reset, register port and BIST runs use the bench's own stimulus and have
-no folder.
+no folder. In the ``bist_fault`` run, bit 43 of row 17 of data bank 5 reads
+as 1 whatever was written (the SRAM model's ``+sram_stuck`` plusarg, which
+names the wrapper instance), and the bench expects ``bist_fail`` and that
+bank alone in the fail map at 0x4001.
 
 Results that depend on timing
 -----------------------------
