@@ -34,3 +34,7 @@ xcheck: $(POPPY_BUILD)/array.f
 	  > $(BENCH_BUILD)/logs/xcheck.log 2>&1
 	@grep -E '^XCHECK|unknown' $(BENCH_BUILD)/logs/xcheck.log | head -n 20
 	@grep -q '^XCHECK PASS' $(BENCH_BUILD)/logs/xcheck.log
+
+# Netlist runs of the project's checks, in four states from an all-X start with the cells'
+# timing off. The check's script fills in {files}, a file list, and {top}, then adds plusargs.
+NETLIST_SIM = poppy sim --threads $(POPPY_THREADS) --build-threads $(POPPY_THREADS) -nospecify --seed $(POPPY_SEED) -f {files} --top {top}
