@@ -6,9 +6,9 @@ BENCH_JOBS ?= 2
 BENCH_RUNS := workload dyn_load idle two_tiles reset_core reset_rp reg_port streams ordering refill bist bist_fault exchange
 TILE_BENCH_RUNS := alu memory fpu_arith fpu_misc fpu_divsqrt network fault
 
-# Plusargs of a run beyond its name: bist_fault gives data bank 5's SRAM model a stuck bit
-BIST_FAULT_SRAM := g_bank[5].u_data_bank
-BENCH_ARGS_bist_fault := +sram_stuck=$(BIST_FAULT_SRAM)
+# Plusargs of a run beyond its name. bist_fault gives every SRAM model a stuck bit (each
+# wrapper's name ends in _bank), so a collar that never reports a fault fails the run.
+BENCH_ARGS_bist_fault := +sram_stuck=_bank
 
 # Sources come from the design files, so these runs build what sign-off builds; their patterns
 # are expanded in the order given, which keeps the package first

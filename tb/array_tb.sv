@@ -1038,26 +1038,31 @@ module array_tb;
     host.check(16'h4000, 32'd0);
   endtask
 
-  // bist_fault: the SRAM that +sram_stuck names has a stuck bit, and only its bit of the fail map
-  // may be set. The names are those of the wrappers in array_top, which the netlist keeps.
+  // bist_fault: every SRAM whose wrapper name contains the text of +sram_stuck has a stuck bit, as the
+  // SRAM models take it, and only their bits of the fail map may be set. The netlists keep these names.
+  function automatic bit name_contains(input string name, input string part);
+    for (int start = 0; start + part.len() <= name.len(); start++) begin
+      if (name.substr(start, start + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic logic [9:0] stuck_map();
     string stuck_name;
     logic [9:0] map;
     map = '0;
-    if (!$value$plusargs("sram_stuck=%s", stuck_name)) begin
+    if (!$value$plusargs("sram_stuck=%s", stuck_name) || stuck_name.len() == 0) begin
       $display("ERROR run bist_fault needs +sram_stuck=NAME");
       errors++;
       return map;
     end
     for (int bank = 0; bank < 8; bank++) begin
-      if (stuck_name == $sformatf("g_bank[%0d].u_data_bank", bank)) begin
-        map[bank] = 1'b1;
-      end
+      map[bank] = name_contains($sformatf("g_bank[%0d].u_data_bank", bank), stuck_name);
     end
     for (int row = 0; row < 2; row++) begin
-      if (stuck_name == $sformatf("g_side[%0d].u_code_bank", row)) begin
-        map[8 + row] = 1'b1;
-      end
+      map[8 + row] = name_contains($sformatf("g_side[%0d].u_code_bank", row), stuck_name);
     end
     if (map == '0) begin
       $display("ERROR +sram_stuck=%s names no SRAM", stuck_name);

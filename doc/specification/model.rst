@@ -207,10 +207,11 @@ Runs
      - 0x8000
 
 The reset, register port and BIST runs use the bench's own stimulus and have
-no folder. In the ``bist_fault`` run, bit 43 of row 17 of data bank 5 reads
-as 1 whatever was written (the SRAM model's ``+sram_stuck`` plusarg, which
-names the wrapper instance), and the bench expects ``bist_fail`` and that
-bank alone in the fail map at 0x4001.
+no folder. In the ``bist_fault`` run, bit 43 of row 17 of an SRAM reads as 1
+whatever was written, in every SRAM whose wrapper name contains the text of
+the ``+sram_stuck`` plusarg, and the bench expects ``bist_fail`` and exactly
+those SRAMs in the fail map at 0x4001. ``make bench`` gives it ``_bank``, which
+every SRAM's name contains.
 
 Results that depend on timing
 -----------------------------
