@@ -1,6 +1,7 @@
 # The project's own checks of the targets that sign-off does not measure: scan
-# shift, SLVT share, clock insertion and skew, and the power ratios. Each prints
-# one verdict line and fails on a miss, a missing input or a report it can't read.
+# shift, memory BIST on the netlist, SLVT share, clock insertion and skew, and
+# the power ratios. Each prints one verdict line and fails on a miss, a missing
+# input or a report it can't read.
 
 CHECK_BUILD := build/checks
 CHECK_LIBS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/platform.tcl; puts $$slow_libs')
@@ -12,11 +13,11 @@ CHECK_TILE ?= build/tile
 CHECK_TOP ?= build/array_top
 CHECK_STAGE ?= place
 
-.PHONY: checks checks-test check-scan check-scan-top check-scan-test check-slvt check-slvt-top check-slvt-test \
-	check-clock check-clock-top check-clock-test
+.PHONY: checks checks-test check-scan check-scan-top check-scan-test check-bist check-bist-test check-slvt \
+	check-slvt-top check-slvt-test check-clock check-clock-top check-clock-test
 
-checks: check-scan check-slvt check-clock check-power
-checks-test: check-scan-test check-slvt-test check-clock-test check-power-test
+checks: check-scan check-bist check-slvt check-clock check-power
+checks-test: check-scan-test check-bist-test check-slvt-test check-clock-test check-power-test
 
 # A test passes only when the check exits 1 with the expected reason, so that
 # a check that stops for any other cause is not taken for a refusal.
@@ -27,6 +28,8 @@ refused = status=$$?; grep -h -e "FAIL" -e "$(3)" $(2) | sort -u; \
 
 build/tile/place.v: build/tile/place.odb
 build/tile/final.v build/tile/final.spef: build/tile/final.def
+build/array_top/place.v: build/array_top/place.odb
+build/array_top/final.v build/array_top/final.spef: build/array_top/final.def
 
 # ---------------------------------------------------------------- scan shift
 
@@ -55,6 +58,51 @@ check-scan-test:
 	@mkdir -p $(CHECK_BUILD)
 	@$(call scan_shift,scan_case,tests/cases/scan_chain_inverted.v,tests/cases/scan_chain_inverted_stitch.log,clk,scan_en=1,$(CHECK_BUILD)/scan/test) \
 		> $(CHECK_BUILD)/scan_test.log 2>&1; $(call refused,check-scan-test,$(CHECK_BUILD)/scan_test.log,chain 1 of 3 flops comes out true)
+
+# ---------------------------------------------------------------- netlist runs
+
+# The tile's netlist may come from another stage than the top's, such as the
+# routed tile under the synthesized top
+CHECK_TILE_STAGE ?= $(CHECK_STAGE)
+
+# The kit has cell models for RVT alone. The LVT and SLVT cells are the same
+# models under their own names, and the table primitives, which several files
+# repeat, are kept once.
+KIT_CELL_FILES := $(sort $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v)) $(wildcard $(KIT)/verilog/stdcell/empty.v)
+NETLIST_CELLS := $(CHECK_BUILD)/cells/asap7_cells.v
+
+$(NETLIST_CELLS): $(KIT_CELL_FILES)
+	@mkdir -p $(@D)
+	@[ -n "$(filter %INVBUF_RVT_TT_201020.v,$^)" ] && [ -n "$(filter %empty.v,$^)" ] \
+		|| { echo "netlist cells: FAIL no cell models in $(KIT)/verilog/stdcell"; exit 1; }
+	@{ sed -n '/^primitive/,/^endprimitive/p' $(filter %INVBUF_RVT_TT_201020.v,$^); \
+		for vt in R L SL; do sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $^; done; } > $@.new
+	@mv $@.new $@
+
+# ---------------------------------------------------------------- memory BIST
+
+# The array bench's bist and bist_fault runs on the top's netlist, with each
+# tile as its own netlist and the bench's SRAM models. The fault run gives one
+# SRAM a stuck bit and expects that SRAM alone in the fail map.
+SRAM_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+BIST_FAULT_SRAM := g_bank[5].u_data_bank
+BIST_FAULT_MODELS ?= $(SRAM_MODELS)
+
+bist_netlist = python3 scripts/bist_netlist.py --netlist $(1) --netlist $(2) --cells $(NETLIST_CELLS) \
+	$(foreach model,$(SRAM_MODELS),--model $(model)) $(foreach model,$(3),--fault-model $(model)) \
+	--stuck '$(BIST_FAULT_SRAM)' --package rtl/common/trumpeter_pkg.sv $(foreach file,$(ARRAY_BENCH_FILES),--bench $(file)) \
+	--period-ns $(BENCH_PERIOD_NS) --simulator '$(NETLIST_SIM)' --build $(4)
+
+check-bist: $(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_TILE)/$(CHECK_TILE_STAGE).v $(NETLIST_CELLS)
+	@$(call bist_netlist,$(CHECK_TOP)/$(CHECK_STAGE).v,$(CHECK_TILE)/$(CHECK_TILE_STAGE).v,$(BIST_FAULT_MODELS),$(CHECK_BUILD)/bist/$(CHECK_STAGE)_$(CHECK_TILE_STAGE))
+
+# The fault run on SRAM models without the stuck-bit hook, on the synthesized
+# netlists
+check-bist-test: $(CHECK_TOP)/synth.v $(CHECK_TILE)/synth.v $(NETLIST_CELLS)
+	@mkdir -p $(CHECK_BUILD)
+	@$(call bist_netlist,$(CHECK_TOP)/synth.v,$(CHECK_TILE)/synth.v,$(wildcard tests/cases/sram_no_fault/*.sv),$(CHECK_BUILD)/bist/test) \
+		> $(CHECK_BUILD)/bist_test.log 2>&1; \
+		$(call refused,check-bist-test,$(CHECK_BUILD)/bist_test.log,ERROR bist_fail 0 with fail map 0000100000)
 
 # ---------------------------------------------------------------- SLVT share
 

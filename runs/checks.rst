@@ -1,14 +1,15 @@
 Project checks of the targets that sign-off does not measure
 =============================================================
 
-Four short checks of our own cover what the sign-off command leaves out: a
-scan shift through every chain, the SLVT share of cells, clock insertion and
-skew, flat across the tiles at the top, and the idle and two-tile power
-ratios. Each prints one verdict line and fails on a missed target, a missing
-input, a line it can't read or a tool that stops. ``make checks`` runs them
-on the tile and ``make checks-test`` runs each one on a bad case from
-``tests/cases/``, which it must refuse for the expected reason. The figures
-below were taken on 20 December 2026.
+Five short checks of our own cover what the sign-off command leaves out: a
+scan shift through every chain, memory BIST on the top's netlist, the SLVT
+share of cells, clock insertion and skew, flat across the tiles at the top,
+and the idle and two-tile power ratios. Each prints one verdict line and
+fails on a missed target, a missing input, a line it can't read or a tool
+that stops. ``make checks`` runs them on the tile (BIST on the top) and
+``make checks-test`` runs each one on a bad case from ``tests/cases/``, which
+it must refuse for the expected reason. The figures below were taken on 20
+December 2026.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -30,6 +31,17 @@ below were taken on 20 December 2026.
      - top placed (65 chains), with eight placed tiles
      - as above
      - fail: 8 chains 7 flops shorter than the stitch printed
+   * - ``check-bist``
+     - top synthesized (39,809 cells), with eight routed tiles
+     - every SRAM passes on good models, and a stuck bit fails its own SRAM
+       alone
+     - pass: ``bist_done`` 2,567 cycles after ``bist_mode`` in both runs,
+       fail map 0 on good models, data bank 5 alone (0x4001 reads 0x083)
+       with the stuck bit
+   * - ``check-bist``
+     - top and tiles synthesized
+     - as above
+     - pass, as above
    * - ``check-slvt``
      - tile, placed
      - at most 28%
@@ -67,6 +79,11 @@ so its scan check read the stitch's line as that placement printed it
 exists yet, so the flat clock check at the top (600 ps from the top's ``clk``
 pin) was not run.
 
+The BIST check ran on netlists of the RTL and flow of commit ``5822847``:
+the top's from ``make array_top-synth`` and the tile's from its synthesis and
+from ``make tile-backend`` (``make check-bist CHECK_STAGE=synth
+CHECK_TILE_STAGE=final``).
+
 Scan shift
 ----------
 
@@ -93,6 +110,44 @@ The top's run took 22 minutes, 17 of them in the simulator's build of
 While the test target was written, its first version counted a refusal when
 the check did not run at all (the shell could not find the command), so every
 test now needs exit status 1 and the expected reason in the log.
+
+Memory BIST on the netlist
+--------------------------
+
+``scripts/bist_netlist.py`` runs two runs of the array bench, ``bist`` and
+``bist_fault``, on the top's netlist. Each of the eight tiles is the tile's own
+netlist, and the SRAMs are the bench's models. BIST is driven through the
+top's pins alone: ``bist_mode`` rises, the bench waits for ``bist_done``, reads
+``bist_fail`` and then the fail map at 0x4001 over the register port. The
+``bist`` run must pass on every SRAM. In ``bist_fault`` the model of data bank
+5 reads bit 43 of row 17 as 1 (``+sram_stuck=g_bank[5].u_data_bank``), and
+the run passes only with ``bist_fail`` high and bank 5 alone in the map. A
+run fails on a missing file, a simulator that stops with an error, a missing
+``BENCH PASS`` or summary line, or after 30 minutes. The bad case gives the
+fault run the models without the stuck-bit hook (``tests/cases/sram_no_fault``),
+so BIST finds nothing where it must find bank 5::
+
+   bist-netlist: bist_fault: ERROR bist_fail 0 with fail map 0000100000
+   check-bist-test: refused as it should be
+
+These runs use the four-state simulator, not Verilator, because the kit's
+cell models build their flops and latches from table primitives, which
+Verilator does not take. The kit has Verilog models for its RVT cells only,
+so make writes the LVT and SLVT cells into the build folder as copies under
+their own names, and the runs leave the cells' specify blocks out. Both runs
+take under half a minute together, build included.
+
+Before the stuck-bit hook, no array bench run could tell a collar whose fail
+bit never sets from a good one, and the top's mutant check keeps such a
+survivor (``g_bank[4].u_data_bank.u_collar``, ``ce_q`` stuck at 0 in
+``en_q && ce_q``). With that collar's fail bit held off by hand in the RTL,
+``bist`` and ``bist_fault`` with bank 5 alone still pass in Verilator, and
+``bist_fault`` with every SRAM stuck, as ``make bench`` runs it
+(``+sram_stuck=_bank``), fails (0x4001 reads 0xfbf, not 0xfff). The sign-off
+design file already lists twelve bench runs, the most that sign-off takes, so
+``bist_fault`` is not among the runs that its bench, netlist and mutant
+checks repeat, and the survivor stays there. The run is part of
+``make bench``, the four-state bench and ``check-bist``.
 
 SLVT share
 ----------
@@ -210,6 +265,8 @@ What was not run
 ----------------
 
 * The scan shift on a routed top.
+* BIST on the placed and the routed top, which needs the top's netlist of
+  that stage (``make check-bist CHECK_STAGE=final``).
 * The flat clock check at the top, which needs a routed top. Its reading was
   tried on the placed top with the routed tile: it links the eight copies and
   reads each one's parasitics (62,595 registers in 3.5 minutes), but with no
