@@ -1,7 +1,7 @@
 # The project's own checks of the targets that sign-off does not measure: scan
-# shift, memory BIST on the netlist, SLVT share, clock insertion and skew, and
-# the power ratios. Each prints one verdict line and fails on a miss, a missing
-# input or a report it can't read.
+# shift, memory BIST and unknown control outputs on the netlists, SLVT share,
+# clock insertion and skew, and the power ratios. Each prints one verdict line
+# and fails on a miss, a missing input or a report it can't read.
 
 CHECK_BUILD := build/checks
 CHECK_LIBS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/platform.tcl; puts $$slow_libs')
@@ -13,11 +13,11 @@ CHECK_TILE ?= build/tile
 CHECK_TOP ?= build/array_top
 CHECK_STAGE ?= place
 
-.PHONY: checks checks-test check-scan check-scan-top check-scan-test check-bist check-bist-test check-slvt \
-	check-slvt-top check-slvt-test check-clock check-clock-top check-clock-test
+.PHONY: checks checks-test check-scan check-scan-top check-scan-test check-bist check-bist-test check-xprop \
+	check-xprop-test check-slvt check-slvt-top check-slvt-test check-clock check-clock-top check-clock-test
 
-checks: check-scan check-bist check-slvt check-clock check-power
-checks-test: check-scan-test check-bist-test check-slvt-test check-clock-test check-power-test
+checks: check-scan check-bist check-xprop check-slvt check-clock check-power
+checks-test: check-scan-test check-bist-test check-xprop-test check-slvt-test check-clock-test check-power-test
 
 # A test passes only when the check exits 1 with the expected reason, so that
 # a check that stops for any other cause is not taken for a refusal.
@@ -103,6 +103,32 @@ check-bist-test: $(CHECK_TOP)/synth.v $(CHECK_TILE)/synth.v $(NETLIST_CELLS)
 	@$(call bist_netlist,$(CHECK_TOP)/synth.v,$(CHECK_TILE)/synth.v,$(wildcard tests/cases/sram_no_fault/*.sv),$(CHECK_BUILD)/bist/test) \
 		> $(CHECK_BUILD)/bist_test.log 2>&1; \
 		$(call refused,check-bist-test,$(CHECK_BUILD)/bist_test.log,ERROR bist_fail 0 with fail map 0000100000)
+
+# ---------------------------------------------------------------- unknown control outputs
+
+# Each level's netlist from an all-X start through reset, with its inputs idle.
+# rp_clk runs within 1% of 10 ns, so its edges slide across every phase of clk.
+XPROP_CLOCKS_TOP := clk=$(BENCH_PERIOD_NS) rp_clk=9.974
+
+# $(1) top, $(2) netlists, $(3) clocks, $(4) resets, $(5) macro models, $(6) build folder
+xprop = python3 scripts/xprop.py $(foreach netlist,$(2),--netlist $(netlist)) --top $(1) \
+	$(foreach clock,$(3),--clock $(clock)) $(foreach reset,$(4),--reset $(reset)) --cells $(NETLIST_CELLS) \
+	$(foreach model,$(5),--model $(model)) --simulator '$(NETLIST_SIM)' --build $(6)
+
+check-xprop: $(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_TILE)/$(CHECK_TILE_STAGE).v $(NETLIST_CELLS)
+	@status=0; \
+	$(call xprop,tile,$(CHECK_TILE)/$(CHECK_TILE_STAGE).v,clk=$(BENCH_PERIOD_NS),rst_n,,$(CHECK_BUILD)/xprop/tile_$(CHECK_TILE_STAGE)) \
+		|| status=1; \
+	$(call xprop,array_top,$(CHECK_TOP)/$(CHECK_STAGE).v $(CHECK_TILE)/$(CHECK_TILE_STAGE).v,$(XPROP_CLOCKS_TOP),rst_n rp_rst_n,$(SRAM_MODELS),$(CHECK_BUILD)/xprop/array_top_$(CHECK_STAGE)_$(CHECK_TILE_STAGE)) \
+		|| status=1; \
+	exit $$status
+
+# A link end whose valid flop has no reset
+check-xprop-test: $(NETLIST_CELLS)
+	@mkdir -p $(CHECK_BUILD)
+	@$(call xprop,xprop_case,tests/cases/xprop_unreset_valid.v,clk=$(BENCH_PERIOD_NS),rst_n,,$(CHECK_BUILD)/xprop/test) \
+		> $(CHECK_BUILD)/xprop_test.log 2>&1; \
+		$(call refused,check-xprop-test,$(CHECK_BUILD)/xprop_test.log,FAIL 1 of 2 control outputs of xprop_case)
 
 # ---------------------------------------------------------------- SLVT share
 

@@ -1,15 +1,16 @@
 Project checks of the targets that sign-off does not measure
 =============================================================
 
-Five short checks of our own cover what the sign-off command leaves out: a
-scan shift through every chain, memory BIST on the top's netlist, the SLVT
-share of cells, clock insertion and skew, flat across the tiles at the top,
-and the idle and two-tile power ratios. Each prints one verdict line and
-fails on a missed target, a missing input, a line it can't read or a tool
-that stops. ``make checks`` runs them on the tile (BIST on the top) and
-``make checks-test`` runs each one on a bad case from ``tests/cases/``, which
-it must refuse for the expected reason. The figures below were taken on 20
-December 2026.
+Six short checks of our own cover what the sign-off command leaves out: a scan
+shift through every chain, memory BIST on the top's netlist, a four-state run
+of each level's netlist in which no control output may stay unknown after
+reset, the SLVT share of cells, clock insertion and skew, flat across the
+tiles at the top, and the idle and two-tile power ratios. Each prints one
+verdict line and fails on a missed target, a missing input, a line it can't
+read or a tool that stops. ``make checks`` runs them on the tile (BIST and the
+unknown-output check on the top) and ``make checks-test`` runs each one on a
+bad case from ``tests/cases/``, which it must refuse for the expected reason.
+The figures below were taken on 20 December 2026.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -42,6 +43,18 @@ December 2026.
      - top and tiles synthesized
      - as above
      - pass, as above
+   * - ``check-xprop``
+     - tile routed (28,304 cells, 6,305 flops)
+     - no control output unknown after reset
+     - pass: 18 outputs known for 400 cycles
+   * - ``check-xprop``
+     - top synthesized, with eight routed tiles
+     - as above
+     - pass: 24 outputs known for 400 cycles
+   * - ``check-xprop``
+     - tile, and top with tiles, synthesized
+     - as above
+     - pass, 18 and 24 outputs
    * - ``check-slvt``
      - tile, placed
      - at most 28%
@@ -79,10 +92,10 @@ so its scan check read the stitch's line as that placement printed it
 exists yet, so the flat clock check at the top (600 ps from the top's ``clk``
 pin) was not run.
 
-The BIST check ran on netlists of the RTL and flow of commit ``5822847``:
-the top's from ``make array_top-synth`` and the tile's from its synthesis and
-from ``make tile-backend`` (``make check-bist CHECK_STAGE=synth
-CHECK_TILE_STAGE=final``).
+The BIST and unknown-output checks ran on netlists of the RTL and flow of
+commit ``5822847``: the top's from ``make array_top-synth`` and the tile's from
+its synthesis and from ``make tile-backend``
+(``make check-bist check-xprop CHECK_STAGE=synth CHECK_TILE_STAGE=final``).
 
 Scan shift
 ----------
@@ -130,12 +143,14 @@ so BIST finds nothing where it must find bank 5::
    bist-netlist: bist_fault: ERROR bist_fail 0 with fail map 0000100000
    check-bist-test: refused as it should be
 
-These runs use the four-state simulator, not Verilator, because the kit's
-cell models build their flops and latches from table primitives, which
-Verilator does not take. The kit has Verilog models for its RVT cells only,
-so make writes the LVT and SLVT cells into the build folder as copies under
-their own names, and the runs leave the cells' specify blocks out. Both runs
-take under half a minute together, build included.
+These runs use the four-state simulator, not Verilator. The kit's cell
+models build their flops and latches from table primitives, which Verilator
+does not take, and the unknown-output check below needs a start from X,
+where Verilator would start from values. The kit has Verilog models for its
+RVT cells only, so make writes the LVT and SLVT cells into the build folder
+as copies under their own names, and the runs leave the cells' specify blocks
+out. The two BIST runs take under half a minute together, build included, and
+each unknown-output run a few seconds.
 
 Before the stuck-bit hook, no array bench run could tell a collar whose fail
 bit never sets from a good one, and the top's mutant check keeps such a
@@ -148,6 +163,62 @@ design file already lists twelve bench runs, the most that sign-off takes, so
 ``bist_fault`` is not among the runs that its bench, netlist and mutant
 checks repeat, and the survivor stays there. The run is part of
 ``make bench``, the four-state bench and ``check-bist``.
+
+Unknown control outputs
+-----------------------
+
+``scripts/xprop.py`` writes a small bench around a level's netlist. The
+clocks run (``clk`` at 1.25 ns, and at the top ``rp_clk`` at 9.974 ns), the
+resets are held low for 40 ``clk`` cycles from the start and then released
+together, and every other input is held at 0, so ``scan_en``, ``scan_mode``
+and ``bist_mode`` are low. Every flop, latch and SRAM word starts as X. From
+the release on, each control output is sampled at every falling edge of
+``clk`` for 400 cycles, and any X or Z fails the check. The control outputs
+are taken from the netlist's ports by name, after the port tables of the
+interface:
+
+.. list-table:: Control outputs
+   :header-rows: 1
+
+   * - Pattern
+     - Tile
+     - Top
+     - Judged
+   * - ``*_valid``, ``*_credit``
+     - 16
+     - 16
+     - always
+   * - ``*_rst_n``
+     - 0
+     - 4
+     - always
+   * - ``ctl_running``, ``ctl_fault``
+     - 2
+     - 0
+     - always
+   * - ``rp_ack``, ``bist_done``
+     - 0
+     - 2
+     - always
+   * - ``rp_err``, ``bist_fail``
+     - 0
+     - 2
+     - while ``rp_ack`` or ``bist_done`` is high
+
+Data outputs and ``scan_out`` are not judged. On these netlists ``rp_err`` and
+``bist_fail`` are also known outside their qualifier, which the check does not
+ask for. The top's run holds its eight tiles as netlists too, so an unknown
+tile output that reaches the top's ports shows there as well. The bad case is
+a netlist of two flops whose valid flop toggles with no reset, so
+``link_out_valid`` stays X while its credit output, registered from the reset,
+is known::
+
+   xprop: FAIL 1 of 2 control outputs of xprop_case unknown after reset, in 400 of 400 clk cycles: link_out_valid
+
+``make xcheck`` keeps the RTL's own four-state check (``tb/array_xcheck_tb.sv``),
+which adds register port accesses after reset. The netlist check does not
+reuse that bench, because the tile needs the same check alone, and the list by
+pattern follows each netlist's ports.
 
 SLVT share
 ----------
@@ -265,8 +336,11 @@ What was not run
 ----------------
 
 * The scan shift on a routed top.
-* BIST on the placed and the routed top, which needs the top's netlist of
-  that stage (``make check-bist CHECK_STAGE=final``).
+* BIST and the unknown-output check on the placed and the routed top, which
+  need the top's netlist of that stage
+  (``make check-bist check-xprop CHECK_STAGE=final``).
+* The unknown-output check in scan shift and BIST modes, where it holds
+  ``scan_en``, ``scan_mode`` and ``bist_mode`` low.
 * The flat clock check at the top, which needs a routed top. Its reading was
   tried on the placed top with the routed tile: it links the eight copies and
   reads each one's parasitics (62,595 registers in 3.5 minutes), but with no
