@@ -26,6 +26,9 @@ TILE_BENCH_FILES := tb/edge_link.sv tb/tile_tb.sv
 
 VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(BENCH_JOBS)
 
+# The SRAM models' stuck-bit hook, which bist_fault uses, is built only for the project's own runs
+FAULT_HOOK := +define+SRAM_FAULT_HOOK
+
 # Runs each named run, prints its verdict and time, and fails if any run failed; a run passes
 # when its last line is BENCH PASS and the simulator exits cleanly (no failed assertion)
 define run_bench
@@ -48,7 +51,7 @@ endef
 
 $(BENCH_BUILD)/array_tb/Varray_tb: $(ARRAY_RTL) $(BENCH_MODELS) $(ARRAY_BENCH_FILES)
 	@mkdir -p $(BENCH_BUILD)
-	$(VERILATE) --top-module array_tb $(addprefix -I,$(ARRAY_INC)) $(BENCH_MODELS) $(ARRAY_RTL) \
+	$(VERILATE) $(FAULT_HOOK) --top-module array_tb $(addprefix -I,$(ARRAY_INC)) $(BENCH_MODELS) $(ARRAY_RTL) \
 	  $(ARRAY_BENCH_FILES) -Mdir $(BENCH_BUILD)/array_tb -o Varray_tb > $(BENCH_BUILD)/array_tb.build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_BUILD)/array_tb.build.log; exit 1; }
 

@@ -16,13 +16,13 @@ def fail(text):
     sys.exit(1)
 
 
-def simulate(options, name, models, plusargs):
+def simulate(options, name, models, plusargs, defines=()):
     """One bench run; the faults it found, or an empty list when it passed."""
     folder = os.path.join(options.build, name)
     os.makedirs(folder, exist_ok=True)
     files = os.path.join(folder, "files.f")
     with open(files, "w") as out:
-        out.write("\n".join(options.package + options.cells + models + options.netlist + options.bench) + "\n")
+        out.write("\n".join(list(defines) + options.package + options.cells + models + options.netlist + options.bench) + "\n")
 
     command = shlex.split(options.simulator.format(files=files, top=options.top))
     command += [f"+test={name}"] + plusargs + [f"+period_ns={options.period_ns}"]
@@ -86,7 +86,7 @@ def main():
         fail(f"BIST on good SRAM models did not pass on {netlists}")
     print(f"{VERDICT} bist passes on good SRAM models")
 
-    faults = simulate(options, "bist_fault", fault_models, [f"+sram_stuck={options.stuck}"])
+    faults = simulate(options, "bist_fault", fault_models, [f"+sram_stuck={options.stuck}"], ["+define+SRAM_FAULT_HOOK"])
     if faults:
         for fault in faults:
             print(f"{VERDICT} bist_fault: {fault}")

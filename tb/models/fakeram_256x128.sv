@@ -10,8 +10,10 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
 
-  // Stuck bit for BIST runs. With +sram_stuck=NAME, the instance whose
-  // hierarchical name contains NAME reads bit 43 of row 17 as 1 whatever was written.
+  // Stuck bit for BIST runs, built only with SRAM_FAULT_HOOK defined, since
+  // synthesis front ends refuse the plusarg code. With +sram_stuck=NAME, the
+  // instance whose hierarchical name contains NAME reads bit 43 of row 17 as 1.
+`ifdef SRAM_FAULT_HOOK
   localparam logic [7:0] STUCK_ROW = 8'd17;
   localparam int STUCK_BIT = 43;
 
@@ -33,14 +35,17 @@ module fakeram_256x128 (
       stuck = name_contains($sformatf("%m"), stuck_name);
     end
   end
+`endif
 
   // A write replaces the row, and the read port returns the row as it was
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
+`ifdef SRAM_FAULT_HOOK
       if (stuck && addr_in == STUCK_ROW) begin
         rd_out[STUCK_BIT] <= 1'b1;
       end
+`endif
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
