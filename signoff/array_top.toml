@@ -92,3 +92,11 @@ hold = { scan_en = 0, scan_mode = 0, "scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds scan_en and scan_mode low, and the tiles' scan inputs, tied low in the RTL, take the top's scan inputs once stitched, so those are held low too"
+
+# The bist_fault run, beyond the design's twelve: every SRAM model reads a
+# stuck bit, so a BIST collar that never reports a fault fails the run
+[[extra_bench]]
+top = "array_tb"
+files = ["tb/edge_link.sv", "tb/reg_port_host.sv", "tb/array_tb.sv"]
+defines = ["SRAM_FAULT_HOOK"]
+plusargs = ["+test=bist_fault +sram_stuck=_bank"]
