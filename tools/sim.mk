@@ -8,7 +8,7 @@ POPPY_BUILD := $(BENCH_BUILD)/poppy
 # File lists in the order Verilator takes them
 $(POPPY_BUILD)/array.f: $(ARRAY_RTL) $(BENCH_MODELS) $(ARRAY_BENCH_FILES) tb/array_xcheck_tb.sv
 	@mkdir -p $(POPPY_BUILD)
-	@printf '%s\n' $(addprefix +incdir+,$(ARRAY_INC)) $(BENCH_MODELS) $(ARRAY_RTL) > $@
+	@printf '%s\n' $(FAULT_HOOK) $(addprefix +incdir+,$(ARRAY_INC)) $(BENCH_MODELS) $(ARRAY_RTL) > $@
 
 $(POPPY_BUILD)/tile.f: $(TILE_RTL) $(BENCH_MODELS) $(TILE_BENCH_FILES)
 	@mkdir -p $(POPPY_BUILD)
