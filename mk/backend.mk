@@ -16,7 +16,7 @@ build/tile/route.odb: build/tile/stamps/route
 	$(call layout,tile,route)
 	@grep -h -E "^(global_route|repair|route):|DRT-9910" build/tile/logs/route.log
 
-build/tile/stamps/eco: build/tile/route.odb $(TILE_BACKEND) flow/tile/eco.tcl FORCE
+build/tile/stamps/eco: build/tile/route.odb $(TILE_BACKEND) flow/tile/eco.tcl flow/pin_stubs.tcl FORCE
 	$(call stamp)
 build/tile/eco.odb: build/tile/stamps/eco
 	$(call layout,tile,eco)
@@ -61,3 +61,22 @@ tile-finish: build/tile/final.def
 tile-gds: build/tile/final.gds
 tile-views: $(foreach corner,$(VIEW_CORNERS),build/tile/views/tile_$(corner).lib) build/tile/views/tile_final.lef
 tile-backend: tile-gds tile-views
+
+# Pin stubs crossed by their own net's M1, in a routed DEF
+.PHONY: check-pin-stubs check-pin-stubs-test
+
+check-pin-stubs: build/tile/final.def
+	@mkdir -p build/checks
+	@CHECK_DEF=$< $(LAYOUT) -log build/checks/pin_stubs.log flow/check_pin_stubs.tcl > /dev/null 2>&1; \
+		status=$$?; grep -h "^check-pin-stubs" build/checks/pin_stubs.log; \
+		if [ $$status -ne 0 ] || ! grep -q "^check-pin-stubs: PASS" build/checks/pin_stubs.log; then \
+			echo "check-pin-stubs: FAIL (exit $$status), see build/checks/pin_stubs.log"; exit 1; fi
+
+# The OAI21x1 of the first DRC marker, placed MY, with its A2 net's M1 jog and
+# patches across the A2 stub
+check-pin-stubs-test:
+	@mkdir -p build/checks
+	@CHECK_DEF=tests/cases/pin_stub_crossed.def $(LAYOUT) -log build/checks/pin_stubs_test.log flow/check_pin_stubs.tcl \
+		> /dev/null 2>&1; $(call refused,check-pin-stubs-test,build/checks/pin_stubs_test.log,FAIL gate_a2 crosses pin A2 of gate)
+
+ci: check-pin-stubs-test

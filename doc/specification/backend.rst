@@ -144,10 +144,24 @@ ECO
 
 The ECO stage always runs on the routed database. It reads sign-off's SS and
 FF parasitics if a sign-off run on this routing has left them, and otherwise
-extracts its own. With nothing failing it writes the database unchanged.
-Otherwise it repairs the failing ends, legalizes with every untouched cell
-locked, removes the wires of each net whose pins changed or moved, and routes
-those nets again.
+extracts its own. With nothing failing and no pin stub crossed it writes the
+database unchanged. Otherwise it repairs the failing ends, legalizes with
+every untouched cell locked, removes the wires of each net whose pins changed
+or moved, and routes those nets again.
+
+Many ASAP7 input pins end in a stub one M1 width across (0.018 um) with the
+gate contact (V0) under it, and the cell LEFs do not show V0. Where the
+detailed router runs M1 of the pin's own net over such a stub and past both
+of its sides, the contact ends up enclosed on all four sides, which breaks
+the kit's rule V0.M1.AUX.3 (V0 exactly as wide as its M1). For example, the
+OAI21x1 ``u_dyn_router._283_``, placed MY, had an M1 jog of its A2 net on
+the track 7 nm beside the A2 pin, and the router filled that gap with patches
+over the contact. The ECO stage therefore finds every stub whose free part
+(outside the pin's other rectangles) has the net's M1 on both sides along at
+least 0.018 um, removes those nets' wires, and routes them again with an M1
+blockage one width deep on both sides of the stub. The blockages are removed
+before the database is saved, and the stage stops if any stub is still
+crossed. ``make check-pin-stubs`` runs the same search on a routed DEF.
 
 Finishing
 ---------
