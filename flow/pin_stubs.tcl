@@ -178,3 +178,37 @@ proc crossed_stubs {block} {
     }
     return $found
 }
+
+# ECO step before detailed routing: block M1 beside each crossed stub and take
+# the wires of the stubs' nets, which the router then joins again. Returns the
+# blockages, for release_stubs after routing.
+proc block_crossed_stubs {block stage} {
+    set m1 [[[ord::get_db] getTech] findLayer M1]
+    set blockages {}
+    set nets {}
+    set stubs [crossed_stubs $block]
+    foreach stub $stubs {
+        lassign $stub net inst pin box sides
+        puts "$stage: [$net getName] crosses pin $pin of [$inst getName] ([[$inst getMaster] getName] [$inst getOrient]) at $box"
+        foreach side $sides {
+            lappend blockages [odb::dbObstruction_create $block $m1 {*}$side]
+        }
+        if {$net ni $nets} {
+            lappend nets $net
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "$stage: [llength $stubs] pin stubs crossed by their own net, [llength $nets] nets to route again"
+    return [list $blockages [llength $nets]]
+}
+
+# After routing: the blockages go, and no stub may still be crossed
+proc release_stubs {block blockages stage} {
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    set stubs [crossed_stubs $block]
+    if {[llength $stubs] > 0} {
+        error "$stage: [llength $stubs] pin stubs still crossed by their own net after routing"
+    }
+}

@@ -17,7 +17,7 @@ build/array_top/route.odb: build/array_top/stamps/route
 	$(call layout,array_top,route)
 	@grep -h -E "^(global_route|repair|route):|DRT-9910" build/array_top/logs/route.log
 
-build/array_top/stamps/eco: build/array_top/route.odb $(TOP_BACKEND) flow/array_top/eco.tcl FORCE
+build/array_top/stamps/eco: build/array_top/route.odb $(TOP_BACKEND) flow/array_top/eco.tcl flow/pin_stubs.tcl FORCE
 	$(call stamp)
 build/array_top/eco.odb: build/array_top/stamps/eco
 	$(call layout,array_top,eco)

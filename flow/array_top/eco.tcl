@@ -1,9 +1,11 @@
 # Array top ECO on the routed database: setup and hold repair on extracted
-# parasitics, with only the changed nets routed again
+# parasitics, with only the changed nets and those that cross a pin stub of
+# their own routed again
 
 source flow/common.tcl
 source flow/array_top.tcl
 source flow/array_top/backend.tcl
+source flow/pin_stubs.tcl
 load_backend $build/route.odb
 
 # Parasitics of sign-off's own extraction where a run on this routing has left
@@ -84,13 +86,19 @@ dict for {name pins} [pin_places] {
 puts "eco: $changed nets to route again"
 global_route -end_incremental
 
-if {$changed > 0} {
+# The tile's pin stub repair (flow/tile/eco.tcl) applies here too, since the
+# top's router also reaches pins on M1
+lassign [block_crossed_stubs $block eco] blockages stub_nets
+
+if {$changed + $stub_nets > 0} {
     set antennas [check_antennas]
     if {$antennas > 0} {
         repair_antennas -ratio_margin 10
     }
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
 }
+
+release_stubs $block $blockages eco
 
 save_stage eco
 

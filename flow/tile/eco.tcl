@@ -104,24 +104,9 @@ global_route -end_incremental
 # Nets that cross a pin stub of their own are routed again with M1 kept off
 # both sides of the stub for that route. The blockages go before the database
 # is saved.
-set m1 [[[ord::get_db] getTech] findLayer M1]
-set stubs [crossed_stubs $block]
-set blockages {}
-set stub_nets {}
-foreach stub $stubs {
-    lassign $stub net inst pin box sides
-    puts "eco: [$net getName] crosses pin $pin of [$inst getName] ([[$inst getMaster] getName] [$inst getOrient]) at $box"
-    foreach side $sides {
-        lappend blockages [odb::dbObstruction_create $block $m1 {*}$side]
-    }
-    if {$net ni $stub_nets} {
-        lappend stub_nets $net
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [llength $stubs] pin stubs crossed by their own net, [llength $stub_nets] nets to route again"
+lassign [block_crossed_stubs $block eco] blockages stub_nets
 
-if {$changed + [llength $stub_nets] > 0} {
+if {$changed + $stub_nets > 0} {
     set antennas [check_antennas]
     if {$antennas > 0} {
         repair_antennas -ratio_margin 10
@@ -129,13 +114,7 @@ if {$changed + [llength $stub_nets] > 0} {
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M6
 }
 
-foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-}
-set stubs [crossed_stubs $block]
-if {[llength $stubs] > 0} {
-    error "eco: [llength $stubs] pin stubs still crossed by their own net after routing"
-}
+release_stubs $block $blockages eco
 
 save_stage eco
 
