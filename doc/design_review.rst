@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each finding below is a
 case worked through the plan that failed, with its fix and the test or run
-that covers it. A second review of the plan added the cases S1 to S5. The
-bench runs named here are those of the top-level testbench (``+test=NAME``).
+that covers it. A second review of the plan added the cases S1 to S5, and a
+review of the change to standing SRAMs (floorplan, array top) the cases F1 to
+F6. The bench runs named here are those of the top-level testbench
+(``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +194,50 @@ bench runs named here are those of the top-level testbench (``+test=NAME``).
      - A lone word is written by read-modify-write, and a following read
        stream advances by single words.
      - ``streams``
+   * - F1
+     - The top's logic (14,300 um\ :sup:`2` synthesized) does not fit the
+       rows of the strips, the W and E strips and the channel, so cells go
+       into the SRAM bands, where the plan gave no rails or straps.
+     - serious
+     - The plan now gives rails along every row, the bands' included, and
+       M7 straps over the whole height of each tile column. The grid was
+       built so, and only the plan's text was wrong.
+     - grid stage's ``check_power_grid``, sign-off ``grid`` (run
+       ``standing_srams``)
+   * - F2
+     - A standing SRAM lies under one or two M7 straps of each net, so the
+       bank's current runs along them to M8 taps 50 um apart; estimated 15
+       to 30 mV of drop for the code bank against the top's 11.3 mV share.
+     - serious
+     - The SRAMs' M5 and M6 straps spread the current over every M7 strap
+       that crosses the macro, and the drop is measured at the bump sites.
+     - sign-off ``ir`` fed at the bumps (run ``standing_srams``)
+   * - F3
+     - Mirrored, the N band's SRAM pins lie half a track off the M4 tracks,
+       so every pin needs an off-track jog.
+     - moderate
+     - The floorplan moves each macro by under a pitch until its clock pin,
+       and with it every pin, lies on an M4 track, and the floorplan check
+       fails an SRAM whose clock pin is off the track.
+     - ``check-floorplan-top``, router violations (none in run
+       ``standing_srams``)
+   * - F4
+     - The plan's tile die (82.728 um) gives an array wider than the die.
+     - moderate
+     - The plan's tile table gives the die that the flow builds
+       (81.864 x 81.810 um), and the top's die is the sum of the table.
+     - floorplan stage's die report
+   * - F5
+     - The specification's array top page still turned the SRAMs and put all
+       bank logic in the strips.
+     - minor
+     - Rewritten for the standing SRAMs.
+     -
+   * - F6
+     - The tile's VDD patch columns were given as k W/8 without the range of
+       k, which reads as a patch at the tile's edge with no top strap over
+       it.
+     - minor
+     - The plan gives k from 1 to 7 for VDD and 0 to 7 for VSS, as the tile's
+       grid builds them.
+     - tile sign-off ``ir`` (0.42%, run ``release_1``)

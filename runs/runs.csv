@@ -18,6 +18,6 @@ sram_pins_off_track,array_top,route,-371.9,-6736.9,15.0,0,,8151.2,53475,array_to
 buffer_distance_60,array_top,cts,20.6,0.0,15.0,,,8043.1,52908,array_top_backend.rst,trial; 60 um between tree buffers; clk latency 798 to 978 ps at SS; dropped
 first_make_backend,array_top,eco,10.5,0.0,11.6,0,4219,8282.4,55912,array_top_backend.rst,make array_top-backend; turned SRAM pins leave the router's violations; clk latency 495 to 621 ps and skew 126 ps at SS
 first_signoff,array_top,signoff,-2.2,-2.2,11.5,0,7187,8283.5,55936,array_top_backend.rst,sign-off on make array_top-backend; clocks pass at 574 ps mean arrival and 61 ps skew; routing and lvs fail on router shorts; electrical 14 slew pins; ir 5.45% VDD
-release_1,tile,signoff,61.1,0.0,12.2,0,1,4564.8,28304,tile_signoff_release_1.rst,whole sign-off run of a clean checkout at ddcdfc9; 25 checks pass, drc fails on one marker
+release_1,tile,signoff,61.1,0.0,12.2,0,1,4564.8,28304,tile_signoff_release_1.rst,whole sign-off run of a clean checkout at ddcdfc9; 25 checks pass; drc fails on one marker
 drc_release_layout,tile,signoff,,,,,1,,,tile_drc.rst,--only drc on the release_1 layout; V0.M1.AUX.3 at (59.81 17.15) in u_dyn_router._283_ (OAI21x1 placed MY) where the router's M1 jog and patches cross the A2 stub; 36 of 81 windows
 pin_stub_eco,tile,signoff,61.2,0.0,12.2,0,0,4564.8,28304,tile_drc.rst,ECO routes again the 14 nets that crossed a pin stub of their own; drc passes on 36 of 81 windows and on 36 more drawn with --seed 2; slack electrical routing and lvs pass
