@@ -48,6 +48,7 @@ module reg_port_access (
     IDLE,
     DECODE,
     WAIT_DONE,
+    COLLECT,
     DONE
   } state_e;
 
@@ -63,8 +64,9 @@ module reg_port_access (
   logic        region_bist;
   logic        refused;
   logic [2:0]  unit;
+  logic        side;
   logic        done_seen;
-  logic [31:0] done_data;
+  logic [1:0][31:0] side_data;
 
   assign take = state == IDLE && request && !port_in_reset;
 
@@ -90,8 +92,19 @@ module reg_port_access (
 
   assign unit = region_data ? addr[11:9] : addr[6:4];
 
+  assign side = region_code ? addr[10] : unit[2];
   assign done_seen = region_code ? code_done[addr[10]] : bank_done[unit];
-  assign done_data = region_code ? code_rdata[addr[10]] : bank_rdata[unit];
+
+  // Read data is gathered in two clk cycles, first among the five banks of
+  // each side and then between the sides, because a ten-way gather across
+  // the die left no margin in one cycle. Each side register follows its
+  // banks while the access waits, so it holds the word of the done cycle.
+  always_ff @(posedge clk) begin
+    if (state == WAIT_DONE) begin
+      side_data[0] <= region_code ? code_rdata[0] : bank_rdata[{1'b0, unit[1:0]}];
+      side_data[1] <= region_code ? code_rdata[1] : bank_rdata[{1'b1, unit[1:0]}];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -134,9 +147,12 @@ module reg_port_access (
           if (done_seen) begin
             bank_request <= '0;
             code_request <= '0;
-            ack <= 1'b1;
-            state <= DONE;
+            state <= COLLECT;
           end
+        end
+        COLLECT: begin
+          ack <= 1'b1;
+          state <= DONE;
         end
         default: begin
           if (!request) begin
@@ -182,9 +198,9 @@ module reg_port_access (
       end else begin
         result_data <= '0;
       end
-    end else if (state == WAIT_DONE && done_seen) begin
+    end else if (state == COLLECT) begin
       result_err <= 1'b0;
-      result_data <= write ? 32'd0 : done_data;
+      result_data <= write ? 32'd0 : side_data[side];
     end
   end
 

@@ -107,7 +107,11 @@ module reg_port_tb;
     $finish;
   end
 
-  // Responder: each unit answers after its latency, and never twice for one request
+  // Responder: each unit answers after its latency, and never twice for one
+  // request. Read data is driven only in the done cycle, as the arbiters
+  // drive a bank word, so a port that takes it a cycle late reads a marker.
+  localparam logic [31:0] STALE_DATA = 32'hbad0_bad0;
+
   logic [31:0] store [10][1024];
   logic [31:0] control_seen [8][4];
   logic [31:0] stream_regs [8][8];
@@ -130,6 +134,8 @@ module reg_port_tb;
     requests = {code_request, bank_request};
     bank_done <= '0;
     code_done <= '0;
+    bank_rdata <= {8{STALE_DATA}};
+    code_rdata <= {2{STALE_DATA}};
     for (int u = 0; u < 10; u++) begin
       if (!requests[u] || rst) begin
         taken[u] = 1'b0;
