@@ -80,6 +80,27 @@ scheme = "reset"
 from = ["rst_n", "rp_rst_n"]
 reason = "asynchronous resets at the top's pins, each synchronized into its domain"
 
+# Register port between rp_clk and clk (specification, Register port)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_handshake.request", "u_reg_port.u_access.ack", "u_reg_port.u_access.busy"]
+reason = "the four-phase handshake levels, request into clk and acknowledge and busy into rp_clk, each through its own sync_2ff; these are not reset, so each side still sees the other's level across its own reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst", "u_reg_port.u_rp_reset.stage2"]
+reason = "the core reset and the synchronized port reset, each carried into the other domain by a reset_sync there, which tells that side that the other is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_handshake.request_we", "u_reg_port.u_handshake.request_addr", "u_reg_port.u_handshake.request_wdata"]
+reason = "request fields, loaded at the rp_clk edge that raises the request and loaded again only while the synchronized busy and acknowledge are low, that is with the clk side idle; the clk side takes them only when the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_access.result_data", "u_reg_port.u_access.result_err"]
+reason = "the result, written at the clk edge that raises the acknowledge and held, without reset, until the next access; the rp_clk side copies it to rp_rdata and rp_err only while it waits and the synchronized acknowledge is high"
+
 # Lockup latches of the scan chains, which the stitch adds after placement
 [[allow]]
 what = "latch"
