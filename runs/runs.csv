@@ -21,3 +21,4 @@ first_signoff,array_top,signoff,-2.2,-2.2,11.5,0,7187,8283.5,55936,array_top_bac
 release_1,tile,signoff,61.1,0.0,12.2,0,1,4564.8,28304,tile_signoff_release_1.rst,whole sign-off run of a clean checkout at ddcdfc9; 25 checks pass; drc fails on one marker
 drc_release_layout,tile,signoff,,,,,1,,,tile_drc.rst,--only drc on the release_1 layout; V0.M1.AUX.3 at (59.81 17.15) in u_dyn_router._283_ (OAI21x1 placed MY) where the router's M1 jog and patches cross the A2 stub; 36 of 81 windows
 pin_stub_eco,tile,signoff,61.2,0.0,12.2,0,0,4564.8,28304,tile_drc.rst,ECO routes again the 14 nets that crossed a pin stub of their own; drc passes on 36 of 81 windows and on 36 more drawn with --seed 2; slack electrical routing and lvs pass
+read_gather_two_cycles,array_top,eco,33.9,0.0,8.4,0,4247,8138.5,53079,array_top_crossings.rst,make array_top-finish on 4 threads; register port read data gathered over two cycles; sign-off slack on this layout +54.2 ps setup at SS and +7.8 ps hold at FF; crossings rtl equiv and gatesim pass
