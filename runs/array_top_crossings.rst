@@ -156,9 +156,11 @@ Results
      - 55,912, 4,219
      - 53,079, 4,247
 
-The array bench and every unit bench pass in Verilator, and the
-sign-off command's bench and coverage checks pass (96.7% of lines and 95.1%
-of branches). The figures of the SRAM paths rest on the SRAMs' typical-only
+The array bench and every unit bench pass in Verilator, the array bench's
+twelve runs also pass in the four-state simulator, and no control output is
+unknown after reset. The sign-off command's bench, coverage and mutant checks
+pass (96.7% of lines and 95.1% of branches, 27 of 30 and 17 of 20 mutants
+caught, none of the survivors in the register port). The figures of the SRAM paths rest on the SRAMs' typical-only
 timing views and are estimates.
 
 Not run on this layout: a whole sign-off run and the routing, DRC, LVS,
