@@ -477,6 +477,15 @@ The SRAMs are ``fakeram_256x64`` behind ``sram_256x64`` and ``fakeram_256x128``
 behind ``sram_256x128``. Each wrapper gates its macro's clock with the access
 enable, because the macro's Liberty charges clock energy on every edge.
 
+RTL freeze
+----------
+
+The RTL of both levels is frozen as of commit ``3ad5a19``, whose change (the
+register port's read data gathered over two ``clk`` cycles) came from a setup
+miss of 2.2 ps in the top's sign-off run. From then on an RTL change needs a
+reason from a report, a review case or a failing test, named in its commit
+message, and CI judges coverage on every landing.
+
 Units
 -----
 

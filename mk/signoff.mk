@@ -2,7 +2,7 @@
 # its own output folder
 
 SIGNOFF_JOBS ?= 8
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci-signoff ci-signoff-tile ci-signoff-array_top
 
