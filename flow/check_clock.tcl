@@ -10,61 +10,26 @@ proc verdict {text} {
 
 if {[catch {
     source flow/platform.tcl
+    source flow/flat_design.tcl
     set level $::env(CHECK_LEVEL)
     set corner $::env(CHECK_CORNER)
     set clock [expr {[info exists ::env(CHECK_CLOCK)] ? $::env(CHECK_CLOCK) : "clk"}]
     set latency_limit [dict get {tile 350.0 array_top 600.0} $level]
     set skew_limit 100.0
 
-    # Inputs. A level without parasitics is checked only when CHECK_SPEF is
-    # "none", which the test case uses; a routed level always has them.
-    set inputs [list $::env(CHECK_NETLIST) $::env(CHECK_SDC)]
+    # A level without parasitics is checked only when CHECK_SPEF is "none",
+    # which the test case uses. A routed level always has them.
     set spef $::env(CHECK_SPEF)
-    if {$spef ne "none"} {
-        lappend inputs $spef
+    set sdc $::env(CHECK_SDC)
+    if {![file isfile $sdc]} {
+        verdict "FAIL missing input $sdc"
     }
-    set block_netlist ""
     if {$level eq "array_top"} {
-        set block_netlist $::env(CHECK_BLOCK_NETLIST)
-        set block_spef $::env(CHECK_BLOCK_SPEF)
-        lappend inputs $block_netlist $block_spef
+        set blocks [read_flat_design $level $corner $::env(CHECK_NETLIST) $spef $::env(CHECK_BLOCK_NETLIST) $::env(CHECK_BLOCK_SPEF)]
+    } else {
+        set blocks [read_flat_design $level $corner $::env(CHECK_NETLIST) $spef]
     }
-    foreach path $inputs {
-        if {![file isfile $path]} {
-            verdict "FAIL missing input $path"
-        }
-    }
-
-    # One corner a session, so that every arrival below is that corner's
-    set libs [dict get [list slow $slow_libs fast $fast_libs] $corner]
-    if {$level eq "array_top"} {
-        source flow/array_top.tcl
-        lappend libs {*}$macro_libs
-    }
-    foreach lib $libs {
-        read_liberty $lib
-    }
-
-    # Flat: the top's netlist with each tile as its own netlist and parasitics
-    read_verilog $::env(CHECK_NETLIST)
-    if {$block_netlist ne ""} {
-        read_verilog $block_netlist
-    }
-    link_design $level
-    if {$spef ne "none"} {
-        read_spef $spef
-    }
-    set blocks 0
-    if {$block_netlist ne ""} {
-        foreach inst [get_cells * -filter "ref_name == tile"] {
-            read_spef -path [get_full_name $inst] $block_spef
-            incr blocks
-        }
-        if {$blocks != 8} {
-            verdict "FAIL $blocks tiles in the top's netlist, not 8"
-        }
-    }
-    read_sdc $::env(CHECK_SDC)
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
 
     # Arrival of the rising edge at every register's clock pin, with the

@@ -1,7 +1,8 @@
 # The project's own checks of the targets that sign-off does not measure: scan
 # shift, memory BIST and unknown control outputs on the netlists, SLVT share,
-# clock insertion and skew, and the power ratios. Each prints one verdict line
-# and fails on a miss, a missing input or a report it can't read.
+# clock insertion and skew, the power ratios and the top's flat timing. Each
+# prints one verdict line and fails on a miss, a missing input or a report it
+# can't read.
 
 CHECK_BUILD := build/checks
 CHECK_LIBS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/platform.tcl; puts $$slow_libs')
@@ -14,10 +15,12 @@ CHECK_TOP ?= build/array_top
 CHECK_STAGE ?= place
 
 .PHONY: checks checks-test check-scan check-scan-top check-scan-test check-bist check-bist-test check-xprop \
-	check-xprop-test check-slvt check-slvt-top check-slvt-test check-clock check-clock-top check-clock-test
+	check-xprop-test check-slvt check-slvt-top check-slvt-test check-clock check-clock-top check-clock-test \
+	flat-timing flat-timing-test
 
 checks: check-scan check-bist check-xprop check-slvt check-clock check-power
-checks-test: check-scan-test check-bist-test check-xprop-test check-slvt-test check-clock-test check-power-test
+checks-test: check-scan-test check-bist-test check-xprop-test check-slvt-test check-clock-test check-power-test \
+	flat-timing-test
 
 # A test passes only when the check exits 1 with the expected reason, so that
 # a check that stops for any other cause is not taken for a refusal.
@@ -177,6 +180,36 @@ check-clock-test:
 	@CHECK_LEVEL=tile CHECK_CORNER=slow CHECK_NETLIST=tests/cases/clock_tree_too_deep.v CHECK_SPEF=none \
 		CHECK_SDC=tests/cases/clock_tree_too_deep.sdc $(STA) flow/check_clock.tcl > $(CHECK_BUILD)/clock/test.log 2>&1; \
 		$(call refused,check-clock-test,$(CHECK_BUILD)/clock/test.log,FAIL latency)
+
+# ---------------------------------------------------------------- flat timing
+
+# Setup and hold of the routed top with every tile as its own netlist and
+# parasitics, in each mode at both corners, one session each. The layout
+# tool's timer runs it, in under half a minute a session, where the plain
+# timer took eleven minutes.
+FLAT_MODES := func shift bist
+FLAT_BUILD := $(CHECK_BUILD)/flat
+
+# $(1) mode, $(2) corner, $(3) log and report name, $(4) top netlist, $(5) its
+# parasitics, $(6) SDC, $(7) tile netlist, $(8) its parasitics
+flat_timing = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_NETLIST=$(4) CHECK_SPEF=$(5) CHECK_SDC=$(6) \
+	CHECK_BLOCK_NETLIST=$(7) CHECK_BLOCK_SPEF=$(8) CHECK_REPORT=$(FLAT_BUILD)/$(3).rpt \
+	$(LAYOUT) flow/flat_timing.tcl > $(FLAT_BUILD)/$(3).log 2>&1
+
+flat-timing: $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef $(CHECK_TILE)/final.v $(CHECK_TILE)/final.spef
+	@mkdir -p $(FLAT_BUILD)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(CLOCK_CORNERS); do \
+		$(call flat_timing,$$mode,$$corner,$${mode}_$$corner,$(CHECK_TOP)/final.v,$(CHECK_TOP)/final.spef,constraints/array_top_$$mode.sdc,$(CHECK_TILE)/final.v,$(CHECK_TILE)/final.spef); \
+		grep "^flat-timing" $(FLAT_BUILD)/$${mode}_$$corner.log || echo "flat-timing: FAIL no verdict in $(FLAT_BUILD)/$${mode}_$$corner.log"; \
+		grep -q "^flat-timing: PASS" $(FLAT_BUILD)/$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+# Eight tiles behind one top flop, with each half of the path within the period
+FLAT_CASE := tests/cases/flat_timing
+flat-timing-test:
+	@mkdir -p $(FLAT_BUILD)
+	@$(call flat_timing,func,slow,test,$(FLAT_CASE)_top.v,$(FLAT_CASE)_top.spef,$(FLAT_CASE).sdc,$(FLAT_CASE)_tile.v,$(FLAT_CASE)_tile.spef); \
+		$(call refused,flat-timing-test,$(FLAT_BUILD)/test.log,FAIL setup in func slow)
 
 # ---------------------------------------------------------------- power ratios
 
