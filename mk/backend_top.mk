@@ -1,9 +1,9 @@
-# Array top back end: clock trees, routing, ECO, finishing and GDS, on the
-# routed tile's views
+# Array top back end: clock trees, routing, ECO, finishing, GDS and the views
+# for the chip, on the routed tile's views
 
 TOP_BACKEND := $(FLOW_COMMON) flow/array_top.tcl constraints/array_top_func.sdc flow/array_top/backend.tcl $(TILE_VIEWS)
 
-.PHONY: array_top-cts array_top-route array_top-eco array_top-finish array_top-gds array_top-backend
+.PHONY: array_top-cts array_top-route array_top-eco array_top-finish array_top-gds array_top-views array_top-backend
 
 build/array_top/stamps/cts: build/array_top/place.odb $(TOP_BACKEND) flow/array_top/cts.tcl FORCE
 	$(call stamp)
@@ -43,12 +43,24 @@ build/array_top/final.gds: build/array_top/stamps/gds
 		--blackbox 'fakeram_*' --out $@ > build/array_top/logs/gds.log 2>&1 || { tail -20 build/array_top/logs/gds.log; exit 1; }
 	@grep -h "^gds:" build/array_top/logs/gds.log
 
+# Timing views, one corner a session, and the abstract with the slow one
+build/array_top/stamps/views: build/array_top/final.def $(FLOW_COMMON) flow/array_top.tcl constraints/array_top_func.sdc \
+		$(TILE_VIEWS) flow/array_top/views.tcl FORCE
+	$(call stamp)
+build/array_top/views/array_top_%.lib: build/array_top/stamps/views
+	@mkdir -p build/array_top/logs
+	@echo "layout: array_top views $*"
+	@VIEW_CORNER=$* $(LAYOUT) -log build/array_top/logs/views_$*.log flow/array_top/views.tcl > /dev/null 2>&1 \
+		|| { tail -40 build/array_top/logs/views_$*.log; exit 1; }
+build/array_top/views/array_top_final.lef: build/array_top/views/array_top_slow.lib
+
 array_top-cts: build/array_top/cts.odb
 array_top-route: build/array_top/route.odb
 array_top-eco: build/array_top/eco.odb
 array_top-finish: build/array_top/final.def
 array_top-gds: build/array_top/final.gds
-array_top-backend: array_top-gds
+array_top-views: $(foreach corner,$(VIEW_CORNERS),build/array_top/views/array_top_$(corner).lib) build/array_top/views/array_top_final.lef
+array_top-backend: array_top-gds array_top-views
 
 # Bump feed points for sign-off's IR analysis, from the top's grid. The output
 # is committed, so this runs by hand after a change to the grid.
