@@ -88,12 +88,6 @@ tile-synth: build/tile/synth.v
 tile-floorplan: build/tile/pins.odb
 tile-place: build/tile/place.odb
 
-# Abstract of the placed tile for the top
-build/tile/stamps/abstract: build/tile/place.odb flow/tile/abstract.tcl $(FLOW_COMMON) FORCE
-	$(call stamp)
-build/tile/views/tile.lef: build/tile/stamps/abstract
-	$(call layout,tile,abstract)
-
 # Equivalence of the placed netlist with the RTL, scan outputs aside
 tile-equivalence: build/tile/place.odb
 	@$(call EQUIVALENCE_JOB,tile,$(TILE_RTL),build/tile/place.v)
