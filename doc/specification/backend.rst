@@ -208,7 +208,7 @@ stage depends on the four view files, so make rebuilds the top from its
 floorplan whenever the tile's views change. The stages follow the tile's,
 under ``flow/array_top/``, and ``mk/backend_top.mk`` runs them
 (``make array_top-backend``, or ``array_top-cts``, ``-route``, ``-eco``,
-``-finish`` and ``-gds`` one at a time).
+``-finish``, ``-gds`` and ``-views`` one at a time).
 
 .. list-table:: Top stages after placement
    :header-rows: 1
@@ -235,6 +235,10 @@ under ``flow/array_top/``, and ``mk/backend_top.mk`` runs them
    * - GDS
      - ``flow/gds.py``
      - ``final.gds``
+   * - views
+     - ``views.tcl``, once a corner
+     - ``views/array_top_slow.lib``, ``array_top_fast.lib``,
+       ``array_top_typical.lib``, ``array_top_final.lef``
 
 The repair margins, the scan enable tree repair and the ECO rules are the
 tile's. The layout tool would also buffer every net that enters or crosses a
@@ -342,3 +346,51 @@ stage then stops. ``flow/gds.py`` takes the tile's ``final.gds`` as
 a block: its top cell ``tile`` replaces the abstract, and the kit cells that
 it brings along are joined to the kit's own, so that each kit cell stands
 once in the GDS. The SRAMs have no layout in the kit and stay empty cells.
+
+The top's views are written as the tile's are, one corner a session from the
+functional SDC without its driving cells, with each tile read by its own view
+of the same corner. The SRAMs have a typical view only, which every corner
+reads with the SDC's 10% derate. The timing model leaves out the SDC's
+exceptions given with ``-to`` or ``-through``, such as the core period that
+bounds the register port's crossings, so its arcs there can be tighter than
+the SDC.
+
+Hand-off
+--------
+
+``make handoff`` builds both levels where they are out of date and gathers
+what chip integration takes into ``build/handoff/tile/`` and
+``build/handoff/array_top/``. Every file is named after its level.
+
+.. list-table:: Hand-off files of a level
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, the top's with the tile's own layout as a cell and the SRAMs
+       as empty cells
+   * - ``LEVEL.lef``
+     - abstract, with every layer that the level uses closed over it (M1 to
+       M6 for the tile, M1 to M9 for the top)
+   * - ``LEVEL.def``
+     - routed database
+   * - ``LEVEL.v``
+     - final netlist, in which the top instantiates ``tile`` and the SRAMs as
+       cells
+   * - ``LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing models at SS, FF and TT
+   * - ``LEVEL_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - parasitics of the finishing stage
+   * - ``LEVEL_MODE.sdc``
+     - constraints of each mode: ``func`` and ``shift`` for the tile, and
+       ``bist`` as well for the top
+   * - ``LEVEL.sha256``
+     - checksums of the other files
+
+ASAP7 has one set of extraction rules, so the three parasitics files of a
+level are the same extraction. The SDCs count their port budgets from the
+mean clock arrival at the registers through the sign-off command's SDC
+helper, which they source from its installed path (``/opt/signoff/sdc.tcl``).
+An integrator without that command must replace those lines by budgets
+against the clock's own edge.
