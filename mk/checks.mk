@@ -18,7 +18,8 @@ CHECK_STAGE ?= place
 	check-xprop-test check-slvt check-slvt-top check-slvt-test check-clock check-clock-top check-clock-test \
 	flat-timing flat-timing-test
 
-checks: check-scan check-bist check-xprop check-slvt check-clock check-power
+CHECKS := check-scan check-bist check-xprop check-slvt check-clock check-power
+checks: $(CHECKS)
 checks-test: check-scan-test check-bist-test check-xprop-test check-slvt-test check-clock-test check-power-test \
 	flat-timing-test
 
