@@ -43,6 +43,47 @@ if {[catch {
     set_clock_uncertainty -setup 37 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]
 
+    # Every net with a load must have parasitics, or a stale or wrong file
+    # could pass. Drivers without a load or a net (unused full adder outputs)
+    # need none. The report lists the drivers of each kind one space in, and
+    # under a partly annotated driver its loads further in.
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    set drivers {unannotated {} partial {}}
+    set counts {}
+    set kind ""
+    foreach line [split [string trim $text \n] \n] {
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count partly]} {
+            set kind [expr {$partly eq "" ? "unannotated" : "partial"}]
+            dict set counts $kind $count
+        } elseif {$kind ne "" && [regexp {^ (\S+)$} $line -> name]} {
+            dict lappend drivers $kind $name
+        } elseif {$kind ne "partial" || ![regexp {^  +\S+$} $line]} {
+            verdict "FAIL unreadable parasitics report: $line"
+        }
+    }
+    foreach kind {unannotated partial} {
+        if {![dict exists $counts $kind] || [dict get $counts $kind] != [llength [dict get $drivers $kind]]} {
+            verdict "FAIL the parasitics report has no count of $kind drivers that fits its list"
+        }
+    }
+    set bare {}
+    foreach name [dict get $drivers unannotated] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 1} {
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} {
+                continue
+            }
+        } else {
+            set net [get_nets -quiet $name]
+        }
+        if {[llength $net] != 1 || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+            lappend bare $name
+        }
+    }
+    set partial [dict get $drivers partial]
+
     set setup [finite_slack [worst_slack -max] setup]
     set setup_total [finite_slack [total_negative_slack -max] setup]
     set hold [finite_slack [worst_slack -min] hold]
@@ -95,6 +136,14 @@ if {[catch {
     foreach name $bounded {
         puts $list "  $name"
     }
+    puts $list "\nDrivers of loaded nets without parasitics: [llength $bare]"
+    foreach name $bare {
+        puts $list "  $name"
+    }
+    puts $list "\nDrivers of partly annotated nets: [llength $partial]"
+    foreach name $partial {
+        puts $list "  $name"
+    }
     close $list
 
     set misses {}
@@ -107,8 +156,11 @@ if {[catch {
     if {[llength $unconstrained]} {
         lappend misses unconstrained
     }
-    set summary [format "%s %s, %d tiles flat: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d unconstrained endpoints (%d more timed only by an exception)" \
-        $mode $corner $blocks $setup $setup_total $hold $hold_total [llength $unconstrained] [llength $bounded]]
+    if {[llength $bare] || [llength $partial]} {
+        lappend misses parasitics
+    }
+    set summary [format "%s %s, %d tiles flat: setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f), %d unconstrained endpoints (%d more timed only by an exception), %d loaded nets without parasitics, %d partly annotated" \
+        $mode $corner $blocks $setup $setup_total $hold $hold_total [llength $unconstrained] [llength $bounded] [llength $bare] [llength $partial]]
     if {[llength $misses]} {
         verdict "FAIL [join $misses {, }] in $summary"
     }

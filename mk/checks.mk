@@ -205,12 +205,15 @@ flat-timing: $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef $(CHECK_TILE)/final.v 
 		grep -q "^flat-timing: PASS" $(FLAT_BUILD)/$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
 
-# Eight tiles behind one top flop, with each half of the path within the period
+# Eight tiles behind one top flop, with each half of the path within the
+# period, and at FF, where the path fits, without the top's parasitics
 FLAT_CASE := tests/cases/flat_timing
 flat-timing-test:
 	@mkdir -p $(FLAT_BUILD)
 	@$(call flat_timing,func,slow,test,$(FLAT_CASE)_top.v,$(FLAT_CASE)_top.spef,$(FLAT_CASE).sdc,$(FLAT_CASE)_tile.v,$(FLAT_CASE)_tile.spef); \
 		$(call refused,flat-timing-test,$(FLAT_BUILD)/test.log,FAIL setup in func slow)
+	@$(call flat_timing,func,fast,test_parasitics,$(FLAT_CASE)_top.v,none,$(FLAT_CASE).sdc,$(FLAT_CASE)_tile.v,$(FLAT_CASE)_tile.spef); \
+		$(call refused,flat-timing-test,$(FLAT_BUILD)/test_parasitics.log,FAIL parasitics in func fast)
 
 # ---------------------------------------------------------------- power ratios
 
