@@ -1,16 +1,18 @@
 Project checks of the targets that sign-off does not measure
 =============================================================
 
-Six short checks of our own cover what the sign-off command leaves out: a scan
-shift through every chain, memory BIST on the top's netlist, a four-state run
-of each level's netlist in which no control output may stay unknown after
-reset, the SLVT share of cells, clock insertion and skew, flat across the
-tiles at the top, and the idle and two-tile power ratios. Each prints one
-verdict line and fails on a missed target, a missing input, a line it can't
-read or a tool that stops. ``make checks`` runs them on the tile (BIST and the
-unknown-output check on the top) and ``make checks-test`` runs each one on a
-bad case from ``tests/cases/``, which it must refuse for the expected reason.
-The figures below were taken on 20 December 2026.
+Seven short checks of our own cover what the sign-off command leaves out: a
+scan shift through every chain, memory BIST on the top's netlist, a
+four-state run of each level's netlist in which no control output may stay
+unknown after reset, the SLVT share of cells, clock insertion and skew, flat
+across the tiles at the top, the idle and two-tile power ratios, and setup
+and hold of the top flat across its tiles. Each prints one verdict line and
+fails on a missed target, a missing input, a line it can't read or a tool
+that stops. ``make checks`` runs them on the tile (BIST and the
+unknown-output check on the top), ``make flat-timing`` times the top, and
+``make checks-test`` runs each one on a bad case from ``tests/cases/``, which
+it must refuse for the expected reason. The figures below were taken on 20
+December 2026.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -75,6 +77,27 @@ The figures below were taken on 20 December 2026.
      - tile, routed, FF
      - as above
      - 112.5 to 153.2 ps, skew 40.7 ps
+   * - ``check-scan-top``
+     - top routed (old floorplan), eight routed tiles
+     - chains as stitched, at most 1,600
+     - pass: 65 chains, 954 to 963 flops and 96 on ``rp_clk`` (61,593 in
+       all), over 2,182 shift cycles
+   * - ``check-slvt-top``
+     - top routed (old floorplan), eight routed tiles
+     - at most 28%
+     - 5.01% (14,137 of 282,368 cells)
+   * - ``check-clock-top``
+     - top routed (old floorplan), eight routed tiles, SS
+     - insertion at most 600 ps, skew at most 100 ps
+     - fail: 491.9 to 620.7 ps, skew 128.8 ps
+   * - ``check-clock-top``
+     - as above, FF
+     - as above
+     - 265.6 to 345.1 ps, skew 79.5 ps
+   * - ``flat-timing``
+     - as above, three modes at SS and FF
+     - setup and hold slack at least 0, no unconstrained endpoint
+     - fail: setup -6.1 ps at SS in ``func`` and ``bist``, hold +9.9 ps
    * - ``check-power`` (estimate)
      - routed tile, placed top, TT
      - idle cells at most 15%, two tiles at most 35% of full load
@@ -118,7 +141,9 @@ chain holds 782 flops, not 789 (6,305 = 7 x 789 + 782), and the top's stitch
 counts every tile chain as 789. The chains themselves are sound, so the fix
 belongs in the lengths that the top's stitch prints, which a tester reads.
 The top's run took 22 minutes, 17 of them in the simulator's build of
-230,000 cells.
+230,000 cells. The stitch now prints each chain's length with its own tile
+chain, and on the routed top of the old floorplan (``CHECK_STAGE=final``)
+every one of the 65 chains shifts as printed, in 22 minutes again.
 
 While the test target was written, its first version counted a refusal when
 the check did not run at all (the shell could not find the command), so every
@@ -241,6 +266,21 @@ about 36 ps. At the top it links the top's netlist with the tile's and reads
 each copy's parasitics with ``read_spef -path``. The bad case is a flop behind
 twelve delay cells beside one on the clock pin.
 
+On the routed top of the old floorplan (the build of the flat timing below),
+``make check-clock-top`` fails at SS, as the flow's figures through the tile's
+timing view had said (495 to 621 ps, skew 126 ps)::
+
+   check-clock: array_top at slow, 61571 registers on clk, 8 tiles flat
+   check-clock: earliest 491.9 ps at u_tile_6/u_sw_router.instruction[2]$_DFFE_PP_/CLK
+   check-clock: latest 620.7 ps at g_bank[7].u_arbiter.u_reply_buffer.row[42]$_DFFE_PP_/CLK
+   check-clock: late arrivals alone spread over 59.3 ps
+   check-clock: FAIL latency 491.9 to 620.7 ps (limit 600), skew 128.8 ps with derates (limit 100), slow
+
+At FF it passes, 265.6 to 345.1 ps with 79.5 ps of skew. Flat timing thus
+confirms the view's figures within 4 ps. The earliest register is in tile 6
+and the latest in a bank arbiter's reply buffer behind its unit gate. The two
+corners took 7.5 minutes in the plain timer.
+
 Power ratios
 ------------
 
@@ -332,19 +372,133 @@ registers' clock pins:
      - 5.7%
      - 15.5%
 
+Flat timing
+-----------
+
+``flow/flat_timing.tcl`` times the routed top with every tile copy as the
+tile's own routed netlist, one session for each mode (``func``, ``shift``,
+``bist``) and corner (SS, FF), and ``make flat-timing`` runs all six. The
+loading is shared with the clock check (``flow/flat_design.tcl``): the top's
+parasitics, then the tile's for each copy with ``read_spef -path``. The mode's
+SDC is read with ``clock_tree_built`` set, so the port budgets count from the
+mean clock arrival over every register of the array, the tiles' included. The
+5% derates and the 37 ps and 8 ps uncertainties are set again after the SDC,
+so that a mode whose SDC lacks them can't pass. A session fails on a negative
+setup or hold slack, an unconstrained endpoint, a loaded net without
+parasitics (which a stale or wrong file would leave), a missing file or a line
+of the endpoint or parasitics report that it can't read. The timer also lists
+the first stage of both reset synchronizers as unconstrained, although the SDC
+bounds the wire from the reset pin with ``set_max_delay``, so an endpoint with
+a finite slack is counted apart and the report names it. The bad case is
+eight small tiles behind one top flop and six delay cells, each tile with six
+more before its first flop. Each half fits the period, and the whole path
+misses it by 690.7 ps at SS. The same case at FF, where the path fits, is
+read once more without the top's parasitics, and is refused for the seven
+nets that then have none.
+
+We ran it on the routed top of the old floorplan, built by ``make
+array_top-backend`` at commit ``5822847`` on the tile of ``release_1``. That
+build gave the same layout as ``first_make_backend`` in ``runs.csv`` (55,912
+cells, +10.5 ps setup and +11.6 ps hold in the flow).
+
+.. list-table:: Flat timing of the routed top, eight routed tiles (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (TNS)
+     - Hold (TNS)
+     - Unconstrained
+   * - func
+     - SS
+     - -6.1 (-6.1)
+     - +26.7 (0)
+     - 0
+   * - func
+     - FF
+     - +227.2 (0)
+     - +9.9 (0)
+     - 0
+   * - shift
+     - SS
+     - +908.1 (0)
+     - +26.7 (0)
+     - 0
+   * - shift
+     - FF
+     - +1082.4 (0)
+     - +9.9 (0)
+     - 0
+   * - bist
+     - SS
+     - -6.1 (-6.1)
+     - +26.7 (0)
+     - 0
+   * - bist
+     - FF
+     - +227.2 (0)
+     - +9.9 (0)
+     - 0
+
+The one failing end is the same in ``func`` and ``bist`` (from
+``build/checks/flat/func_slow.rpt``, columns trimmed)::
+
+   Endpoint: scan_out[29] (output port clocked by clk)
+     600.19  600.19   clock network delay (propagated)
+      79.31  679.50 ^ g_bank[6].u_arbiter.u_stream.rd_count[0]$_SDFFE_PP0P_/QN (SDFHx1_ASAP7_75t_L)
+     105.62  856.35 v rebuffer19752/Y (INVx8_ASAP7_75t_L)
+     160.62 1016.98 ^ rebuffer11188/Y (INVx2_ASAP7_75t_SL)
+       1.00 1191.73 ^ scan_out[29] (out)
+     512.70 1762.70   clock network delay (propagated)
+     -37.00 1725.70   clock uncertainty
+      19.89 1745.59   clock reconvergence pessimism
+             1745.59 ^ u_tile_5/u_rx_e_sn.u_fifo.entry[48]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+    -560.00 1185.59   output external delay
+              -6.14   slack (VIOLATED)
+
+The last flop of chain 29 drives its scan output through six inverters, and
+the 560 ps budget counts from the register that the SDC's helper picks
+nearest the mean arrival. Flat, that mean is 550.7 ps over the 61,571
+registers on ``clk``, four fifths of them in the tiles, and the register
+picked is in tile 5, whose early capture arrival is 512.7 ps. The top's
+sign-off sees the tiles as timing views and takes the mean over the top's own
+registers (574 ps), so the same end has more room there. A sign-off run of
+the slack check alone on this layout (``--only slack``, 17 minutes on four
+cores) gave +21.8 ps at ``scan_out[29]``, against a register of bank 5 at its
+late arrival, and failed only at its known end, -2.2 ps at the register
+port's read data (``result_data[12]``, +17.1 ps flat), with hold at +11.5 ps.
+The path is the one to mend: the output needs about 10 ps, by a stronger
+driver or a shorter wire to the pin. The worst hold is at FF, +9.9 ps at the
+W edge relay's inward registers (``w0_sn_in_data`` to ``u_relay_w0_sn``),
+against +11.5 ps with the tiles as views.
+
+The layout tool's timer runs a session in about 19 seconds (all six in
+1 minute 53 on four threads). The plain timer took 11 minutes and 5.6 GB for the
+``func`` SS session, and gave +15.8 ps setup and +26.7 ps hold. Inside the
+logic the two agree within 5 ps (the bank 5 SRAM address path: +10.5 ps and
++15.8 ps). The difference at ``scan_out[29]`` is the reference register: the
+plain timer's helper picked one of the top's (``g_bank[2].u_arbiter``), and
+that timer takes its late arrival (585.0 ps) with no pessimism removed, which
+gives +46.1 ps there. Sign-off's timer counts the reference register the same
+way. The layout tool takes the early arrival, as for any capturing clock, and
+we keep its figure, the lower of the two. On the bad case both give
+-690.7 ps. Paths into and out of the SRAMs rest on their typical view with
+the SDC's 10% derate, so their slacks are estimates.
+
 What was not run
 ----------------
 
-* The scan shift on a routed top.
 * BIST and the unknown-output check on the placed and the routed top, which
   need the top's netlist of that stage
   (``make check-bist check-xprop CHECK_STAGE=final``).
 * The unknown-output check in scan shift and BIST modes, where it holds
   ``scan_en``, ``scan_mode`` and ``bist_mode`` low.
-* The flat clock check at the top, which needs a routed top. Its reading was
-  tried on the placed top with the routed tile: it links the eight copies and
-  reads each one's parasitics (62,595 registers in 3.5 minutes), but with no
-  tree at the top the clock pin drives all of the top's registers at once, so
-  its arrivals (5.1 to 11.3 ns) mean nothing yet.
+* The power ratios on the routed top's final netlist, which ``make signoff``
+  runs.
+* Flat timing and the flat clock check on the top's new floorplan, which was
+  still being built.
+* ``make signoff`` as a whole. Its steps were run on their own: the build of
+  the top, its views, ``flat-timing``, ``check-clock-top`` and the sign-off
+  command's slack check of the top.
 * The power ratios at the SS corner, where leakage, and so the idle share,
   is higher.
