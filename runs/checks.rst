@@ -457,33 +457,33 @@ The one failing end is the same in ``func`` and ``bist`` (from
               -6.14   slack (VIOLATED)
 
 The last flop of chain 29 drives its scan output through six inverters, and
-the 560 ps budget counts from the register that the SDC's helper picks
-nearest the mean arrival. Flat, that mean is 550.7 ps over the 61,571
+the 560 ps budget counts from the register that the SDC's ``at_mean_arrival``
+picks nearest the mean arrival. Flat, that mean is 550.7 ps over the 61,571
 registers on ``clk``, four fifths of them in the tiles, and the register
 picked is in tile 5, whose early capture arrival is 512.7 ps. The top's
 sign-off sees the tiles as timing views and takes the mean over the top's own
-registers (574 ps), so the same end has more room there. A sign-off run of
-the slack check alone on this layout (``--only slack``, 17 minutes on four
-cores) gave +21.8 ps at ``scan_out[29]``, against a register of bank 5 at its
-late arrival, and failed only at its known end, -2.2 ps at the register
-port's read data (``result_data[12]``, +17.1 ps flat), with hold at +11.5 ps.
-The path is the one to mend: the output needs about 10 ps, by a stronger
-driver or a shorter wire to the pin. The worst hold is at FF, +9.9 ps at the
-W edge relay's inward registers (``w0_sn_in_data`` to ``u_relay_w0_sn``),
-against +11.5 ps with the tiles as views.
+registers (574 ps), so the same end has more room there. A sign-off run of the
+slack check alone on this layout (``--only slack``, 17 minutes on four cores)
+gave +21.8 ps at ``scan_out[29]``, against a register of bank 5 at its late
+arrival, and failed only at its known end, -2.2 ps at the register port's read
+data (``result_data[12]``, +17.1 ps flat), with hold at +11.5 ps. The path is
+the one to mend: the output needs about 10 ps, by a stronger driver or a
+shorter wire to the pin. The worst hold is at FF, +9.9 ps at the W edge
+relay's inward registers (``w0_sn_in_data`` to ``u_relay_w0_sn``), against
++11.5 ps with the tiles as views.
 
-The layout tool's timer runs a session in about 19 seconds (all six in
-1 minute 53 on four threads). The plain timer took 11 minutes and 5.6 GB for the
+The layout tool's timer runs a session in about 19 seconds (all six in 1
+minute 53 on four threads). The plain timer took 11 minutes and 5.6 GB for the
 ``func`` SS session, and gave +15.8 ps setup and +26.7 ps hold. Inside the
 logic the two agree within 5 ps (the bank 5 SRAM address path: +10.5 ps and
 +15.8 ps). The difference at ``scan_out[29]`` is the reference register: the
-plain timer's helper picked one of the top's (``g_bank[2].u_arbiter``), and
-that timer takes its late arrival (585.0 ps) with no pessimism removed, which
-gives +46.1 ps there. Sign-off's timer counts the reference register the same
-way. The layout tool takes the early arrival, as for any capturing clock, and
-we keep its figure, the lower of the two. On the bad case both give
--690.7 ps. Paths into and out of the SRAMs rest on their typical view with
-the SDC's 10% derate, so their slacks are estimates.
+plain timer's ``at_mean_arrival`` picked one of the top's
+(``g_bank[2].u_arbiter``), and that timer takes its late arrival (585.0 ps)
+with no pessimism removed, which gives +46.1 ps there. Sign-off's timer counts
+the reference register the same way. The layout tool takes the early arrival,
+as for any capturing clock, and we keep its figure, the lower of the two. On
+the bad case both give -690.7 ps. Paths into and out of the SRAMs rest on
+their typical view with the SDC's 10% derate, so their slacks are estimates.
 
 What was not run
 ----------------

@@ -391,6 +391,7 @@ what chip integration takes into ``build/handoff/tile/`` and
 ASAP7 has one set of extraction rules, so the three parasitics files of a
 level are the same extraction. The SDCs count their port budgets from the
 mean clock arrival at the registers through the sign-off command's SDC
-helper, which they source from its installed path (``/opt/signoff/sdc.tcl``).
+procedures, which they source from its installed path
+(``/opt/signoff/sdc.tcl``).
 An integrator without that command must replace those lines by budgets
 against the clock's own edge.
