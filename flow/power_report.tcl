@@ -1,7 +1,8 @@
 # Power of a placed or routed level with the activity of each copy from a
 # bench window. Run by openroad from the project's root with POWER_LEVEL,
 # POWER_DEF, POWER_SPEF, POWER_CORNER, POWER_ACTIVITY and POWER_OUT in the
-# environment; writes one report_power file for each activity file.
+# environment; writes one report_power file for each activity file, and one
+# of its cells.
 
 proc verdict {text} {
     puts "power-report: $text"
@@ -40,6 +41,7 @@ if {[catch {
     }
 
     file mkdir $::env(POWER_OUT)
+    set cells [get_cells * -filter {ref_name !~ FILLER* && ref_name !~ TAPCELL*}]
     foreach activity $activities {
         set copy [file rootname [file tail $activity]]
         set known {}
@@ -73,6 +75,9 @@ if {[catch {
             verdict "FAIL $copy: [expr {[dict size $known] - $annotated}] of [dict size $known] activities match no pin"
         }
         report_power -digits 6 > $::env(POWER_OUT)/$copy.rpt
+
+        # Each cell's power, so that units can be added up
+        report_power -instances $cells -digits 6 > $::env(POWER_OUT)/$copy.instances.rpt
         puts "power-report: $copy with $annotated pins annotated"
     }
     verdict "PASS [llength $activities] reports at $corner in $::env(POWER_OUT)"

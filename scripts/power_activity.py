@@ -165,6 +165,20 @@ def main():
     if banks != 10:
         faults.append(f"{banks} SRAM clocks in the dump, not 10")
 
+    # Words on each tile link: a link's valid is high for exactly one cycle a
+    # word, so its time at 1 counts the words in the window
+    with open(os.path.join(options.out, "links.txt"), "w") as text:
+        for tile in options.tile:
+            for side in "nesw":
+                for network in ("sn", "dn"):
+                    for direction in ("in", "out"):
+                        key = f"{options.scope}/{tile}/{side}_{network}_{direction}_valid"
+                        if key not in nets:
+                            faults.append(f"no {key} in the dump")
+                            continue
+                        words = round(nets[key][0] * cycles)
+                        text.write(f"{tile} {side} {network} {direction} {words} {cycles:g}\n")
+
     summary = f"{cycles:g} cycles, registers found: {', '.join(shares)}"
     if faults:
         for fault in faults:
