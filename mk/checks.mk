@@ -1,8 +1,8 @@
 # The project's own checks of the targets that sign-off does not measure: scan
 # shift, memory BIST and unknown control outputs on the netlists, SLVT share,
-# clock insertion and skew, the power ratios and the top's flat timing. Each
-# prints one verdict line and fails on a miss, a missing input or a report it
-# can't read.
+# clock insertion and skew, the power ratios, the full-load power for the drop
+# limits and the top's flat timing. Each prints one verdict line and fails on a
+# miss, a missing input or a report it can't read.
 
 CHECK_BUILD := build/checks
 CHECK_LIBS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/platform.tcl; puts $$slow_libs')
@@ -21,7 +21,7 @@ CHECK_STAGE ?= place
 CHECKS := check-scan check-bist check-xprop check-slvt check-clock check-power
 checks: $(CHECKS)
 checks-test: check-scan-test check-bist-test check-xprop-test check-slvt-test check-clock-test check-power-test \
-	flat-timing-test
+	flat-timing-test check-full-load-test
 
 # A test passes only when the check exits 1 with the expected reason, so that
 # a check that stops for any other cause is not taken for a refusal.
@@ -282,6 +282,32 @@ check-power-test:
 	@python3 scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--run $(run)=tests/cases/power_idle_over/$(run)) \
 		--copies t0 --banks 1 > $(CHECK_BUILD)/power_test.log 2>&1; \
 		$(call refused,check-power-test,$(CHECK_BUILD)/power_test.log,FAIL idle cells 20.0% of full load)
+
+# ---------------------------------------------------------------- full load
+
+# Power with every dynamic link moving a word each cycle, against the
+# workload's, from the cell reports and link counts that check-power left.
+# The drop shares at full load are the specification's (Floorplan and
+# constraints, Power grid).
+DROP_SHARE_TILE := 0.6
+DROP_SHARE_TOP := 1.8
+FULL_LOAD_LEFS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/platform.tcl; puts $$cell_lefs') \
+	$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef $(CHECK_TILE)/views/tile_final.lef
+full_load = python3 scripts/full_load_power.py --base workload=$(1)/workload --loaded dyn_load=$(1)/dyn_load \
+	--tile-netlist $(2) --top-netlist $(3) $(foreach lef,$(4),--lef $(lef)) --tiles $(5) --period-ns $(BENCH_PERIOD_NS) \
+	--tile-share $(DROP_SHARE_TILE) --top-share $(DROP_SHARE_TOP)
+
+.PHONY: check-full-load check-full-load-test
+
+check-full-load:
+	@$(call full_load,$(POWER_OUT),$(CHECK_TILE)/$(CHECK_STAGE).v,$(CHECK_TOP)/$(POWER_TOP_STAGE).v,$(FULL_LOAD_LEFS),$$(echo $(POWER_TILES) | tr ' ' ,))
+
+# One tile whose dyn_load cell report stops a cell short
+check-full-load-test:
+	@mkdir -p $(CHECK_BUILD)
+	@$(call full_load,tests/cases/full_load_cut_report,tests/cases/full_load_cut_report/tile.v,tests/cases/full_load_cut_report/array_top.v,$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef,u_tile_0) \
+		> $(CHECK_BUILD)/full_load_test.log 2>&1; \
+		$(call refused,check-full-load-test,$(CHECK_BUILD)/full_load_test.log,FAIL dyn_load u_tile_0: cells add up to 2.300 mW against 2.360 mW)
 
 # CI refuses every bad case and shifts through the placed tile's chains
 ci: checks-test check-scan check-slvt
