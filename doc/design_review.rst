@@ -182,10 +182,15 @@ F6. The bench runs named here are those of the top-level testbench
      - Neither saturating run loads every dynamic link, so the drop limit is
        judged below the required full load.
      - serious
-     - Open. The drop analysis is to add the dynamic routers' and links'
-       power at one word per cycle to ``workload``, and to tighten both
-       levels' limits by that ratio.
-     - ``ir`` at both levels, not yet run
+     - The power of the dynamic routers, link stages, arbiters and relays
+       at one word per cycle on every dynamic link is added to
+       ``workload``, which gives R = 1.174 at the tile and 1.110 at the top,
+       so the drop at the workload's power may be 0.51% at the tile and
+       1.62% at the top. The locked limits still hold 0.6% and 1.8%,
+       because a configuration cannot tighten a limit that its included
+       limits file sets.
+     - ``check-full-load``; ``ir`` at both levels once the locked limits
+       hold 0.51% and 1.62%
    * - S5
      - A single word in a write stream waits forever for its pair, so a
        read stream following it hangs, and a stream that stops after an odd

@@ -1,15 +1,17 @@
 Project checks of the targets that sign-off does not measure
 =============================================================
 
-Seven short checks of our own cover what the sign-off command leaves out: a
+Eight short checks of our own cover what the sign-off command leaves out: a
 scan shift through every chain, memory BIST on the top's netlist, a
 four-state run of each level's netlist in which no control output may stay
 unknown after reset, the SLVT share of cells, clock insertion and skew, flat
-across the tiles at the top, the idle and two-tile power ratios, and setup
-and hold of the top flat across its tiles. Each prints one verdict line and
-fails on a missed target, a missing input, a line it can't read or a tool
-that stops. ``make checks`` runs them on the tile (BIST and the
-unknown-output check on the top), ``make flat-timing`` times the top, and
+across the tiles at the top, the idle and two-tile power ratios, the
+full-load power that sets the drop limits, and setup and hold of the top flat
+across its tiles. Each prints one verdict line and fails on a missed target,
+a missing input, a line it can't read or a tool that stops. ``make checks``
+runs them on the tile (BIST and the unknown-output check on the top),
+``make check-full-load`` reads the reports that ``make check-power`` left,
+``make flat-timing`` times the top, and
 ``make checks-test`` runs each one on a bad case from ``tests/cases/``, which
 it must refuse for the expected reason. The figures below were taken on 20
 December 2026.
@@ -106,6 +108,10 @@ December 2026.
      - placed tile, placed top, TT
      - as above
      - idle 4.8%, two tiles 14.2%
+   * - ``check-full-load`` (estimate)
+     - routed tile, placed top, TT
+     - the ratio R of full-load power to what sign-off measures
+     - tile 1.174, top 1.110, so drop limits of 0.51% and 1.62%
 
 The routed tile is the one that the back end built from the placement of
 6,433 flops, before the RTL moved on. Its parasitics are those of its own
@@ -484,6 +490,82 @@ the reference register the same way. The layout tool takes the early arrival,
 as for any capturing clock, and we keep its figure, the lower of the two. On
 the bad case both give -690.7 ps. Paths into and out of the SRAMs rest on
 their typical view with the SDC's 10% derate, so their slacks are estimates.
+Full load for the drop limits
+-----------------------------
+
+Sign-off judges the drop at the power of the ``workload`` run, in which
+every FPU, static link and data bank is busy but the dynamic links carry no
+word in the window. Full load also has every dynamic link moving a word each
+cycle, so the shares of 0.6% at the tile and 1.8% at the top had to be
+divided by the ratio R of full-load power to the power that sign-off takes.
+
+``make check-power`` now also writes each cell's power for every copy
+(``report_power -instances``) and the words on every tile link in the window,
+counted from the time that each link's valid is high, since a link stage
+holds valid for exactly one cycle a word. On the static edge links these
+counts give 1,000 words in ``workload``, as the bench's own window count
+does, and ``dyn_load`` moves 0.26 to 0.55 words a cycle on a row link. Cells
+whose names carry no unit (glue logic, buffers, hold cells, the clock tree)
+take the unit of most of their loads, then of their drivers.
+``scripts/full_load_power.py`` then adds up the dynamic network's cells in
+each of the 8 copies of both runs and fits their power against the link
+words, and does the same for the top's bank arbiters and relays. No run
+moves a word on a dynamic edge link, so the relays' figure comes from the
+static relays, the same module, which pass two words a cycle in
+``workload``::
+
+   full-load: tile: dynamic network 0.208 pJ a link word (in and out ends counted), 0.278 mW at no words, fit within 0.013 mW over 16 copies and runs
+   full-load: link stages in workload: 0.157 pJ a link word, from the static stages at 8.00 words a cycle against the idle dynamic ones
+   full-load: top: arbiters 0.304 pJ a word (fit within 0.008 mW), relays 0.314 pJ (within 0.015 mW)
+   full-load: u_tile_6: 14.862 mW in workload at 0.00 link words a cycle, 1.333 mW more at 8
+   full-load: top cells: 12.613 mW in workload, 5.898 mW more (arbiters 3.890, relays 2.007)
+   full-load: tile R = 1.174: u_tile_6 at full load 16.195 mW against 13.793 mW of u_tile_0 in workload
+   full-load: top R = 1.110: 187.554 mW at full load against 168.956 mW (8 x 13.793 tile, 12.613 top cells, 46.0 SRAM)
+
+The tile's R has two parts. The copies differ by up to 16% in ``workload``
+(12.82 mW in ``u_tile_5`` to 14.86 mW in ``u_tile_6``), while the tile's
+sign-off takes ``u_tile_0`` at 13.79 mW, which gives 1.078. The loaded links
+then add 1.33 mW to every copy, which gives 1.090 on ``u_tile_6``. The static
+link stages, the same modules as the dynamic ones, take 0.157 pJ a word at a
+full word a cycle, against 0.208 pJ for the whole dynamic network in the
+fit, so the fit does not understate the stages at the higher rate.
+
+.. list-table:: Drop limits
+   :header-rows: 1
+
+   * - Level
+     - Before (the share at full load)
+     - After (share / R)
+     - Last measured drop
+   * - tile
+     - 0.6%
+     - 0.51%
+     - 0.42% (``release_1``), within both
+   * - top
+     - 1.8%
+     - 1.62%
+     - VDD 5.45%, over both, fed at the M9 pin shapes
+
+The new limits are not in force yet. A ``[limits] ir_drop_pct`` entry in
+``signoff/tile.toml`` or ``signoff/array_top.toml`` is refused
+(``limits.ir_drop_pct is already set, to another value, by an included
+file``), so the figures have to go into the locked limits files, where both
+validate. ``signoff/pending`` keeps ``ir_full_load`` open until then. The
+same ``check-power`` run, on the routed tile of this run, gave idle cells at
+5.9% and two tiles at 15.4% of full load.
+
+The figures are estimates in the way that the power ratios are, and some
+parts of the method are weaker than the rest:
+
+* The fit reaches at most 0.55 words a cycle on a link, and full load is
+  taken at 1 by extrapolating it in a straight line.
+* The network interface is left at its ``workload`` figure (0.53 mW a copy),
+  because it draws less in ``dyn_load`` (0.44 mW), so its power does not
+  follow the link words.
+* Each arbiter's own level also holds the stream engine's bank access, which
+  is busier in ``workload``, so the arbiters' 0.304 pJ may be low.
+* R scales the whole level's drop, while the added current lies in the
+  routers' band and at the link stages, under the band's wider straps.
 
 What was not run
 ----------------
@@ -502,3 +584,5 @@ What was not run
   command's slack check of the top.
 * The power ratios at the SS corner, where leakage, and so the idle share,
   is higher.
+* The full-load ratio on a routed top, and any drop analysis at 0.51% and
+  1.62%, which waits for the locked limits.

@@ -180,6 +180,39 @@ full load (15.1 mV at 0.63 V). The tile takes 0.6% (3.8 mV) and the top 1.8%
 (11.3 mV). The tile's share includes the drop along its own M6 straps, because
 the tile is fed only at short patches under the top's M7 straps.
 
+Sign-off measures the drop at the power of the bench's ``workload`` run, with
+``u_tile_0``'s power in every tile site and every SRAM at its figure for an
+access each cycle. That run keeps every FPU, static link and data bank busy,
+but its dynamic links carry no word in the window, while at full load every
+dynamic link also moves a word each cycle. We add that power and scale the
+shares by the ratio R of full-load power to the power that sign-off measures,
+since the drop scales with the current:
+
+.. list-table:: Drop limits at the workload's power
+   :header-rows: 1
+
+   * - Level
+     - Share at full load
+     - R
+     - Drop at the workload's power
+   * - tile
+     - 0.6%
+     - 1.174
+     - 0.51%
+   * - top
+     - 1.8%
+     - 1.110
+     - 1.62%
+
+A dynamic link word takes 0.208 pJ in the tiles, counting the sending and the
+receiving end, so a tile whose eight link ends each move a word a cycle draws
+1.33 mW more at 800 MHz. The tile's R compares the busiest copy at full load
+(``u_tile_6``, 14.86 + 1.33 mW) with ``u_tile_0`` (13.79 mW), since every copy
+must meet the limit. At the top, each bank arbiter adds 0.304 pJ and each
+dynamic relay 0.314 pJ for each of the two words a cycle that it passes, 5.9
+mW in all, and the array goes from 169.0 mW to 187.6 mW. These are estimates
+at the typical corner (``make check-full-load``).
+
 .. list-table:: Tile grid (um)
    :header-rows: 1
 
