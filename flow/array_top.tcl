@@ -35,10 +35,11 @@ set code_bank_cell fakeram_256x128
 
 # Power grid (um). M7 straps cross each tile column at the tile's own supply
 # columns, and the strips at the same pitch. The M8 and M9 mesh has each
-# net's straps 50 um apart, half a pitch from the other net's.
+# net's straps a mesh step apart, and the bumps sit on it at the mesh pitch.
 set m7_width 0.544
 set mesh_width 1.6
 set mesh_pitch 50.0
+set mesh_step 10.0
 set sram_m5_strap {width 0.12 spacing 0.072 pitch 2.16}
 set sram_m6_strap {width 0.288 spacing 0.096 pitch 2.16}
 

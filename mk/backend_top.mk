@@ -63,7 +63,8 @@ array_top-views: $(foreach corner,$(VIEW_CORNERS),build/array_top/views/array_to
 array_top-backend: array_top-gds array_top-views
 
 # Bump feed points for sign-off's IR analysis, from the top's grid. The output
-# is committed, so this runs by hand after a change to the grid.
+# is committed, so this runs by hand after a change to the grid. The bump
+# pitch is the specification's 50 um.
 .PHONY: bumps
 bumps: build/array_top/grid.odb
-	python3 scripts/bump_sources.py --def build/array_top/grid.def --out signoff/array_top.bumps.toml
+	python3 scripts/bump_sources.py --def build/array_top/grid.def --pitch 50 --out signoff/array_top.bumps.toml

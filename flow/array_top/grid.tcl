@@ -48,10 +48,15 @@ foreach {from to} [list 0 [lindex $columns 0] $array_end $die_width] {
     }
 }
 
-# M8 and M9 mesh, each net's straps a mesh pitch apart
-set half [expr {$mesh_pitch / 2}]
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$half - $mesh_width}] -pitch $mesh_pitch -offset $half
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$half - $mesh_width}] -pitch $mesh_pitch -offset $half
+# M8 and M9 mesh, each net's straps a mesh step apart and the other net's
+# halfway between. M8 and M9 are thin for their width limit of 2 um, so a
+# mesh at the bump pitch alone dropped 3.6% at the SRAMs, whose current left
+# them on one M7 strap each. The step divides the bump pitch, so a strap of
+# each net runs under every bump of that net.
+set half [expr {$mesh_step / 2}]
+foreach layer {M8 M9} {
+    add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing [expr {$half - $mesh_width}] -pitch $mesh_step -offset $half
+}
 
 # Vias. V6 and V8 cuts take wider pitches than pdngen's own, which the kit's
 # spacing rules refuse.
