@@ -23,3 +23,4 @@ drc_release_layout,tile,signoff,,,,,1,,,tile_drc.rst,--only drc on the release_1
 pin_stub_eco,tile,signoff,61.2,0.0,12.2,0,0,4564.8,28304,tile_drc.rst,ECO routes again the 14 nets that crossed a pin stub of their own; drc passes on 36 of 81 windows and on 36 more drawn with --seed 2; slack electrical routing and lvs pass
 read_gather_two_cycles,array_top,eco,33.9,0.0,8.4,0,4247,8138.5,53079,array_top_crossings.rst,make array_top-finish on 4 threads; register port read data gathered over two cycles; sign-off slack on this layout +54.2 ps setup at SS and +7.8 ps hold at FF; crossings rtl equiv and gatesim pass
 flat_old_floorplan,array_top,final,-6.1,-6.1,9.9,,,8282.4,55912,checks.rst,flat timing with the eight routed tiles of release_1 on the layout of first_make_backend (rebuilt at 5822847); func and bist miss at scan_out[29] at SS
+release_2,tile,signoff,61.2,0.0,12.2,0,0,4564.8,28304,tile_signoff_release_2.rst,whole sign-off run of a clean checkout at 6dd9647 (frozen RTL; pin stub ECO); SIGNOFF PASS with 26 checks

@@ -2,18 +2,18 @@ name,figure,value
 tile,bench_cycles,4070
 tile,bench_hop_latency_cycles,4
 tile,bench_link_words_per_kcycle,1000
-tile,bench_power_from_ns,34848
-tile,bench_power_to_ns,36098
+tile,bench_power_from_ns,36414
+tile,bench_power_to_ns,37664
 tile,bench_refill_overhead_cycles,8
 tile,cell_area_um2,4564.81
 tile,core_area_um2,6653.09
 tile,die_area_um2,6697.29
 tile,excepted_endpoints,0
 tile,exceptions,4
-tile,hold_slack_ns,0.012205
+tile,hold_slack_ns,0.012204
 tile,period_ns,1.25
-tile,power_mw,6.54539
-tile,setup_slack_ns,0.061103
+tile,power_mw,6.54549
+tile,setup_slack_ns,0.06118
 tile,synth_cells,25084
 tile,timed_endpoints,26478
-tile,wire_length_um,188638
+tile,wire_length_um,188595
