@@ -98,7 +98,26 @@ if {$changed + $stub_nets > 0} {
     detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
 }
 
-release_stubs $block $blockages eco
+# A route can cross a stub anew on its way round another one's blockage, so
+# the repair goes round again, at most twice more. A pin with two stubs can
+# keep its net crossing one or the other: with both blocked the router left
+# that net open, so such a crossing stays, is listed, and the DRC deck judges
+# it.
+foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+}
+for {set round 1} {$round <= 2 && [llength [crossed_stubs $block]] > 0} {incr round} {
+    puts "eco: pin stub repair, round [expr {$round + 1}]"
+    lassign [block_crossed_stubs $block eco] blockages stub_nets
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+}
+foreach stub [crossed_stubs $block] {
+    lassign $stub net inst pin
+    puts "eco: still crossed: [$net getName] at pin $pin of [$inst getName] ([[$inst getMaster] getName] [$inst getOrient])"
+}
 
 save_stage eco
 
