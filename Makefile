@@ -98,6 +98,15 @@ tile-pictures: build/tile/place.odb
 			$(OPENROAD) flow/picture.tcl > build/tile/logs/picture_$$stage.log 2>&1 && echo "picture: build/tile/$$stage.png"; \
 	done
 
+# The committed pictures of the routed levels in doc/images
+.PHONY: pictures
+pictures: build/tile/final.def build/array_top/final.def
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/tile/final.def PICTURE_PNG=doc/images/tile_routed.png PICTURE_LEFS= \
+		$(OPENROAD) flow/picture.tcl > build/tile/logs/picture_final.log 2>&1 && echo "picture: doc/images/tile_routed.png"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/array_top/final.def PICTURE_PNG=doc/images/array_top_routed.png \
+		PICTURE_RESOLUTION=0.9 PICTURE_LEFS="$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram_256x128.lef build/tile/views/tile_final.lef" \
+		$(OPENROAD) flow/picture.tcl > build/array_top/logs/picture_final.log 2>&1 && echo "picture: doc/images/array_top_routed.png"
+
 # ---------------------------------------------------------------- array top
 
 TOP_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram_256x128.lib
