@@ -67,13 +67,18 @@ module edge_link (
     out_credit = 1'b0;
   end
 
-  // The link counts as in reset until its reset has been seen low once, so a
-  // start from any state is judged only after the reset has acted
+  // The link counts as in reset until its reset has been seen low on two
+  // edges in a row, so a start from any state is judged only after the reset
+  // has acted. A netlist started from random state can drive the reset low
+  // for one edge before the array's own reset reaches its output flop, which
+  // is no reset of the link.
   logic in_reset;
   bit reset_seen = 1'b0;
+  bit low_before = 1'b0;
 
   always @(posedge clk) begin
-    if (link_rst_n === 1'b0) begin
+    low_before <= link_rst_n === 1'b0;
+    if (link_rst_n === 1'b0 && low_before) begin
       reset_seen <= 1'b1;
     end
   end
