@@ -16,6 +16,62 @@ runs them on the tile (BIST and the unknown-output check on the top),
 it must refuse for the expected reason. The figures below were taken on 20
 December 2026.
 
+Final netlists of run ``release_2``
+-----------------------------------
+
+Each check on the routed tile and top of run ``release_2`` (the standing
+SRAMs, the 10 um supply mesh, the pin stub ECO at both levels), built from
+commit ``6dec81e``.
+
+.. list-table:: Figures on the final netlists
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result
+   * - ``check-scan CHECK_STAGE=final``
+     - chains as stitched, at most 1,600
+     - pass: tile, 8 chains of 789 (the last 782), 1,834 shift cycles
+   * - ``check-scan-top CHECK_STAGE=final``
+     - as above, through the eight tiles
+     - pass: 64 chains of 955 to 964 flops, each carrying one tile chain of
+       789 (782 for a tile's last) behind its lockup latch, and the 96
+       ``rp_clk`` flops in a chain of their own, 61,657 flops in all, 2,184
+       shift cycles (26 minutes)
+   * - ``check-bist CHECK_STAGE=final``
+     - BIST passes on good SRAM models and fails the faulty one alone
+     - pass: every SRAM passes, and a stuck bit in data bank 5 fails that
+       bank alone
+   * - ``check-xprop CHECK_STAGE=final``
+     - no control output unknown after reset
+     - pass: 18 outputs of the tile and 24 of the top known for 400 cycles
+   * - ``check-slvt``, ``check-slvt-top CHECK_STAGE=final``
+     - at most 28%
+     - pass: tile 4.38% (1,241 of 28,304 cells), top with its tiles 4.09%
+       (11,358 of 277,902)
+   * - ``check-clock``
+     - tile: at most 350 ps, skew at most 100 ps
+     - pass: SS 190.4 to 254.7 ps, skew 64.2 ps with derates (30.5 ps
+       without); FF 101.0 to 141.5 ps, skew 40.4 ps
+   * - ``check-clock-top``
+     - top: at most 600 ps, skew at most 100 ps
+     - fail at SS: 391.5 to 512.0 ps, skew 120.5 ps with derates (65.3 ps
+       without); FF passes, 214.7 to 288.1 ps, skew 73.4 ps
+   * - ``flat-timing``
+     - slack >= 0 in every mode at SS and FF
+     - pass: setup +44.1 ps (SS), hold +10.1 ps (FF), in func, shift and
+       bist; no unconstrained endpoint
+
+At the top the skew with derates is the latest late arrival less the earliest
+early one, and a single tile's registers already spread over about 90 ps of
+it there: their own 64 ps inside the tile, and 5% early and late on the
+roughly 220 ps of the top's tree ahead of the tile's clock pin. The earliest
+arrival is a lockup latch next to a tile's scan output and the latest a data
+bank's clock pin, which the tree builder balanced within 65 ps of each other
+without derates, about what it reports for a tree of this size (41 ps of its
+own and 32 ps that routing may add). The figure stays open in
+``signoff/pending``.
+
 .. list-table:: Figures
    :header-rows: 1
 
