@@ -24,3 +24,7 @@ pin_stub_eco,tile,signoff,61.2,0.0,12.2,0,0,4564.8,28304,tile_drc.rst,ECO routes
 read_gather_two_cycles,array_top,eco,33.9,0.0,8.4,0,4247,8138.5,53079,array_top_crossings.rst,make array_top-finish on 4 threads; register port read data gathered over two cycles; sign-off slack on this layout +54.2 ps setup at SS and +7.8 ps hold at FF; crossings rtl equiv and gatesim pass
 flat_old_floorplan,array_top,final,-6.1,-6.1,9.9,,,8282.4,55912,checks.rst,flat timing with the eight routed tiles of release_1 on the layout of first_make_backend (rebuilt at 5822847); func and bist miss at scan_out[29] at SS
 release_2,tile,signoff,61.2,0.0,12.2,0,0,4564.8,28304,tile_signoff_release_2.rst,whole sign-off run of a clean checkout at 6dd9647 (frozen RTL; pin stub ECO); SIGNOFF PASS with 26 checks
+standing_srams,array_top,eco,87.5,0.0,13.7,0,0,7929.2,51202,array_top_standing_srams.rst,SRAMs standing in 84 um bands; no router violation; the sign-off run's IR fed at the bumps read VDD 3.64% (code bank 1)
+clean_build_6dd9647,array_top,eco,148.2,0.0,13.1,0,0,7880.5,49929,array_top_standing_srams.rst,clean checkout with the frozen RTL and the pin stub ECO; 30 stubs repaired; mesh still at the bump pitch
+mesh_10um_stub_open,array_top,finish,70.2,0.0,10.3,0,1,7955.2,51446,array_top_standing_srams.rst,M8 and M9 every 10 um; pin stub repair with both stubs of a NAND3x1 pin blocked left net6977 open; extraction refused the layout (RCX-0577)
+mesh_10um,array_top,eco,70.3,0.0,10.3,0,0,7955.2,51446,array_top_standing_srams.rst,M8 and M9 every 10 um; 35 of 36 crossed stubs repaired; net6977 left crossing one stub of a NAND3x1 pin; the layout of release_2
