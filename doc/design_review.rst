@@ -214,9 +214,12 @@ F6. The bench runs named here are those of the top-level testbench
        bank's current runs along them to M8 taps 50 um apart; estimated 15
        to 30 mV of drop for the code bank against the top's 11.3 mV share.
      - serious
-     - The SRAMs' M5 and M6 straps spread the current over every M7 strap
-       that crosses the macro, and the drop is measured at the bump sites.
-     - sign-off ``ir`` fed at the bumps (run ``standing_srams``)
+     - Measured at the bump sites, the drop was 3.64% with the mesh at the
+       bump pitch, worst at the SRAMs. The M8 and M9 mesh now has a strap of
+       each net every 10 um, which brought it to 1.04% (VDD) and 1.09%
+       (VSS).
+     - sign-off ``ir`` fed at the bumps (runs ``standing_srams`` and
+       ``release_2``)
    * - F3
      - Mirrored, the N band's SRAM pins lie half a track off the M4 tracks,
        so every pin needs an off-track jog.
