@@ -256,9 +256,9 @@ where an upright tile has them.
      - W/8 for each net (about 10 um), over the whole height of the die in
        each tile column, and at the same pitch over the W and E strips
    * - M8, M9
-     - straps 1.6 wide, each net's 50 um apart, the other net's 25 um from
-       them
-     - 50 for each net
+     - straps 1.6 wide, each net's 10 um apart, the other net's halfway
+       between
+     - 10 for each net
    * - M5 over each SRAM
      - straps 0.12 wide across the macro's M4 stripes, VDD and VSS 0.192
        apart
@@ -267,11 +267,16 @@ where an upright tile has them.
      - straps 0.288 wide across the M5 straps, VDD and VSS 0.384 apart
      - 2.16
 
-The rails are tied to M7 by stacked vias wherever they cross a strap. The bump
-sites lie where same-net M8 and M9 straps cross: every 50 um for each net,
-with the VSS sites half a pitch from the VDD sites in both directions, so the
-bumps alternate over the die. The SRAMs' M4 supply stripes run E to W, so
-M5 straps cross them, and M6 straps carry them across to the M7 straps. V6 and V8 cuts stand 0.078 um and 0.114 um apart, wider than pdngen's own
+The rails are tied to M7 by stacked vias wherever they cross a strap. The
+bumps sit every 50 um for each net, VDD where x and y are multiples of 50 um
+and VSS half a pitch away in both directions, so they alternate over the die,
+and each lies over a crossing of its net's M8 and M9 straps. The mesh is five
+times denser than the bumps because M8 and M9 may be at most 2 um wide: at
+the bump pitch alone, the drop reached 3.64% at the SRAMs, whose current
+left them on one or two M7 straps each (run ``standing_srams``), and at 10
+um it is 1.04% (run ``release_2``). The SRAMs' M4 supply stripes run E to W,
+so M5 straps cross them, and M6 straps carry them across to the M7 straps.
+V6 and V8 cuts stand 0.078 um and 0.114 um apart, wider than pdngen's own
 pitch, which the kit's spacing rules refuse.
 
 Timing budgets
