@@ -28,3 +28,4 @@ standing_srams,array_top,eco,87.5,0.0,13.7,0,0,7929.2,51202,array_top_standing_s
 clean_build_6dd9647,array_top,eco,148.2,0.0,13.1,0,0,7880.5,49929,array_top_standing_srams.rst,clean checkout with the frozen RTL and the pin stub ECO; 30 stubs repaired; mesh still at the bump pitch
 mesh_10um_stub_open,array_top,finish,70.2,0.0,10.3,0,1,7955.2,51446,array_top_standing_srams.rst,M8 and M9 every 10 um; pin stub repair with both stubs of a NAND3x1 pin blocked left net6977 open; extraction refused the layout (RCX-0577)
 mesh_10um,array_top,eco,70.3,0.0,10.3,0,0,7955.2,51446,array_top_standing_srams.rst,M8 and M9 every 10 um; 35 of 36 crossed stubs repaired; net6977 left crossing one stub of a NAND3x1 pin; the layout of release_2
+release_2,array_top,signoff,89.5,0.0,12.5,0,0,7956.2,51470,array_top_signoff_release_2.rst,whole sign-off run of a clean checkout at 6dec81e; 27 pass; gatesim failed on the edge link model and ir on a stale pending row; both pass when run again at 62a7970; drop VDD 1.04% VSS 1.09%
