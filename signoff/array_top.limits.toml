@@ -3,8 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned at 14,000 cells of its own, with the ceiling at twice that
-cells = 28000
+# Planned at 14,000 cells of its own, corrected to 36,000 after the first
+# synthesis (32 four-word link input FIFOs, stream buffers and reply slots),
+# with the ceiling at twice that
+cells = 72000
 
 [[timing.clock]]
 name = "clk"
@@ -57,9 +59,11 @@ output_ns = [0.0, 0.44]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
-# 3% at 1.25 times full load is 2.4% at full load, of which the top takes 1.8%
+# 3% at 1.25 times full load is 2.4% at full load, of which the top takes 1.8%.
+# Full load is 1.110 times the workload's power at the top, which sign-off
+# measures, so the bar at that power is 1.8 / 1.110.
 [limits]
-ir_drop_pct = 1.8
+ir_drop_pct = 1.62
 
 [routing]
 top_layer = "M7"
