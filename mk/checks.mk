@@ -151,36 +151,48 @@ check-slvt-test:
 
 # ---------------------------------------------------------------- clock insertion and skew
 
-# Routed netlists and parasitics, one corner a session. The top is timed flat,
-# with each tile's own netlist and parasitics.
+# Routed netlists and parasitics in every mode, one mode and corner a
+# session. The top is timed flat, with each tile's own netlist and parasitics.
 CLOCK_CORNERS := slow fast
+CLOCK_MODES_TILE := func shift
+CLOCK_MODES_TOP := func shift bist
 
-# $(1) level, $(2) corner, $(3) netlist, $(4) parasitics, $(5) SDC, and at the
-# top $(6) and $(7) the tile's netlist and parasitics
-check_clock = CHECK_LEVEL=$(1) CHECK_CORNER=$(2) CHECK_NETLIST=$(3) CHECK_SPEF=$(4) CHECK_SDC=$(5) \
-	CHECK_BLOCK_NETLIST=$(6) CHECK_BLOCK_SPEF=$(7) $(STA) flow/check_clock.tcl > $(CHECK_BUILD)/clock/$(1)_$(2).log 2>&1; \
-	grep "^check-clock" $(CHECK_BUILD)/clock/$(1)_$(2).log || echo "check-clock: FAIL no verdict in $(CHECK_BUILD)/clock/$(1)_$(2).log"
+# $(1) level, $(2) mode, $(3) corner, $(4) log name, $(5) netlist, $(6)
+# parasitics, $(7) SDC, and at the top $(8) and $(9) the tile's netlist and
+# parasitics. A session passes only with its PASS line and exit status 0.
+check_clock = CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_NETLIST=$(5) CHECK_SPEF=$(6) CHECK_SDC=$(7) \
+	CHECK_BLOCK_NETLIST=$(8) CHECK_BLOCK_SPEF=$(9) $(LAYOUT) flow/check_clock.tcl > $(CHECK_BUILD)/clock/$(4).log 2>&1; \
+	session=$$?; grep "^check-clock" $(CHECK_BUILD)/clock/$(4).log || echo "check-clock: FAIL no verdict in $(CHECK_BUILD)/clock/$(4).log"; \
+	[ $$session -eq 0 ] && grep -q "^check-clock: PASS" $(CHECK_BUILD)/clock/$(4).log
 
 check-clock: $(CHECK_TILE)/final.v $(CHECK_TILE)/final.spef
 	@mkdir -p $(CHECK_BUILD)/clock
-	@status=0; for corner in $(CLOCK_CORNERS); do \
-		$(call check_clock,tile,$$corner,$(CHECK_TILE)/final.v,$(CHECK_TILE)/final.spef,constraints/tile_func.sdc); \
-		grep -q "^check-clock: PASS" $(CHECK_BUILD)/clock/tile_$$corner.log || status=1; \
-	done; exit $$status
+	@status=0; for mode in $(CLOCK_MODES_TILE); do for corner in $(CLOCK_CORNERS); do \
+		$(call check_clock,tile,$$mode,$$corner,tile_$${mode}_$$corner,$(CHECK_TILE)/final.v,$(CHECK_TILE)/final.spef,constraints/tile_$$mode.sdc) \
+			|| status=1; \
+	done; done; exit $$status
 
 check-clock-top: $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef $(CHECK_TILE)/final.v $(CHECK_TILE)/final.spef
 	@mkdir -p $(CHECK_BUILD)/clock
-	@status=0; for corner in $(CLOCK_CORNERS); do \
-		$(call check_clock,array_top,$$corner,$(CHECK_TOP)/final.v,$(CHECK_TOP)/final.spef,constraints/array_top_func.sdc,$(CHECK_TILE)/final.v,$(CHECK_TILE)/final.spef); \
-		grep -q "^check-clock: PASS" $(CHECK_BUILD)/clock/array_top_$$corner.log || status=1; \
-	done; exit $$status
+	@status=0; for mode in $(CLOCK_MODES_TOP); do for corner in $(CLOCK_CORNERS); do \
+		$(call check_clock,array_top,$$mode,$$corner,array_top_$${mode}_$$corner,$(CHECK_TOP)/final.v,$(CHECK_TOP)/final.spef,constraints/array_top_$$mode.sdc,$(CHECK_TILE)/final.v,$(CHECK_TILE)/final.spef) \
+			|| status=1; \
+	done; done; exit $$status
 
-# A flop behind twelve delay cells and one straight on the clock pin
+# Each case without parasitics at SS: a flop behind twelve delay cells and one
+# straight on the clock pin, a flop two delay cells late with no path to the
+# others, and a pair on unshared branches within the limit until derated
+clock_case = CHECK_LEVEL=tile CHECK_MODE=func CHECK_CORNER=slow CHECK_NETLIST=tests/cases/$(1).v CHECK_SPEF=none \
+	CHECK_SDC=tests/cases/$(1).sdc $(LAYOUT) flow/check_clock.tcl > $(CHECK_BUILD)/clock/$(1).log 2>&1; \
+	$(call refused,check-clock-test,$(CHECK_BUILD)/clock/$(1).log,$(2))
+
+CLOCK_DEEP_REASON := FAIL insertion, global skew, path skew in tile func slow
+
 check-clock-test:
 	@mkdir -p $(CHECK_BUILD)/clock
-	@CHECK_LEVEL=tile CHECK_CORNER=slow CHECK_NETLIST=tests/cases/clock_tree_too_deep.v CHECK_SPEF=none \
-		CHECK_SDC=tests/cases/clock_tree_too_deep.sdc $(STA) flow/check_clock.tcl > $(CHECK_BUILD)/clock/test.log 2>&1; \
-		$(call refused,check-clock-test,$(CHECK_BUILD)/clock/test.log,FAIL latency)
+	@$(call clock_case,clock_tree_too_deep,$(CLOCK_DEEP_REASON))
+	@$(call clock_case,clock_skew_global,FAIL global skew in tile func slow)
+	@$(call clock_case,clock_skew_path,FAIL path skew in tile func slow)
 
 # ---------------------------------------------------------------- flat timing
 
