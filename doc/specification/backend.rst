@@ -97,25 +97,34 @@ the tree builder otherwise trades skew for slack. A bound of 25 ps gave only
 2 ps less skew at the registers but 334 ps of latency, too close to the
 budget.
 
-.. list-table:: Clock targets and results on the full tile, after extraction
+.. list-table:: Clock figures of the routed tile of run ``release_2``, func and shift alike
    :header-rows: 1
 
    * - Figure
      - Target
-     - Result
-   * - Latency at the registers, SS, latest
+     - SS
+     - FF
+   * - Insertion, latest
      - at most 350 ps
-     - 283 ps (sign-off's mean: 248 ps)
-   * - Skew at the registers, SS, with derates
+     - 254.7 ps
+     - 141.5 ps
+   * - Global skew
      - at most 100 ps
-     - 66 ps (sign-off: 27 ps)
-   * - Skew at the registers, FF, with derates
+     - 29.1 ps
+     - 22.9 ps
+   * - Path skew, setup and hold
      - at most 100 ps
-     - 41 ps
+     - 54.1 and 53.1 ps
+     - 35.0 and 36.1 ps
+   * - Latest late less earliest early arrival (information)
+     -
+     - 64.3 ps
+     - 40.4 ps
 
-The flow's latencies are the earliest and latest that the timer reports with
-the 5% early and late derates, so its skew includes about 25 ps of derate at
-SS. Sign-off gives the mean arrival and its own skew.
+The targets are those of the specification (Floorplan and constraints,
+Clock), and ``make check-clock`` measured the figures. The flow's stage
+reports still print the earliest early and the latest late arrival, whose
+difference is the last row and includes about 35 ps of derate at SS.
 
 ``scan_en`` and ``scan_mode`` are held by case analysis in both modes, so the
 timer sees no edge on their buffer trees, and repair would leave them as
@@ -299,28 +308,46 @@ tile. A limit of 60 um between the tree's buffers made the tree deeper (16 to
 23 levels) and its latency 200 ps longer, so the tree builder keeps its own
 spacing.
 
-.. list-table:: Clock figures of the routed top, SS, with derates
+.. list-table:: Clock figures of the routed top of run ``release_2``, flat with its eight tiles, func, shift and bist alike
    :header-rows: 1
 
    * - Figure
      - Target
-     - Result
-   * - ``clk`` latency at every register, the tiles' included
+     - SS
+     - FF
+   * - Insertion, latest
      - at most 600 ps
-     - 495 to 621 ps (sign-off's mean at the top's registers: 574 ps)
-   * - ``clk`` skew over the same registers
+     - 512.0 ps
+     - 288.1 ps
+   * - Global skew
      - at most 100 ps
-     - 126 ps, 74 ps at FF (sign-off: 61 ps)
-   * - ``rp_clk`` latency
+     - 62.1 ps
+     - 41.4 ps
+   * - Path skew, setup and hold
+     - at most 100 ps
+     - 96.0 and 97.1 ps
+     - 59.8 and 49.7 ps
+   * - Latest late less earliest early arrival (information)
      -
-     - 179 to 221 ps
+     - 120.4 ps
+     - 73.4 ps
 
-The flow's skew holds the 5% early and late derates, about 55 ps at this
-latency, and its latest arrival the late one, about 30 ps. These figures rest
-on the tile's timing view for the tile's registers, so they are estimates
-until flat timing confirms them. The same flow on an earlier tile gave 413 to
-539 ps, so the latest arrival moves by some 80 ps with the tile's views and
-the placement.
+``make check-clock-top`` measured these figures against the specification's
+targets (Floorplan and constraints, Clock). The path skew at SS is within 4
+ps of its limit. Its setup pair runs from a divider flop in tile 4's FPU
+(late launch at 504.7 ps) to the lockup latch ``scan_lockup_38`` behind that
+tile's scan output (early capture at 391.9 ps), and its hold pair runs from
+the register port's write data (398.0 ps) to data bank 7's clock pin (512.0
+ps), each with 16.8 ps of CRPR. Both paths meet timing by a wide margin
+(371 ps of setup slack and 565 ps of hold slack), but the limit holds for
+every pair.
+
+The flow's own figures at each stage rest on the tile's timing view for the
+tile's registers and print the earliest early and latest late arrival, so
+they are estimates. On an earlier floorplan they gave 495 to 621 ps with a
+difference of 126 ps, and 179 to 221 ps for ``rp_clk``. The same flow on an
+earlier tile gave 413 to 539 ps, so the latest arrival moves by some 80 ps
+with the tile's views and the placement.
 
 Routing and the SRAM pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -165,12 +165,65 @@ Clock
 The clock enters the top at its W edge at mid-height and runs along the
 channel, where the eight tile clock pins face each other in pairs (``clk`` is
 at the centre of each tile's S edge, and row 1 is turned). The insertion
-budget is 600 ps from the top's pin to any register, with 100 ps of skew. We
-give the tile 350 ps from its ``clk`` pin, which covers its one level of unit
-gates near the root, the inferred gates below them and the leaf buffers, and
-leave about 250 ps for the top's trunk and its branches to the tile pins. The
-top's own flops and SRAM clock pins are balanced to the tiles' registers,
-that is to about 600 ps.
+budget is 600 ps from the top's pin to any register, with 100 ps of skew, as
+defined below. We give the tile 350 ps from its ``clk`` pin, which covers its
+one level of unit gates near the root, the inferred gates below them and the
+leaf buffers, and leave about 250 ps for the top's trunk and its branches to
+the tile pins. The top's own flops and SRAM clock pins are balanced to the
+tiles' registers, that is to about 600 ps.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The sinks of ``clk`` are the clock pins of its flops, latches and SRAMs.
+Clock gates are nodes of the tree, not sinks. Every figure below is taken
+from the arrival of the rising edge of ``clk`` at the sinks, with propagated
+clocks on the routed level and its parasitics, at SS and at FF, in every mode.
+The top is measured flat with its eight tiles, so its figures count from the
+top's ``clk`` pin through the tiles' own trees. The tile alone counts from
+its own ``clk`` pin.
+
+.. list-table:: Clock targets
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Tile
+     - Top
+   * - Insertion
+     - latest arrival at any sink, with the 5% late derate
+     - at most 350 ps
+     - at most 600 ps
+   * - Global skew
+     - latest less earliest arrival over all sinks of the level, without
+       derates
+     - at most 100 ps
+     - at most 100 ps
+   * - Path skew
+     - for each launch and capture register pair that times a path, the
+       difference of their arrivals with the 5% early and late derates and
+       the common path pessimism removed, at setup checks (late launch, early
+       capture) and at hold checks (early launch, late capture), largest in
+       size of either sign
+     - at most 100 ps
+     - at most 100 ps
+
+Global skew is the figure that the tree builder works to. Path skew is what a
+timed path sees, and it can be larger, because the derates act on the part of
+the two branches that the pair does not share. In the path skew case of
+``make check-clock-test``, for example, two flops on branches that part at
+the clock pin arrive at 203 and 285 ps at SS, 82 ps of global skew, but at the
+hold check the early launch (182 ps) and the late capture (299 ps) are 118 ps
+apart. A clock gate's enable is timed against the gate's own clock pin near
+the root, which is no register pair, so those checks are left out of the path
+skew. ``rp_clk`` is asynchronous to ``clk``, has its own tree in the W strip
+and is held to none of these figures.
+
+The skew of earlier runs, the latest late arrival less the earliest early
+arrival over all sinks, is still reported, as information only. At the top
+it counts the 5% derates on the roughly 220 ps of trunk ahead of every tile
+pin as slow for one sink and fast for another at once. No register pair sees
+that spread, so the figure is not a target.
 
 Power grid
 ----------

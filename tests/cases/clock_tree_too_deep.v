@@ -1,5 +1,5 @@
 // A clock tree 12 delay cells deep to one flop and none to the other, which
-// check-clock must refuse for both latency and skew
+// check-clock must refuse for insertion and for both skews
 module tile (clk, d, q);
   input clk;
   input d;
