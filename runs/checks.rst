@@ -55,8 +55,9 @@ commit ``6dec81e``.
        without); FF 101.0 to 141.5 ps, skew 40.4 ps
    * - ``check-clock-top``
      - top: at most 600 ps, skew at most 100 ps
-     - fail at SS: 391.5 to 512.0 ps, skew 120.5 ps with derates (65.3 ps
-       without); FF passes, 214.7 to 288.1 ps, skew 73.4 ps
+     - former check, fail at SS: 391.5 to 512.0 ps, skew 120.5 ps with
+       derates (65.3 ps without); FF passes, 214.7 to 288.1 ps, skew 73.4 ps;
+       pass as the specification now defines skew (see below)
    * - ``flat-timing``
      - slack >= 0 in every mode at SS and FF
      - pass: setup +44.1 ps (SS), hold +10.1 ps (FF), in func, shift and
@@ -69,8 +70,9 @@ roughly 220 ps of the top's tree ahead of the tile's clock pin. The earliest
 arrival is a lockup latch next to a tile's scan output and the latest a data
 bank's clock pin, which the tree builder balanced within 65 ps of each other
 without derates, about what it reports for a tree of this size (41 ps of its
-own and 32 ps that routing may add). The figure stays open in
-``signoff/pending``.
+own and 32 ps that routing may add). Under the specification's definitions
+of global and path skew the top passes (Clock targets as the specification
+defines them, below).
 
 .. list-table:: Figures
    :header-rows: 1
@@ -181,6 +183,107 @@ The BIST and unknown-output checks ran on netlists of the RTL and flow of
 commit ``5822847``: the top's from ``make array_top-synth`` and the tile's from
 its synthesis and from ``make tile-backend``
 (``make check-bist check-xprop CHECK_STAGE=synth CHECK_TILE_STAGE=final``).
+
+Clock targets as the specification defines them
+-----------------------------------------------
+
+The former clock check failed the top at SS with 120.5 ps of skew, a figure
+that no register pair sees: it took the latest late arrival less the earliest
+early one, and so counted 5% early and late on the roughly 220 ps of trunk
+ahead of every tile pin at once. The specification now holds global skew
+(every sink, without derates) and path skew (every register pair that times a
+path, with derates and CRPR, at setup and hold) to 100 ps, and insertion to
+350 and 600 ps with the late derate. ``flow/check_clock.tcl`` measures all
+three (see Clock insertion and skew below) and prints the former figure as
+information.
+
+``make check-clock check-clock-top CHECK_STAGE=final THREADS=4`` ran on the
+routed databases of run ``release_2`` (the design of commit ``6dec81e``).
+Every session passed, and func, shift and bist gave the same figures to
+0.1 ps at each level and corner.
+
+.. list-table:: Clock figures of run ``release_2`` (ps)
+   :header-rows: 1
+
+   * - Level, corner
+     - Modes
+     - Insertion (limit)
+     - Global skew
+     - Path skew, setup and hold
+     - Former figure (information)
+   * - tile, SS
+     - func, shift
+     - 190.4 to 254.7 (350)
+     - 29.1
+     - 54.1 and 53.1
+     - 64.3
+   * - tile, FF
+     - func, shift
+     - 101.0 to 141.5 (350)
+     - 22.9
+     - 35.0 and 36.1
+     - 40.4
+   * - top with 8 tiles, SS
+     - func, shift, bist
+     - 391.6 to 512.0 (600)
+     - 62.1
+     - 96.0 and 97.1
+     - 120.4
+   * - top with 8 tiles, FF
+     - func, shift, bist
+     - 214.8 to 288.1 (600)
+     - 41.4
+     - 59.8 and 49.7
+     - 73.4
+
+The top at SS in func mode::
+
+   check-clock: array_top func slow, 61635 sinks on clk, 8 tiles flat
+   check-clock: global skew 62.1 ps, from 425.5 ps at scan_lockup_36/CLK to 487.6 ps at g_bank[7].u_data_bank.u_ram/clk
+   check-clock: insertion with derates 391.6 ps (early) at scan_lockup_36/CLK to 512.0 ps (late) at g_bank[7].u_data_bank.u_ram/clk
+   check-clock: setup path skew 96.0 ps, launch u_tile_4/u_fpu.u_divsqrt.bits[17]$_DFFE_PP_/CLK at 504.7 ps, capture scan_lockup_38/CLK at 391.9 ps, CRPR 16.8 ps
+   check-clock: hold path skew -97.1 ps, launch u_reg_port.u_access.access_wdata[15]$_DFFE_PP_/CLK at 398.0 ps, capture g_bank[7].u_data_bank.u_ram/clk at 512.0 ps, CRPR 16.8 ps
+   check-clock: information: latest late less earliest early arrival 120.4 ps
+   check-clock: PASS array_top func slow: global skew 62.1 ps, path skew 96.0 ps setup and 97.1 ps hold (limit 100), insertion 391.6 to 512.0 ps (limit 600), information 120.4 ps
+
+.. list-table:: The top's skew at SS, before and after
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Verdict
+   * - former
+     - 120.5 ps, latest late less earliest early arrival (120.4 ps in the
+       layout tool's timer)
+     - fail
+   * - global skew
+     - 62.1 ps
+     - pass
+   * - path skew
+     - 96.0 ps setup, 97.1 ps hold
+     - pass, 2.9 ps inside the limit
+
+The worst path skew is close to the limit at the top. Its setup pair runs
+from a divider flop in tile 4 to the lockup latch behind that tile's scan
+output, and its hold pair from the register port's write data to data bank
+7's clock pin. Both paths have wide slack (371 ps at setup, 565 ps at hold),
+so a later tree that moves the top's lockup latches or the SRAM gates by a
+few picoseconds can break the skew limit without a timing miss. The ten
+sessions took 3 minutes 26 seconds at four threads, about 34 s for each top
+session and 4 s for each tile session.
+
+``make check-clock-test THREADS=4`` refuses all three cases for the expected
+reason::
+
+   check-clock: FAIL insertion, global skew, path skew in tile func slow: global skew 972.0 ps, path skew 850.0 ps setup and 1020.6 ps hold (limit 100), insertion 0.0 to 1020.6 ps (limit 350), information 1020.6 ps
+   check-clock: FAIL global skew in tile func slow: global skew 149.2 ps, path skew 0.0 ps setup and 0.0 ps hold (limit 100), insertion 0.0 to 156.6 ps (limit 350), information 156.6 ps
+   check-clock: FAIL path skew in tile func slow: global skew 82.3 ps, path skew 40.4 ps setup and 117.7 ps hold (limit 100), insertion 181.7 to 299.4 ps (limit 350), information 117.7 ps
+
+Not checked: ``rp_clk``, which the specification holds to none of these
+figures; the tile's 350 ps inside the top, which is measured on the tile
+alone; and any pair beyond the worst one at each check, since the timer's
+report gives only that pair. The clock gates' enable checks are left out of
+the path skew, and flat timing still times them.
 
 Scan shift
 ----------
@@ -319,14 +422,24 @@ Clock insertion and skew
 ------------------------
 
 ``flow/check_clock.tcl`` reads a level's final netlist and parasitics in the
-timer, one corner a session, with the level's functional SDC and propagated
-clocks, and takes the rising clock's arrival at every register. Insertion is
-the range from the earliest early arrival to the latest late one, and skew is
-that range, so it includes the 5% derates, as the back end's stage reports
-count it. Late arrivals alone spread over 29.7 ps at SS, so the derates add
-about 36 ps. At the top it links the top's netlist with the tile's and reads
-each copy's parasitics with ``read_spef -path``. The bad case is a flop behind
-twelve delay cells beside one on the clock pin.
+layout tool's timer, one mode and corner a session, with the mode's SDC and
+propagated clocks. At the top it links the top's netlist with the tile's and
+reads each copy's parasitics with ``read_spef -path``. The sinks are every
+flop, latch and SRAM clock pin on ``clk``. It first sets every derate to 1 and
+takes the rising edge's arrival at each sink for the global skew. It then
+sets the specification's 5% derates and zero uncertainty, takes the early and
+late arrivals for insertion and for the former figure, cuts the enable checks
+of the clock gates, and reads the timer's clock skew report, with CRPR, at
+setup and at hold. Each line of that report must parse, and its terms must
+add up to its total. The bad cases are a flop behind twelve delay cells
+beside one on the clock pin (every figure fails), a flop two delay cells late
+with no path to the others (global skew alone), and a pair on branches that
+part at the pin (path skew alone).
+
+Until the targets were defined as in the specification (Floorplan and
+constraints, Clock), the check took the earliest early and the latest late
+arrival over all registers, and held their difference to the skew limit. The
+record below is of that former check.
 
 On the routed top of the old floorplan (the build of the flat timing below),
 ``make check-clock-top`` fails at SS, as the flow's figures through the tile's
