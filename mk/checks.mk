@@ -6,7 +6,6 @@
 
 CHECK_BUILD := build/checks
 CHECK_LIBS = $(shell tclsh <<< 'set ::env(FLOW_HOME) $(FLOW_HOME); source flow/platform.tcl; puts $$slow_libs')
-STA := sta -no_splash -threads $(THREADS) -exit
 
 # Level folders that the checks read, and the stage whose netlist they take.
 # A routed tile from another folder can be named on the command line.
