@@ -15,12 +15,12 @@ CHECK_STAGE ?= place
 
 .PHONY: checks checks-test check-scan check-scan-top check-scan-test check-bist check-bist-test check-xprop \
 	check-xprop-test check-slvt check-slvt-top check-slvt-test check-clock check-clock-top check-clock-test \
-	flat-timing flat-timing-test
+	flat-timing flat-timing-test check-pin-match check-pin-match-test
 
-CHECKS := check-scan check-bist check-xprop check-slvt check-clock check-power
+CHECKS := check-scan check-bist check-xprop check-slvt check-clock check-power check-pin-match
 checks: $(CHECKS)
 checks-test: check-scan-test check-bist-test check-xprop-test check-slvt-test check-clock-test check-power-test \
-	flat-timing-test check-full-load-test
+	flat-timing-test check-full-load-test check-pin-match-test
 
 # A test passes only when the check exits 1 with the expected reason, so that
 # a check that stops for any other cause is not taken for a refusal.
@@ -225,6 +225,20 @@ flat-timing-test:
 		$(call refused,flat-timing-test,$(FLAT_BUILD)/test.log,FAIL setup in func slow)
 	@$(call flat_timing,func,fast,test_parasitics,$(FLAT_CASE)_top.v,none,$(FLAT_CASE).sdc,$(FLAT_CASE)_tile.v,$(FLAT_CASE)_tile.spef); \
 		$(call refused,flat-timing-test,$(FLAT_BUILD)/test_parasitics.log,FAIL parasitics in func fast)
+
+# ---------------------------------------------------------------- pins across the channels
+
+# Every tile pin of the routed top against its partner on the facing tile
+check-pin-match: $(CHECK_TOP)/final.def $(CHECK_TILE)/final.def
+	@python3 scripts/pin_match.py --tile-def $(CHECK_TILE)/final.def --top-def $(CHECK_TOP)/final.def
+
+# Two columns of tiles whose E output of the first static bit stands one
+# track above the W input that it meets
+check-pin-match-test:
+	@mkdir -p $(CHECK_BUILD)
+	@python3 scripts/pin_match.py --tile-def tests/cases/pin_moved/tile.def --top-def tests/cases/pin_moved/array_top.def \
+		> $(CHECK_BUILD)/pin_match_test.log 2>&1; \
+		$(call refused,check-pin-match-test,$(CHECK_BUILD)/pin_match_test.log,u_tile_0/e_sn_out_data[0] is 0.048 um (1 track) off u_tile_1/w_sn_in_data[0])
 
 # ---------------------------------------------------------------- power ratios
 
