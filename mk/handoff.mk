@@ -25,3 +25,8 @@ endef
 handoff: tile-backend array_top-backend
 	$(call handoff_level,tile,func shift)
 	$(call handoff_level,array_top,func shift bist)
+
+# The pin order document, from the routed tile and top
+.PHONY: pin-order
+pin-order: build/tile/final.def build/array_top/final.def
+	@python3 scripts/pin_order.py --tile-def build/tile/final.def --top-def build/array_top/final.def --out doc/pin_order.rst
