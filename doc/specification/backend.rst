@@ -388,6 +388,7 @@ Hand-off
 ``make handoff`` builds both levels where they are out of date and gathers
 what chip integration takes into ``build/handoff/tile/`` and
 ``build/handoff/array_top/``. Every file is named after its level.
+:doc:`../integration` tells the chip team how to use them.
 
 .. list-table:: Hand-off files of a level
    :header-rows: 1
@@ -400,25 +401,34 @@ what chip integration takes into ``build/handoff/tile/`` and
    * - ``LEVEL.lef``
      - abstract, with every layer that the level uses closed over it (M1 to
        M6 for the tile, M1 to M9 for the top)
-   * - ``LEVEL.def``
-     - routed database
+   * - ``LEVEL.def``, ``LEVEL.odb``
+     - routed layout, as DEF and as the layout tool's database
    * - ``LEVEL.v``
      - final netlist, in which the top instantiates ``tile`` and the SRAMs as
        cells
    * - ``LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
      - timing models at SS, FF and TT
-   * - ``LEVEL_slow.spef``, ``_fast.spef``, ``_typical.spef``
-     - parasitics of the finishing stage
+   * - ``LEVEL.spef``
+     - parasitics of the finishing stage, for every corner
    * - ``LEVEL_MODE.sdc``
      - constraints of each mode: ``func`` and ``shift`` for the tile, and
        ``bist`` as well for the top
    * - ``LEVEL.sha256``
-     - checksums of the other files
+     - checksums of the other files, headed by the commit they were made
+       from and whether tracked files differed from it
 
-ASAP7 has one set of extraction rules, so the three parasitics files of a
-level are the same extraction. The SDCs count their port budgets from the
+ASAP7 has one set of extraction rules, so one parasitics file serves SS, FF
+and TT. The top's parasitics cover its own nets only: a tile copy takes the
+tile's file by its instance path. The SDCs count their port budgets from the
 mean clock arrival at the registers through the sign-off command's SDC
 procedures, which they source from its installed path
 (``/opt/signoff/sdc.tcl``).
 An integrator without that command must replace those lines by budgets
 against the clock's own edge.
+
+``make handoff-check`` checks that every file is there, is not empty and
+matches its checksum, and that the pins of each level's LEF and of its three
+Liberty models agree with :doc:`../pin_order` in name and direction, and in
+the LEF also in layer, edge and offset. ``make handoff-check-test`` moves one
+pin of the top's LEF by a track, in a copy of the folder, and expects the
+check to refuse it. Neither runs in CI, which builds no layout.
