@@ -18,7 +18,7 @@ proc read_flat_design {level corner netlist spef {block_netlist ""} {block_spef 
         }
     }
 
-    set libs [dict get [list slow $::slow_libs fast $::fast_libs] $corner]
+    set libs [dict get [list slow $::slow_libs fast $::fast_libs typical [kit_libs TT]] $corner]
     if {$level eq "array_top"} {
         uplevel #0 source flow/array_top.tcl
         lappend libs {*}$::macro_libs

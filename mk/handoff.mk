@@ -69,3 +69,19 @@ handoff-check-test:
 .PHONY: pin-order
 pin-order: build/tile/final.def build/array_top/final.def
 	@python3 scripts/pin_order.py --tile-def build/tile/final.def --top-def build/array_top/final.def --out doc/pin_order.rst
+
+# Clock insertion at the registers behind the top's edge link and register
+# port pins, flat with the tiles, at SS, TT and FF, for the chip's own blocks
+# to balance to
+EDGE_CLOCK_CORNERS := slow typical fast
+.PHONY: edge-clock
+edge-clock: $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef $(CHECK_TILE)/final.v $(CHECK_TILE)/final.spef
+	@mkdir -p $(CHECK_BUILD)/clock
+	@for corner in $(EDGE_CLOCK_CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_NETLIST=$(CHECK_TOP)/final.v CHECK_SPEF=$(CHECK_TOP)/final.spef \
+			CHECK_SDC=constraints/array_top_func.sdc CHECK_BLOCK_NETLIST=$(CHECK_TILE)/final.v \
+			CHECK_BLOCK_SPEF=$(CHECK_TILE)/final.spef $(LAYOUT) flow/edge_clock.tcl > $(CHECK_BUILD)/clock/edge_$$corner.log 2>&1; \
+		status=$$?; grep "^edge-clock" $(CHECK_BUILD)/clock/edge_$$corner.log; \
+		[ $$status -eq 0 ] && ! grep -q "^edge-clock: FAIL" $(CHECK_BUILD)/clock/edge_$$corner.log \
+			|| { echo "edge-clock: FAIL at $$corner, see $(CHECK_BUILD)/clock/edge_$$corner.log"; exit 1; }; \
+	done
