@@ -1,13 +1,14 @@
 Project checks of the targets that sign-off does not measure
 =============================================================
 
-Eight short checks of our own cover what the sign-off command leaves out: a
+Short checks of our own cover what the sign-off command leaves out: a
 scan shift through every chain, memory BIST on the top's netlist, a
 four-state run of each level's netlist in which no control output may stay
 unknown after reset, the SLVT share of cells, clock insertion and skew, flat
 across the tiles at the top, the idle and two-tile power ratios, the
-full-load power that sets the drop limits, and setup and hold of the top flat
-across its tiles. Each prints one verdict line and fails on a missed target,
+full-load power that sets the drop limits, setup and hold of the top flat
+across its tiles, and the tile pins of the routed top against their partners
+across each channel. Each prints one verdict line and fails on a missed target,
 a missing input, a line it can't read or a tool that stops. ``make checks``
 runs them on the tile (BIST and the unknown-output check on the top),
 ``make check-full-load`` reads the reports that ``make check-power`` left,
@@ -21,7 +22,8 @@ Final netlists of run ``release_2``
 
 Each check on the routed tile and top of run ``release_2`` (the standing
 SRAMs, the 10 um supply mesh, the pin stub ECO at both levels), built from
-commit ``6dec81e``.
+commit ``6dec81e``. The pin match, the hand-off check and the edge clock
+measure came later, at commit ``fba4042``, on the same layouts.
 
 .. list-table:: Figures on the final netlists
    :header-rows: 1
@@ -62,6 +64,20 @@ commit ``6dec81e``.
      - slack >= 0 in every mode at SS and FF
      - pass: setup +44.1 ps (SS), hold +10.1 ps (FF), in func, shift and
        bist; no unconstrained endpoint
+   * - ``check-pin-match``
+     - every tile pin on its partner's track and layer across each channel
+     - pass: 1,360 pairs over 10 channels (three column gaps in each row and
+       the channel under each column)
+   * - ``handoff-check``
+     - every hand-off file made and as its checksum, LEF and Liberty pins as
+       the pin order
+     - pass: tile 12 files and 569 pins, top 13 files and 771 pins
+   * - ``edge-clock`` (a measure)
+     - clock insertion at the registers behind the edge link and register
+       port pins, SS, TT and FF
+     - SS 422.0 to 474.2 ps at the edge link registers without derates
+       (400.9 to 497.9 ps with them), mean over every register 456.3 ps;
+       each block and corner in the integration notes
 
 At the top the skew with derates is the latest late arrival less the earliest
 early one, and a single tile's registers already spread over about 90 ps of
