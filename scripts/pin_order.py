@@ -37,7 +37,8 @@ lies at ``L - d`` from the turned tile's own lower-left corner, where ``L`` is
 the edge's length, and on the opposite side. The tables give that offset in
 the column *Row 1*. *Meets* is the pin of the neighbouring tile that the top
 joins to it by a straight wire across the gap or the channel, as it is in
-{row0} (row 0) and {row1} (row 1). The E and W edges carry their links in
+{row0} (row 0) and {row1} (row 1), or else the top's unit that takes the
+pin. The E and W edges carry their links in
 mirrored order, so ``e_sn_out_data[5]`` lies at the height of the E
 neighbour's ``w_sn_in_data[5]``, and the S edge is its own mirror about the
 centre, so the turned tile's ``s_sn_in_data[5]`` lands under the upright
@@ -102,6 +103,16 @@ def literal(name):
 def offset_of(shape, edge, units):
     layer, x0, y0, x1, y1 = shape
     return ((y0 + y1) if edge in "EW" else (x0 + x1)) / 2 / units
+
+
+def top_unit(name):
+    """The top's unit that takes a tile pin with no tile across from it."""
+    for pattern, unit in ((r"n_dn_", "bank arbiter"), (r"n_sn_", "stream engine"), (r"ctl_", "register port"),
+                          (r"tile_[xy]", "tie cell"), (r"scan_in", "top's chain"), (r"scan_out", "lockup latch"),
+                          (r"scan_(en|mode)$", "test pin"), (r"clk$", "clock tree"), (r"rst_n$", "reset synchronizer")):
+        if re.match(pattern, name):
+            return unit
+    return ""
 
 
 def outside_partner(name):
@@ -176,7 +187,7 @@ def main():
         for name in names:
             pin = tile.pins[name]
             offset = offset_of(pin["shapes"][0], edge, units)
-            meets = [literal(partners[row][name]) if name in partners[row] else "" for row in ("N", "S")]
+            meets = [literal(partners[row][name]) if name in partners[row] else top_unit(name) for row in ("N", "S")]
             rows.append([literal(name), pin["direction"].lower().replace("put", ""), pin["shapes"][0][0],
                          f"{offset:.3f}", meets[0], f"{length / units - offset:.3f}", meets[1]])
         lines.append(f"{edge} edge\n~~~~~~\n")
