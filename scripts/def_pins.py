@@ -37,20 +37,16 @@ class Def:
         self.blocks = {}
         self.nets = {}
 
-    def um(self, value):
-        return value / self.units
-
 
 def read(path, block_cells=(), nets=False):
     """Reads the header, PINS, the components of the block cells and, if
-    nets is set, every net that joins two pins of those components. Every
-    line of a section that is read must be understood."""
+    nets is set, every net that reaches one of them. Every line of a section
+    that is read must be understood."""
     result = Def()
     section = None
     pin = None
     net = None
     seen = set()
-    blocks = set()
     try:
         handle = open(path)
     except OSError as error:
@@ -143,7 +139,6 @@ def read(path, block_cells=(), nets=False):
                             raise DefError(f"{where}: unparsed placement of block {words[1]}: {line}")
                         name, cell, x, y, orient = match.groups()
                         result.blocks[name] = {"cell": cell, "x": int(x), "y": int(y), "orient": orient}
-                        blocks.add(name)
                     if not line.endswith(";"):
                         raise DefError(f"{where}: component continues on the next line, which is not read: {line}")
                 else:
@@ -179,8 +174,7 @@ def read(path, block_cells=(), nets=False):
                     if plus:
                         net["open"] = False
                 if line.endswith(";"):
-                    joined = [(inst, term) for inst, term in net["connections"] if inst in blocks]
-                    if joined:
+                    if any(inst in result.blocks for inst, _ in net["connections"]):
                         result.nets[net["name"]] = net["connections"]
                     net = None
 
