@@ -56,7 +56,7 @@ are marked so:
   extraction that serves SS, FF and TT alike. It holds the level's own nets:
   to time the top flat, read the tile's file once for each ``u_tile_*``
   instance by its path, as ``make flat-timing`` does.
-* Power figures come from a TT estimate and are given in :doc:`power`.
+* The power figures, each with its basis, are given in :doc:`power`.
 
 The SDCs count their port budgets from the mean clock arrival at the
 registers through the sign-off command's SDC procedures
@@ -114,9 +114,10 @@ Clocks
 edge, right beside the channel between the tile rows, and the top's trunk
 runs along that channel to the eight tiles' clock pins. ``rp_clk`` enters at
 the W edge 262.476 um up, among the register port's pins near the N end of
-row 0, and has a small tree of its own in the W strip. The specification allows 600 ps of insertion from the top's ``clk``
-pin to any register with 100 ps of skew, and the chip's I/O and DMA blocks,
-which trade words with the array on ``clk``, balance to the same figure.
+row 0, and has a small tree of its own in the W strip. The specification
+allows 600 ps of insertion from the top's ``clk`` pin to any register with
+100 ps of skew, and the chip's I/O and DMA blocks, which trade words with the
+array on ``clk``, balance to the same figure.
 
 The table gives the insertion from each clock pin to the registers behind
 each block's pins, flat across the tiles with every net extracted
@@ -295,9 +296,10 @@ the chip moves a bump.
 The specification allows a static drop of 3% per rail at 1.25 times
 full-load power, which is 2.4% (15.1 mV at 0.63 V) at full load, and shares
 it between the levels: 0.6% in the tile and 1.8% in the top at full load.
-The two shares add up to the whole 2.4%, so the budget counts from the bumps
-and leaves no share to the chip. The package and bumps must hold the supply
-at the bump pads to its nominal value, or the split must be agreed again. The
+The two shares add up to the whole 2.4%, and sign-off measures both from
+the bump pads, so the budget leaves no share to the chip. Any drop in the
+package and the bumps comes on top of the 3%, and must be budgeted by the
+chip outside it, or the split agreed again. The
 drop of each level at sign-off, and the open item on the drop at the real
 full load, are in the README's table and Status section.
 
@@ -313,8 +315,10 @@ behind each tile's scan output. Chain 64 holds the 96 ``rp_clk`` flops alone
 and is timed on ``rp_clk``. Every scan flop inverts (the kit's scan flop has
 only an inverted output), so a chain gives back its pattern true for an
 even length and inverted for an odd one. The stitch in the top's placement
-log gives each chain's length, and ``make check-scan-top`` shifts through
-all 65 on the final netlists. No test patterns are delivered.
+log gives each chain's length. On the routed top of run ``release_2``
+chains 0 to 63 hold 955 to 964 flops, and ``make check-scan-top`` shifted
+through all 65 on its final netlists in 2,184 cycles (``runs/checks.rst``).
+No test patterns are delivered.
 
 The SDC holds ``scan_en``, ``scan_mode`` and ``bist_mode`` constant in each
 mode, so none of them is timed as a switching signal, and a capture cycle
