@@ -317,7 +317,7 @@ only an inverted output), so a chain gives back its pattern true for an
 even length and inverted for an odd one. The stitch in the top's placement
 log gives each chain's length. On the routed top of run ``release_2``
 chains 0 to 63 hold 955 to 964 flops, and ``make check-scan-top`` shifted
-through all 65 on its final netlists in 2,184 cycles (``runs/checks.rst``).
+through all 65 on its final netlists in 2,184 cycles.
 No test patterns are delivered.
 
 The SDC holds ``scan_en``, ``scan_mode`` and ``bist_mode`` constant in each
