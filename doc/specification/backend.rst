@@ -431,4 +431,7 @@ matches its checksum, and that the pins of each level's LEF and of its three
 Liberty models agree with :doc:`../pin_order` in name and direction, and in
 the LEF also in layer, edge and offset. ``make handoff-check-test`` moves one
 pin of the top's LEF by a track, in a copy of the folder, and expects the
-check to refuse it. Neither runs in CI, which builds no layout.
+check to refuse it. Neither runs in CI, which builds no layout. After a
+change to either level's pins, ``make pin-order`` writes the document again
+from the routed layouts, and ``make check-pin-match`` confirms that every
+tile pin of the top meets its partner across the channel.
