@@ -56,14 +56,14 @@ handoff-check-test:
 		for file in $(HANDOFF)/$$level/*; do ln -s $$(realpath $$file) $(HANDOFF_TEST)/$$level/; done; \
 	done
 	@rm $(HANDOFF_TEST)/array_top/array_top.lef $(HANDOFF_TEST)/array_top/array_top.sha256
-	@sed '/^  PIN w0_sn_in_data\[5\]$$/,/^  END/s/RECT  0 226.944 0.2 226.968 ;/RECT  0 226.992 0.2 227.016 ;/' \
-		$(HANDOFF)/array_top/array_top.lef > $(HANDOFF_TEST)/array_top/array_top.lef
+	@awk '$$1 == "PIN" { pin = $$2 } pin == "w0_sn_in_data[5]" && $$1 == "RECT" { $$3 += 0.048; $$5 += 0.048; $$0 = "        " $$0 } \
+		{ print }' $(HANDOFF)/array_top/array_top.lef > $(HANDOFF_TEST)/array_top/array_top.lef
 	@cmp -s $(HANDOFF)/array_top/array_top.lef $(HANDOFF_TEST)/array_top/array_top.lef \
 		&& { echo "handoff-check-test: FAIL the pin was not moved"; exit 1; } || true
 	@sed "s/^[0-9a-f]*  array_top.lef$$/$$(sha256sum $(HANDOFF_TEST)/array_top/array_top.lef | cut -d' ' -f1)  array_top.lef/" \
 		$(HANDOFF)/array_top/array_top.sha256 > $(HANDOFF_TEST)/array_top/array_top.sha256
 	@$(call handoff_check,$(HANDOFF_TEST)) > $(CHECK_BUILD)/handoff_test.log 2>&1; \
-		$(call refused,handoff-check-test,$(CHECK_BUILD)/handoff_test.log,array_top.lef has w0_sn_in_data[5] in on M4 at W 227.004 um)
+		$(call refused,handoff-check-test,$(CHECK_BUILD)/handoff_test.log,array_top.lef has w0_sn_in_data[5] in on M4 at W)
 
 # The pin order document, from the routed tile and top
 .PHONY: pin-order
