@@ -6,7 +6,7 @@ and were given only the requirements and the plan. Each finding below is a
 case worked through the plan that failed, with its fix and the test or run
 that covers it. A second review of the plan added the cases S1 to S5, and a
 review of the change to standing SRAMs (floorplan, array top) the cases F1 to
-F6. The bench runs named here are those of the top-level testbench
+F6, and the limits set at RTL freeze the cases C1 to C3. The bench runs named here are those of the top-level testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -184,13 +184,11 @@ F6. The bench runs named here are those of the top-level testbench
      - serious
      - The power of the dynamic routers, link stages, arbiters and relays
        at one word per cycle on every dynamic link is added to
-       ``workload``, which gives R = 1.174 at the tile and 1.110 at the top,
-       so the drop at the workload's power may be 0.51% at the tile and
-       1.62% at the top. The locked limits still hold 0.6% and 1.8%,
-       because a configuration cannot tighten a limit that its included
-       limits file sets.
-     - ``check-full-load``; ``ir`` at both levels once the locked limits
-       hold 0.51% and 1.62%
+       ``workload``, which gives R = 1.174 at the tile and 1.110 at the top
+       (TT), so the drop at the workload's power is held to 0.51% at the
+       tile and 1.62% at the top. The limits hold these figures from RTL
+       freeze on (case C3).
+     - ``check-full-load``; ``ir`` at both levels
    * - S5
      - A single word in a write stream waits forever for its pair, so a
        read stream following it hangs, and a stream that stops after an odd
@@ -249,3 +247,40 @@ F6. The bench runs named here are those of the top-level testbench
      - The plan gives k from 1 to 7 for VDD and 0 to 7 for VSS, as the tile's
        grid builds them.
      - tile sign-off ``ir`` (0.42%, run ``release_1``)
+   * - C1
+     - Skew taken as the latest late arrival less the earliest early one
+       over every sink counts the 220 ps of the top's tree ahead of the tile
+       pins as slow and fast at once. At SS that gave 120.5 ps, a figure
+       that no register pair sees, while the chip's I/O and DMA blocks need
+       the spread that the tree really has.
+     - moderate
+     - Skew is defined twice and both are held to 100 ps: global skew, the
+       spread of arrival over every sink without derates, and path skew,
+       the difference in arrival of each timed register pair with the 5%
+       derates and without the common path's pessimism. The old figure is
+       kept as information. The top's lockup latches and SRAM clock pins,
+       its earliest and latest sinks, are balanced to the tiles' registers.
+     - ``check-clock``, ``check-clock-top`` and their three bad cases in
+       ``check-clock-test``; ``make clock-groups``
+   * - C2
+     - The power targets are stated at SS (0.63 V, 100 C), but the ratios
+       were estimated at TT on a placed top and the drop judged at TT
+       power. The drop as a share of the supply scales with power over the
+       square of the voltage, the SRAMs' power is fixed and leakage grows
+       at 100 C, so the milder corner may be the one judged.
+     - moderate
+     - The ratios and R are measured on the routed top with its routed
+       tiles at SS and at TT, and the larger ratio of each pair stands. The
+       drop is signed off at the corner that gives the larger drop
+       (``power.corner`` in each level's configuration).
+     - ``check-power``, ``check-full-load`` at both corners; sign-off
+       ``power`` and ``ir``
+   * - C3
+     - The limits held the drop at 0.6% and 1.8% of the workload's power,
+       which is 0.85 to 0.9 times full load, so a design could pass them
+       and still break the specification's shares at full load.
+     - serious
+     - The limits at RTL freeze hold 0.51% at the tile (0.6 / 1.174) and
+       1.62% at the top (1.8 / 1.110), from the ratios of case S4.
+     - sign-off ``ir`` at both levels; ``check-full-load`` gives R again
+       on every whole run
