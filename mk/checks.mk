@@ -243,17 +243,19 @@ check-pin-match-test:
 # ---------------------------------------------------------------- power ratios
 
 # Activity of the array bench's runs over the windows that they print, on the
-# tile's netlist of CHECK_STAGE (a placed one has no clock tree yet) and the
-# top's placed netlist, at the typical corner; SRAMs from their accesses
+# tile's and the top's netlists of CHECK_STAGE (a placed one has no clock tree
+# yet), at each corner of POWER_CORNERS; SRAMs from their accesses. The final
+# netlists are read with their parasitics.
 POWER_BUILD := $(CHECK_BUILD)/power
 POWER_RUNS := workload dyn_load idle two_tiles
-POWER_CORNER ?= TT
-POWER_TOP_STAGE ?= place
+POWER_CORNERS ?= SS TT
+POWER_TOP_STAGE ?= $(CHECK_STAGE)
 POWER_TILES := $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
 POWER_SCOPE := power_window/bench/dut
-POWER_OUT = $(POWER_BUILD)/$(CHECK_STAGE)_$(POWER_CORNER)
-POWER_SPEF = $(if $(filter final,$(CHECK_STAGE)),$(CHECK_TILE)/final.spef,none)
-POWER_BASIS = RTL activity on the tile's $(CHECK_STAGE) netlist and the top's $(POWER_TOP_STAGE) netlist at $(POWER_CORNER), SRAMs as the specification gives
+POWER_ACTIVITY := $(POWER_BUILD)/$(CHECK_STAGE)_activity
+power_out = $(POWER_BUILD)/$(CHECK_STAGE)_$(1)
+power_spef = $(if $(filter final,$(2)),$(1)/final.spef,none)
+POWER_BASIS = RTL activity on the tile's $(CHECK_STAGE) netlist and the top's $(POWER_TOP_STAGE) netlist, SRAMs as the specification gives
 POWER_BENCH := $(POWER_BUILD)/bench/Vpower_window
 
 .PHONY: check-power check-power-test
@@ -277,35 +279,40 @@ $(POWER_BUILD)/dumps/%.window: $(POWER_BENCH)
 		|| { echo "check-power: FAIL the dumps of run $* stopped"; exit 1; }; \
 		echo "$$from $$to" > $@
 
-# One timer session for each run and level, side by side on a thread each
-POWER_OPENROAD := openroad -no_splash -threads 1 -exit
-power_session = POWER_LEVEL=$(1) POWER_DEF=$(2) POWER_SPEF=$(3) POWER_CORNER=$(POWER_CORNER) \
-	POWER_ACTIVITY='$(4)' POWER_OUT=$(5)/reports $(POWER_OPENROAD) flow/power_report.tcl > $(5)/$(1).log 2>&1 \
-	|| { grep "^power-report" $(5)/$(1).log; exit 1; }
+# One session of the layout tool's timer for each run, level and corner, in
+# turn. It gives the plain timer's figures within 0.1 uW a cell, in seconds
+# where that took three minutes a tile copy.
+power_session = POWER_LEVEL=$(1) POWER_DEF=$(2) POWER_SPEF=$(3) POWER_CORNER=$(6) \
+	POWER_ACTIVITY="$(4)" POWER_OUT=$(5)/reports $(LAYOUT) flow/power_report.tcl > $(5)/$(1).log 2>&1 \
+	|| { grep "^power-report" $(5)/$(1).log || echo "check-power: FAIL no verdict in $(5)/$(1).log"; exit 1; }
 
 check-power: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/dumps/$(run).window) $(CHECK_TILE)/$(CHECK_STAGE).v $(CHECK_TOP)/$(POWER_TOP_STAGE).v
-	@rm -rf $(POWER_OUT) && mkdir -p $(POWER_OUT)
+	@rm -rf $(POWER_ACTIVITY) $(foreach corner,$(POWER_CORNERS),$(call power_out,$(corner)))
+	@mkdir -p $(POWER_ACTIVITY)
 	@for run in $(POWER_RUNS); do \
 		read from to < $(POWER_BUILD)/dumps/$$run.window; \
 		python3 scripts/power_activity.py --before $(POWER_BUILD)/dumps/$${run}_before.saif \
 			--through $(POWER_BUILD)/dumps/$${run}_through.saif --window-ns $$(awk "BEGIN { print $$to - $$from }") \
 			--period-ns $(BENCH_PERIOD_NS) --scope $(POWER_SCOPE) --tile-def $(CHECK_TILE)/$(CHECK_STAGE).def \
 			$(foreach tile,$(POWER_TILES),--tile $(tile)) --top-def $(CHECK_TOP)/$(POWER_TOP_STAGE).def \
-			--out $(POWER_OUT)/$$run > $(POWER_OUT)/$$run.activity.log; \
-		status=$$?; sed "s/^/$$run: /" $(POWER_OUT)/$$run.activity.log; [ $$status -eq 0 ] || exit 1; \
+			--out $(POWER_ACTIVITY)/$$run > $(POWER_ACTIVITY)/$$run.activity.log; \
+		status=$$?; sed "s/^/$$run: /" $(POWER_ACTIVITY)/$$run.activity.log; [ $$status -eq 0 ] || exit 1; \
+		for corner in $(POWER_CORNERS); do \
+			mkdir -p $(POWER_BUILD)/$(CHECK_STAGE)_$$corner/$$run; \
+			cp $(POWER_ACTIVITY)/$$run/sram.txt $(POWER_ACTIVITY)/$$run/links.txt $(POWER_BUILD)/$(CHECK_STAGE)_$$corner/$$run/; \
+		done; \
 	done
-	@for run in $(POWER_RUNS); do \
-		echo "$(call power_session,tile,$(CHECK_TILE)/$(CHECK_STAGE).def,$(POWER_SPEF),$(foreach tile,$(POWER_TILES),$(POWER_OUT)/$$run/$(tile).activity),$(POWER_OUT)/$$run)"; \
-		echo "$(call power_session,array_top,$(CHECK_TOP)/$(POWER_TOP_STAGE).def,none,$(POWER_OUT)/$$run/array_top.activity,$(POWER_OUT)/$$run)"; \
-	done | xargs -d '\n' -P $(THREADS) -I SESSION bash -c SESSION
-	@python3 scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--run $(run)=$(POWER_OUT)/$(run)) \
-		--copies $$(echo $(POWER_TILES) array_top | tr ' ' ,) --basis "$(POWER_BASIS)"
+	@for corner in $(POWER_CORNERS); do for run in $(POWER_RUNS); do \
+		$(call power_session,tile,$(CHECK_TILE)/$(CHECK_STAGE).def,$(call power_spef,$(CHECK_TILE),$(CHECK_STAGE)),$(foreach tile,$(POWER_TILES),$(POWER_ACTIVITY)/$$run/$(tile).activity),$(POWER_BUILD)/$(CHECK_STAGE)_$$corner/$$run,$$corner); \
+		$(call power_session,array_top,$(CHECK_TOP)/$(POWER_TOP_STAGE).def,$(call power_spef,$(CHECK_TOP),$(POWER_TOP_STAGE)),$(POWER_ACTIVITY)/$$run/array_top.activity,$(POWER_BUILD)/$(CHECK_STAGE)_$$corner/$$run,$$corner); \
+	done; done
+	@python3 scripts/power_ratios.py $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(call power_out,$(corner))) \
+		--runs $$(echo $(POWER_RUNS) | tr ' ' ,) --copies $$(echo $(POWER_TILES) array_top | tr ' ' ,) --basis "$(POWER_BASIS)"
 
 # Four runs whose idle cells draw 20% of full load
 check-power-test:
 	@mkdir -p $(CHECK_BUILD)
-	@python3 scripts/power_ratios.py $(foreach run,$(POWER_RUNS),--run $(run)=tests/cases/power_idle_over/$(run)) \
-		--copies t0 --banks 1 > $(CHECK_BUILD)/power_test.log 2>&1; \
+	@python3 scripts/power_ratios.py --corner TT=tests/cases/power_idle_over --copies t0 --banks 1 > $(CHECK_BUILD)/power_test.log 2>&1; \
 		$(call refused,check-power-test,$(CHECK_BUILD)/power_test.log,FAIL idle cells 20.0% of full load)
 
 # ---------------------------------------------------------------- full load
@@ -324,8 +331,13 @@ full_load = python3 scripts/full_load_power.py --base workload=$(1)/workload --l
 
 .PHONY: check-full-load check-full-load-test
 
+# R at each corner of check-power's reports
 check-full-load:
-	@$(call full_load,$(POWER_OUT),$(CHECK_TILE)/$(CHECK_STAGE).v,$(CHECK_TOP)/$(POWER_TOP_STAGE).v,$(FULL_LOAD_LEFS),$$(echo $(POWER_TILES) | tr ' ' ,))
+	@status=0; for corner in $(POWER_CORNERS); do \
+		$(call full_load,$(POWER_BUILD)/$(CHECK_STAGE)_$$corner,$(CHECK_TILE)/$(CHECK_STAGE).v,$(CHECK_TOP)/$(POWER_TOP_STAGE).v,$(FULL_LOAD_LEFS),$$(echo $(POWER_TILES) | tr ' ' ,)) \
+			> $(POWER_BUILD)/full_load_$(CHECK_STAGE)_$$corner.log 2>&1 || status=1; \
+		sed "s/^/$$corner: /" $(POWER_BUILD)/full_load_$(CHECK_STAGE)_$$corner.log; \
+	done; exit $$status
 
 # One tile whose dyn_load cell report stops a cell short
 check-full-load-test:

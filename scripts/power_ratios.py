@@ -64,10 +64,36 @@ def sram_power(path):
     return total, banks
 
 
+def shares(name, root, options):
+    """Idle and partial shares of full load, in percent, for one corner's runs."""
+    runs = {}
+    for run in options.runs.split(","):
+        folder = os.path.join(root, run)
+        cells = sum(cell_power(os.path.join(folder, "reports", f"{copy}.rpt")) for copy in options.copies.split(","))
+        sram, banks = sram_power(os.path.join(folder, "sram.txt"))
+        if banks != options.banks:
+            fail(f"{folder}: {banks} SRAM banks, not {options.banks}")
+        runs[run] = (cells, sram)
+        print(f"{VERDICT} {name} {run}: cells {cells:.3f} mW, SRAM {sram:.3f} mW, together {cells + sram:.3f} mW")
+
+    needed = options.full.split(",") + [options.idle, options.partial]
+    missing = [run for run in needed if run not in runs]
+    if missing:
+        fail(f"no run {', '.join(missing)} at {name}")
+    full = max(options.full.split(","), key=lambda run: sum(runs[run]))
+    full_cells, full_sram = runs[full]
+    idle_share = 100.0 * runs[options.idle][0] / full_cells
+    partial_share = 100.0 * sum(runs[options.partial]) / (full_cells + full_sram)
+    print(f"{VERDICT} {name}: idle cells {idle_share:.1f}%, {options.partial} cells and SRAM {partial_share:.1f}% "
+          f"of full load from {full}")
+    return idle_share, partial_share
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--run", action="append", required=True,
-                        help="NAME=FOLDER, a folder with reports/COPY.rpt and sram.txt")
+    parser.add_argument("--corner", action="append", required=True,
+                        help="NAME=FOLDER, with RUN/reports/COPY.rpt and RUN/sram.txt for each run")
+    parser.add_argument("--runs", default="workload,dyn_load,idle,two_tiles")
     parser.add_argument("--copies", required=True, help="comma-separated copies whose reports add up")
     parser.add_argument("--banks", type=int, default=10)
     parser.add_argument("--full", default="workload,dyn_load", help="runs of which the higher power is full load")
@@ -78,28 +104,21 @@ def main():
     parser.add_argument("--basis", default="", help="what the estimate rests on, for the verdict line")
     options = parser.parse_args()
 
-    runs = {}
-    for entry in options.run:
-        name, _, folder = entry.partition("=")
-        cells = sum(cell_power(os.path.join(folder, "reports", f"{copy}.rpt")) for copy in options.copies.split(","))
-        sram, banks = sram_power(os.path.join(folder, "sram.txt"))
-        if banks != options.banks:
-            fail(f"{folder}: {banks} SRAM banks, not {options.banks}")
-        runs[name] = (cells, sram)
-        print(f"{VERDICT} {name}: cells {cells:.3f} mW, SRAM {sram:.3f} mW, together {cells + sram:.3f} mW")
+    # The verdict takes the higher share of the corners for each ratio
+    found = {}
+    for entry in options.corner:
+        name, _, root = entry.partition("=")
+        if not root:
+            fail(f"--corner {entry} needs NAME=FOLDER")
+        found[name] = shares(name, root, options)
+    idle_corner = max(found, key=lambda name: found[name][0])
+    partial_corner = max(found, key=lambda name: found[name][1])
+    idle_share = found[idle_corner][0]
+    partial_share = found[partial_corner][1]
 
-    needed = options.full.split(",") + [options.idle, options.partial]
-    missing = [name for name in needed if name not in runs]
-    if missing:
-        fail(f"no run {', '.join(missing)}")
-    full = max(options.full.split(","), key=lambda name: sum(runs[name]))
-    full_cells, full_sram = runs[full]
-    idle_share = 100.0 * runs[options.idle][0] / full_cells
-    partial_share = 100.0 * sum(runs[options.partial]) / (full_cells + full_sram)
-
-    summary = (f"idle cells {idle_share:.1f}% of full load (limit {options.idle_limit:g}%), "
-               f"{options.partial} cells and SRAM {partial_share:.1f}% (limit {options.partial_limit:g}%), "
-               f"full load from {full}")
+    summary = (f"idle cells {idle_share:.1f}% of full load at {idle_corner} (limit {options.idle_limit:g}%), "
+               f"{options.partial} cells and SRAM {partial_share:.1f}% at {partial_corner} "
+               f"(limit {options.partial_limit:g}%)")
     if options.basis:
         summary += f"; estimate: {options.basis}"
     if idle_share > options.idle_limit or partial_share > options.partial_limit:
