@@ -78,6 +78,14 @@ measure came later, at commit ``fba4042``, on the same layouts.
      - SS 422.0 to 474.2 ps at the edge link registers without derates
        (400.9 to 497.9 ps with them), mean over every register 456.3 ps;
        each block and corner in the integration notes
+   * - ``check-power CHECK_STAGE=final``
+     - idle cells at most 15%, two tiles at most 35% of full load
+     - pass: idle 10.0% (SS) and 7.8% (TT), two tiles 18.6% (SS) and 16.8%
+       (TT), estimate
+   * - ``check-full-load CHECK_STAGE=final``
+     - the ratio R of full-load power to the workload's
+     - tile 1.146 (SS) and 1.174 (TT), top 1.096 (SS) and 1.112 (TT),
+       estimate
 
 At the top the skew with derates is the latest late arrival less the earliest
 early one, and a single tile's registers already spread over about 90 ps of
@@ -752,6 +760,122 @@ parts of the method are weaker than the rest:
 * R scales the whole level's drop, while the added current lies in the
   routers' band and at the link stages, under the band's wider straps.
 
+Power on the final netlists
+---------------------------
+
+``make check-power check-full-load CHECK_STAGE=final THREADS=4`` now reads
+the routed tile and the routed top of run ``release_2``, each with its own
+parasitics, at SS and at TT. The activity is worked out once, and each corner
+gets its own report set in ``build/checks/power/final_SS`` and
+``final_TT``. The verdict takes the higher of the two corners for each ratio,
+and ``check-full-load`` gives R at both. The timer sessions now run in the
+layout tool's timer, which gave the same cell figures as the plain timer
+(28,304 cells of one tile copy within 0.05 uW, 10.873 mW in all) in 5
+seconds against 3 minutes. The two checks together took 9 minutes 39
+seconds at ``THREADS=3``: 1.5 minutes for the activity, 2 for the 16 timer
+sessions and 6 for R, most of it in reading the top's netlist once a corner.
+
+.. list-table:: Power of the final netlists (mW), estimate
+   :header-rows: 1
+
+   * - Run
+     - Corner
+     - Eight tiles
+     - Top's own cells
+     - SRAMs
+     - Total
+   * - workload
+     - SS
+     - 87.5
+     - 13.1
+     - 32.4
+     - 132.9
+   * - dyn_load
+     - SS
+     - 19.7
+     - 6.9
+     - 8.2
+     - 34.8
+   * - idle
+     - SS
+     - 4.0
+     - 6.0
+     - 2.0
+     - 12.0
+   * - two_tiles
+     - SS
+     - 12.1
+     - 6.6
+     - 6.1
+     - 24.8
+   * - workload
+     - TT
+     - 112.4
+     - 16.1
+     - 32.4
+     - 160.9
+   * - dyn_load
+     - TT
+     - 22.3
+     - 8.3
+     - 8.2
+     - 38.8
+   * - idle
+     - TT
+     - 2.9
+     - 7.2
+     - 2.0
+     - 12.1
+   * - two_tiles
+     - TT
+     - 12.9
+     - 8.0
+     - 6.1
+     - 27.0
+
+.. list-table:: Ratios and R on the final netlists
+   :header-rows: 1
+
+   * - Corner
+     - Idle cells / full load
+     - Two tiles / full load
+     - Tile R
+     - Top R
+   * - SS
+     - 10.0%
+     - 18.6%
+     - 1.146
+     - 1.096
+   * - TT
+     - 7.8%
+     - 16.8%
+     - 1.174
+     - 1.112
+
+Both ratios pass at both corners, and SS gives the higher ones. The idle
+tiles draw 4.0 mW at SS against 2.9 mW at TT, because leakage grows about
+sevenfold there while the switching power falls with the lower supply. The
+routed top with its clock tree draws 16.1 mW of its own in ``workload`` at
+TT, against 13.4 mW when it was placed, and 7.2 mW idle against 4.5 mW.
+
+R is lower at SS, where the dynamic links' added switching power shrinks with
+the supply while the SRAMs stay at their fixed figures. The tile's R at TT is
+1.174, as before. The top's R at TT rises from 1.110 to 1.112 on the routed
+top, whose own cells draw more, so 1.8 / 1.112 gives 1.61% at the
+workload's power, below the 1.62% in force. At SS, 1.8 / 1.096 gives 1.64%.
+The lines that decide it (``build/checks/power/full_load_final_TT.log``)::
+
+   full-load: top cells: 16.140 mW in workload, 6.592 mW more (arbiters 4.145, relays 2.447)
+   full-load: top R = 1.112: 191.736 mW at full load against 172.499 mW (8 x 13.795 tile, 16.140 top cells, 46.0 SRAM)
+   full-load: PASS tile R 1.174, drop at the workload's power at most 0.6 / 1.174 = 0.51%; top R 1.112, at most 1.8 / 1.112 = 1.61%
+
+The figures rest on RTL activity carried through the logic by probability, as
+before. The sign-off command's own power check, which simulates the routed
+tile's netlist, gives the tile 5.46 mW at SS in ``workload``, half of the
+10.87 mW that this estimate gives ``u_tile_0``. The ratios and R are shares
+of one estimate, so they carry less of that difference than the absolute
+figures do.
+
 What was not run
 ----------------
 
@@ -760,14 +884,8 @@ What was not run
   (``make check-bist check-xprop CHECK_STAGE=final``).
 * The unknown-output check in scan shift and BIST modes, where it holds
   ``scan_en``, ``scan_mode`` and ``bist_mode`` low.
-* The power ratios on the routed top's final netlist, which ``make signoff``
-  runs.
 * Flat timing and the flat clock check on the top's new floorplan, which was
   still being built.
 * ``make signoff`` as a whole. Its steps were run on their own: the build of
   the top, its views, ``flat-timing``, ``check-clock-top`` and the sign-off
   command's slack check of the top.
-* The power ratios at the SS corner, where leakage, and so the idle share,
-  is higher.
-* The full-load ratio on a routed top, and any drop analysis at 0.51% and
-  1.62%, which waits for the locked limits.
