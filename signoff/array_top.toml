@@ -3,6 +3,11 @@ include = ["signoff/array_top.limits.toml", "signoff/array_top.bumps.toml"]
 design = "designs/array_top.json"
 patience = 3
 
+# Bench run and corner of the power and drop checks
+[vars]
+workload = "test=workload"
+power_corner = "SS"
+
 [files]
 synth = "build/array_top/synth.v"
 def = "build/array_top/final.def"
@@ -55,7 +60,8 @@ load_ff = 10
 # Power from the workload's steady-state window, which the bench prints. The
 # supplies are fed at the bump sites (signoff/array_top.bumps.toml).
 [power]
-workload = "test=workload"
+corner = "$power_corner"
+workload = "$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 

@@ -2,6 +2,11 @@
 include = "signoff/tile.limits.toml"
 design = "designs/tile.json"
 
+# Bench run and corner of the power and drop checks
+[vars]
+workload = "test=workload"
+power_corner = "SS"
+
 [files]
 synth = "build/tile/synth.v"
 def = "build/tile/final.def"
@@ -63,7 +68,8 @@ load_ff = 10
 
 # Power from the array workload's steady-state window, which the bench prints
 [power]
-workload = "test=workload"
+corner = "$power_corner"
+workload = "$workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 

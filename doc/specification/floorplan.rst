@@ -266,6 +266,24 @@ dynamic relay 0.314 pJ for each of the two words a cycle that it passes, 5.9
 mW in all, and the array goes from 169.0 mW to 187.6 mW. These are estimates
 at the typical corner (``make check-full-load``).
 
+The drop is signed off at SS (0.63 V, 100 C), where the targets stand
+(``power.corner`` in both levels' sign-off configurations). A static drop as
+a share of the supply is the current times the grid's resistance over the
+supply, that is power over the square of the supply. Going from TT to SS, the
+cells' switching power falls with the square of the supply and their leakage
+grows about sevenfold, so their share of drop stays about level, while the
+SRAMs, which draw their fixed figures at every corner, draw (0.70 / 0.63)^2 =
+1.23 times the share. The tile, which has no SRAM, shows the first effect:
+its drop at the workload's power is 0.421% at SS (VSS, 2.65 mV at 5.46 mW)
+against 0.414% at TT (2.9 mV at 6.55 mW, run ``release_2``). At the top, where
+the SRAMs draw 46 mW of about 130 mW, SS adds the second.
+
+R is lower at SS, because the links' added power falls with the supply while
+the SRAMs' does not. On the final netlists it is 1.146 at the tile and 1.096
+at the top at SS, which give 0.52% and 1.64%, so the limits above hold at the
+corner where the drop is signed off. At TT the routed top's R is 1.112, which
+would give 1.61%.
+
 .. list-table:: Tile grid (um)
    :header-rows: 1
 
