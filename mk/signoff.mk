@@ -62,3 +62,51 @@ signoff:
 	@[ $$(grep -c . $(SIGNOFF_OUT)/steps/summary.txt) -eq $(words $(SIGNOFF_STEPS)) ] \
 		|| { echo "signoff: FAIL the summary lacks steps"; exit 1; }
 	@! grep -q " FAIL " $(SIGNOFF_OUT)/steps/summary.txt
+
+# Power and static drop of each bench run at each corner, for doc/power.rst,
+# one sign-off run at a time (make drop-runs, without -j), or one of them, such
+# as make drop-tile-SS-idle. The top's run takes each tile's power from the
+# tile's run of the same bench run and corner. The command takes a hardened
+# block's power only from a whole run of the block, so the figure goes into a
+# run-time copy of the top's configuration.
+DROP_CORNERS := SS TT
+DROP_RUNS := workload idle two_tiles
+DROP_CONFIG := $(SIGNOFF_OUT)/drop-config
+drop_out = $(SIGNOFF_OUT)/drop-$(1)-$(2)-$(3)
+drop_run = signoff run $(1) -D workload=test=$(4) -D power_corner=$(3) --only power,ir -j $(SIGNOFF_JOBS) \
+	--out $(call drop_out,$(2),$(3),$(4))
+drop_corner = $(word 1,$(subst -, ,$(1)))
+drop_bench_run = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: drop-runs power-tables
+
+drop-runs: $(foreach corner,$(DROP_CORNERS),$(foreach run,$(DROP_RUNS),drop-tile-$(corner)-$(run) drop-array_top-$(corner)-$(run)))
+
+drop-tile-%:
+	$(call drop_run,signoff/tile.toml,tile,$(call drop_corner,$*),$(call drop_bench_run,$*))
+
+drop-array_top-%:
+	@mkdir -p $(DROP_CONFIG)
+	@tile_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+		$(call drop_out,tile,$(call drop_corner,$*),$(call drop_bench_run,$*))/report.json) \
+		|| { echo "drop-runs: FAIL no tile power for $*"; exit 1; }; \
+		awk -v power=$$tile_mw '{ print } /^to_ns = / { print "macro_mw.tile = " power }' signoff/array_top.toml > $(DROP_CONFIG)/array_top.toml; \
+		grep -q "^macro_mw.tile = " $(DROP_CONFIG)/array_top.toml || { echo "drop-runs: FAIL no to_ns under [power] in signoff/array_top.toml"; exit 1; }
+	$(call drop_run,$(DROP_CONFIG)/array_top.toml,array_top,$(call drop_corner,$*),$(call drop_bench_run,$*))
+
+# The tables and the top's drop map at full load, from check-power,
+# check-full-load and the runs above. A run that is missing stands in the
+# tables as not run.
+POWER_TABLES := doc/power_tables.inc
+DROP_MAP_CORNER := SS
+DROP_MAP_SUPPLY := 0.63
+DROP_MAP := doc/images/array_top_drop_$(DROP_MAP_CORNER).png
+
+power-tables:
+	@python3 scripts/power_tables.py --checks $(CHECK_BUILD)/power --stage final $(foreach corner,$(DROP_CORNERS),--corner $(corner)) \
+		$(foreach level,tile array_top,$(foreach corner,$(DROP_CORNERS),$(foreach run,$(DROP_RUNS),--drop $(level):$(corner):$(run)=$(call drop_out,$(level),$(corner),$(run))))) \
+		--generator "make power-tables" --out $(POWER_TABLES)
+	@ratio=$$(awk '/full-load: top R =/ { sub(":", "", $$5); print $$5 }' $(CHECK_BUILD)/power/full_load_final_$(DROP_MAP_CORNER).log); \
+		[ -n "$$ratio" ] || { echo "drop-map: FAIL no top R in $(CHECK_BUILD)/power/full_load_final_$(DROP_MAP_CORNER).log"; exit 1; }; \
+		python3 scripts/drop_map.py $(foreach net,VDD VSS,--voltages $(net)=$(call drop_out,array_top,$(DROP_MAP_CORNER),workload)/ir/$(net).voltage.csv) \
+		--supply $(DROP_MAP_SUPPLY) --scale $$ratio --top 1.8 --out $(DROP_MAP)
