@@ -100,9 +100,11 @@ tile-pictures: build/tile/place.odb
 
 # The committed pictures of the routed levels in doc/images
 .PHONY: pictures
-pictures: build/tile/final.def build/array_top/final.def build/tile/views/tile_final.lef
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/tile/final.def PICTURE_PNG=doc/images/tile_routed.png PICTURE_LEFS= \
-		$(OPENROAD) flow/picture.tcl > build/tile/logs/picture_final.log 2>&1 && echo "picture: doc/images/tile_routed.png"
+pictures: build/tile/final.def build/array_top/final.def build/tile/views/tile_final.lef flow/floorplan_picture.py
+	@python3 flow/floorplan_picture.py --units --def build/tile/final.def --tech $(KIT)/KLayout/asap7.lyt \
+		$(foreach lef,$(GDS_LEFS),--lef $(lef)) --width 1200 --out doc/images/tile_units.png \
+		> build/tile/logs/picture_final.log 2>&1 || { grep -v "^Warning" build/tile/logs/picture_final.log | tail -20; exit 1; }
+	@grep -h "^picture:" build/tile/logs/picture_final.log
 	@python3 flow/floorplan_picture.py --def build/array_top/final.def --tech $(KIT)/KLayout/asap7.lyt \
 		$(foreach lef,$(TOP_GDS_LEFS),--lef $(lef)) --width 1200 --out doc/images/array_top_routed.png \
 		> build/array_top/logs/picture_final.log 2>&1 || { grep -v "^Warning" build/array_top/logs/picture_final.log | tail -20; exit 1; }

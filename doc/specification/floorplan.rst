@@ -438,6 +438,16 @@ network interface and the rest fill the space around them.
 
 A region's cells may fill at most 85% of its box, or the flow stops.
 
+.. figure:: ../images/tile_units.png
+   :alt: the routed tile with its cells coloured by unit
+
+   The routed tile of run ``release_2`` (``make pictures``), N edge at the
+   top, with its cells coloured by unit. The routers and the routing store sit
+   in the middle, the core and its instruction store to the NW and the FPU to
+   the NE. The link input FIFOs are pink and the link output registers dark
+   pink. Grey cells belong to no unit: the tile's own glue logic, the buffers
+   that repair and hold fixing added, and the clock tree.
+
 Scan
 ----
 
