@@ -187,6 +187,21 @@ clock_case = CHECK_LEVEL=tile CHECK_MODE=func CHECK_CORNER=slow CHECK_NETLIST=te
 
 CLOCK_DEEP_REASON := FAIL insertion, global skew, path skew in tile func slow
 
+# Arrival of clk by sink group at the routed top, without derates: each tile's
+# registers, the top's flops, the lockup latches and the SRAMs. A report, with
+# no limit of its own. It runs in the plain timer.
+STA := sta -no_splash -threads $(THREADS) -exit
+.PHONY: clock-groups
+clock-groups: $(CHECK_TOP)/final.v $(CHECK_TOP)/final.spef $(CHECK_TILE)/final.v $(CHECK_TILE)/final.spef
+	@mkdir -p $(CHECK_BUILD)/clock_groups
+	@for corner in $(CLOCK_CORNERS); do \
+		CHECK_CORNER=$$corner CHECK_NETLIST=$(CHECK_TOP)/final.v CHECK_SPEF=$(CHECK_TOP)/final.spef \
+		CHECK_SDC=constraints/array_top_func.sdc CHECK_BLOCK_NETLIST=$(CHECK_TILE)/final.v \
+		CHECK_BLOCK_SPEF=$(CHECK_TILE)/final.spef $(STA) flow/clock_groups.tcl \
+		> $(CHECK_BUILD)/clock_groups/$$corner.log 2>&1 || { grep "^clock-groups" $(CHECK_BUILD)/clock_groups/$$corner.log; exit 1; }; \
+		grep "^clock-groups: [a-z]" $(CHECK_BUILD)/clock_groups/$$corner.log | grep -v "branch to"; \
+	done
+
 check-clock-test:
 	@mkdir -p $(CHECK_BUILD)/clock
 	@$(call clock_case,clock_tree_too_deep,$(CLOCK_DEEP_REASON))
