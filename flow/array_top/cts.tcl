@@ -18,6 +18,124 @@ set_cts_config -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 clock_tree_synthesis -max_skew 50
 report_cts -out_file $build/reports/cts_tree.txt
 
+# Clock insertion inside a tile at the slew on its clk pin, from the tile's
+# timing view (a min_clock_tree_path or max_clock_tree_path table)
+proc view_insertion {view type slew} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"}]
+    if {![regexp $pattern $view -> template values]} {
+        error "no $type in the tile's view"
+    }
+    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"}]
+    if {![regexp $pattern $view -> index]} {
+        error "no table $template in the tile's view"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# The tree builder takes a clock gate's CLK pin for a register, so an SRAM
+# behind its gate and the gated net's buffer arrives about 65 ps after the
+# registers of its leaf at SS. The lockup latches sit in small clusters of
+# three to five in the channels, whose lightly loaded leaves arrive up to
+# 30 ps before the tiles' registers. Both groups are moved into the window
+# of the tiles' registers here, so that the chip's edge blocks, which balance
+# to the array, see one window. Arrivals are taken at SS without derates.
+unset_timing_derate
+estimate_parasitics -placement
+set channel [open $tile_views/tile_slow.lib]
+set tile_view [read $channel]
+close $channel
+set window_low 1e9
+set window_high -1e9
+foreach pin [get_pins -of_objects [get_cells * -filter "ref_name == $tile_cell"] -filter "name == clk"] {
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    set window_low [expr {min($window_low, $arrival + [view_insertion $tile_view min_clock_tree_path $slew])}]
+    set window_high [expr {max($window_high, $arrival + [view_insertion $tile_view max_clock_tree_path $slew])}]
+}
+set window_middle [expr {($window_low + $window_high) / 2}]
+puts [format "cts: tile registers at %.1f to %.1f ps at SS by the tile's view" $window_low $window_high]
+
+# Each SRAM's gate takes the clock one level up the tree, which makes the
+# SRAM early, and is then padded like the lockups below
+set balance_branches {}
+foreach inst [get_cells * -filter "ref_name == $data_bank_cell || ref_name == $code_bank_cell"] {
+    set sink [get_pins [get_full_name $inst]/clk]
+    set pin $sink
+    while {1} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_cells -of_objects $driver]
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+        set pin [get_pins -of_objects $cell -filter "direction == input"]
+    }
+    set gate_clock [get_pins -of_objects $cell -filter "name == CLK"]
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $gate_clock] -filter "direction == output"]]
+    set upper [get_nets -of_objects [get_pins -of_objects $leaf -filter "direction == input"]]
+    set gate_iterm [sta::sta_to_db_pin $gate_clock]
+    $gate_iterm disconnect
+    $gate_iterm connect [sta::sta_to_db_net $upper]
+    lappend balance_branches [list $gate_clock [list $sink]]
+}
+
+# Lockup latches are padded a leaf at a time where the leaf drives latches
+# alone, and pin by pin where it shares them with registers
+set lockups [get_pins scan_lockup_*/CLK]
+set lockup_nets {}
+foreach pin $lockups {
+    lappend lockup_nets [get_full_name [get_nets -of_objects $pin]]
+}
+foreach net [lsort -unique $lockup_nets] {
+    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    set latches [get_pins -of_objects [get_nets $net] -filter "direction == input && full_name =~ scan_lockup_*"]
+    if {[llength $loads] == [llength $latches]} {
+        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+        lappend balance_branches [list [get_pins -of_objects $leaf -filter "direction == input"] $latches]
+    } else {
+        lappend balance_branches [list $latches $latches]
+    }
+}
+
+# Rounds of one BUFx4 ahead of each branch that still arrives before the
+# middle of the window. Aim at the middle, not the edge, because at this
+# stage the top's leaves read about 40 ps later than after routing and the
+# tile pins only 29 ps.
+estimate_parasitics -placement
+set balance_buffers {}
+for {set round 0} {$round < 4} {incr round} {
+    set padded 0
+    foreach branch $balance_branches {
+        lassign $branch loads sinks
+        if {[mean_arrival $sinks] >= $window_middle} continue
+        lappend balance_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+            -buffer_name clk_balance -net_name clk_balance]
+        incr padded
+    }
+    if {!$padded} break
+    estimate_parasitics -placement
+}
+set_dont_touch $balance_buffers
+set balanced {}
+foreach branch $balance_branches {
+    lassign $branch loads sinks
+    lappend balanced [mean_arrival $sinks]
+}
+puts [format "cts: %d buffers put SRAMs and lockups at %.1f to %.1f ps" [llength $balance_buffers] \
+    [tcl::mathfunc::min {*}$balanced] [tcl::mathfunc::max {*}$balanced]]
+
 # Test control nets. Case analysis holds scan_en and scan_mode in every mode,
 # so repair sees no edge on their trees and leaves them as placement built
 # them, yet sign-off holds them to the slew limit. They are repaired here
