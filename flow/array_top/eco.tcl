@@ -23,6 +23,7 @@ if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
 report_stage routed
 
 set block [ord::get_db_block]
+set stage_start [clock seconds]
 
 # Where each net's pins stand, so that the nets the repair touches can be found
 proc pin_places {} {
@@ -114,6 +115,49 @@ for {set round 1} {$round <= 2 && [llength [crossed_stubs $block]] > 0} {incr ro
         odb::dbObstruction_destroy $blockage
     }
 }
+
+# A round that blocks both stubs of a pin can leave a net open where the
+# pins around it take every track. The wires of every net with a pin within
+# 1.5 um of each marker are then taken up and routed again, without
+# blockages, which lets the router reorder that spot.
+set drc_report $build/reports/eco_drc.rpt
+set markers {}
+if {[file exists $drc_report] && [file mtime $drc_report] >= $stage_start} {
+    set channel [open $drc_report]
+    set markers [regexp -all -inline {bbox = \( ([0-9.]+), ([0-9.]+) \)} [read $channel]]
+    close $channel
+}
+if {[llength $markers]} {
+    global_route -start_incremental
+    set reach 1.5
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach {match x y} $markers {
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        set margin [expr {round($reach * $dbu)}]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $x - $margin || [$box xMin] > $x + $margin
+                    || [$box yMax] < $y - $margin || [$box yMin] > $y + $margin} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [expr {[llength $markers] / 3}] markers left, [dict size $nets] nets around them routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
+}
+
 foreach stub [crossed_stubs $block] {
     lassign $stub net inst pin
     puts "eco: still crossed: [$net getName] at pin $pin of [$inst getName] ([[$inst getMaster] getName] [$inst getOrient])"
