@@ -275,8 +275,8 @@ grows about sevenfold, so their share of drop stays about level, while the
 SRAMs, which draw their fixed figures at every corner, draw (0.70 / 0.63)^2 =
 1.23 times the share. The tile, which has no SRAM, shows the first effect:
 its drop at the workload's power is 0.421% at SS (VSS, 2.65 mV at 5.46 mW)
-against 0.414% at TT (2.9 mV at 6.55 mW, run ``release_2``). At the top, where
-the SRAMs draw 46 mW of about 130 mW, SS adds the second.
+against 0.414% at TT (2.9 mV at 6.55 mW, run ``release_2``). At the top, the
+SRAMs' fixed figures add the second.
 
 R is lower at SS, because the links' added power falls with the supply while
 the SRAMs' does not. On the final netlists it is 1.146 at the tile and 1.096
