@@ -201,7 +201,8 @@ Not checked in this run: DRC, LVS, antennas and IR drop by the sign-off
 command, the scan shift simulation on the new netlist (``check-scan-top``),
 the gate-level testbench, and equivalence. Of sign-off, only ``slack``,
 ``clocks`` and ``electrical`` were run (``--only``, three jobs), into a folder
-of their own. The slack figures above are read from that run's setup and
-hold reports for func, shift and bist at SS, TT and FF. The run had not given
-its verdict after 60 minutes, so the ``clocks`` and ``electrical`` verdicts
-are not recorded here.
+of their own. ``slack`` passed 54 of 54 items and ``electrical`` 19 of 19,
+with the SRAM paths marked as estimates, since the SRAMs have a typical view
+only. The slack figures above are read from that run's setup and hold
+reports for func, shift and bist at SS, TT and FF. ``clocks`` had not given
+its verdict 70 minutes after the start, so it is not recorded here.
