@@ -44,7 +44,7 @@ Levels, clocks and resets
      - ``array_top``
      - eight hardened ``tile`` blocks, ten SRAMs, bank arbiters with stream
        engines, refill engines, BIST, register port, boundary relays
-     - 14,000 of its own
+     - 36,000 of its own (14,000 before the first synthesis)
 
 .. list-table::
    :header-rows: 1

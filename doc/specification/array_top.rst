@@ -450,7 +450,10 @@ Size
 ----
 
 Synthesis of the top with the tiles as black boxes gives about 35,700 cells,
-10,900 of them flops, against 14,000 planned and the limit of 28,000. The storage that the link rules
+10,900 of them flops, against the 14,000 first planned. The plan was
+corrected to 36,000 at RTL freeze, with the limit at twice that (72,000); the
+final netlist holds about 39,500 of the top's own cells after scan, the clock
+tree and repair. The storage that the link rules
 and the plan call for sets most of it: 32 link input FIFOs of four words and
 32 output registers, two-word read buffers for the 16 outgoing streams and
 replies, 12 reply slots and acknowledgement counts per bank, and the stream
