@@ -49,11 +49,11 @@ proc mean_arrival {pins} {
 
 # The tree builder takes a clock gate's CLK pin for a register, so an SRAM
 # behind its gate and the gated net's buffer arrives about 65 ps after the
-# registers of its leaf at SS. The lockup latches sit in small clusters of
-# three to five in the channels, whose lightly loaded leaves arrive up to
-# 30 ps before the tiles' registers. Both groups are moved into the window
-# of the tiles' registers here, so that the chip's edge blocks, which balance
-# to the array, see one window. Arrivals are taken at SS without derates.
+# registers of its leaf at SS. The SRAMs are moved into the window of the
+# tiles' registers here, so that the chip's edge blocks, which balance to the
+# array, see one window. Arrivals are taken at SS without derates. The scan
+# lockup latches stay early: padded to the window they took the clock after
+# the top's early flops that they feed, and path skew grew past 100 ps.
 unset_timing_derate
 estimate_parasitics -placement
 set channel [open $tile_views/tile_slow.lib]
@@ -71,7 +71,7 @@ set window_middle [expr {($window_low + $window_high) / 2}]
 puts [format "cts: tile registers at %.1f to %.1f ps at SS by the tile's view" $window_low $window_high]
 
 # Each SRAM's gate takes the clock one level up the tree, which makes the
-# SRAM early, and is then padded like the lockups below
+# SRAM early, and is then padded below
 set balance_branches {}
 foreach inst [get_cells * -filter "ref_name == $data_bank_cell || ref_name == $code_bank_cell"] {
     set sink [get_pins [get_full_name $inst]/clk]
@@ -89,24 +89,6 @@ foreach inst [get_cells * -filter "ref_name == $data_bank_cell || ref_name == $c
     $gate_iterm disconnect
     $gate_iterm connect [sta::sta_to_db_net $upper]
     lappend balance_branches [list $gate_clock [list $sink]]
-}
-
-# Lockup latches are padded a leaf at a time where the leaf drives latches
-# alone, and pin by pin where it shares them with registers
-set lockups [get_pins scan_lockup_*/CLK]
-set lockup_nets {}
-foreach pin $lockups {
-    lappend lockup_nets [get_full_name [get_nets -of_objects $pin]]
-}
-foreach net [lsort -unique $lockup_nets] {
-    set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-    set latches [get_pins -of_objects [get_nets $net] -filter "direction == input && full_name =~ scan_lockup_*"]
-    if {[llength $loads] == [llength $latches]} {
-        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-        lappend balance_branches [list [get_pins -of_objects $leaf -filter "direction == input"] $latches]
-    } else {
-        lappend balance_branches [list $latches $latches]
-    }
 }
 
 # Rounds of one BUFx4 ahead of each branch that still arrives before the
@@ -133,7 +115,7 @@ foreach branch $balance_branches {
     lassign $branch loads sinks
     lappend balanced [mean_arrival $sinks]
 }
-puts [format "cts: %d buffers put SRAMs and lockups at %.1f to %.1f ps" [llength $balance_buffers] \
+puts [format "cts: %d buffers put the SRAMs at %.1f to %.1f ps" [llength $balance_buffers] \
     [tcl::mathfunc::min {*}$balanced] [tcl::mathfunc::max {*}$balanced]]
 
 # Test control nets. Case analysis holds scan_en and scan_mode in every mode,
