@@ -206,3 +206,69 @@ with the SRAM paths marked as estimates, since the SRAMs have a typical view
 only. The slack figures above are read from that run's setup and hold
 reports for func, shift and bist at SS, TT and FF. ``clocks`` had not given
 its verdict 70 minutes after the start, so it is not recorded here.
+
+Path skew, and the lockups taken out again
+------------------------------------------
+
+The layout above went into a whole sign-off run of a clean checkout of
+commit ``527ae20`` (``make signoff``), with the clock check that now gives
+global skew and path skew as the specification defines them. The check
+failed at SS, in every mode, and the run was stopped there::
+
+    check-clock: setup path skew 108.6 ps, launch scan_lockup_6/CLK at 540.4 ps, capture u_reg_port.u_access.result_data[12]$_DFFE_PP_/CLK at 411.6 ps, CRPR 20.3 ps
+    check-clock: FAIL path skew in array_top func slow: global skew 56.8 ps, path skew 108.6 ps setup and 87.5 ps hold (limit 100), insertion 397.1 to 514.9 ps (limit 600), information 117.7 ps
+
+Each lockup latch passes a tile's last scan bit to the first flop of the
+top's own chain, and those flops are among the top's earliest. Padded up to
+the middle of the tiles' window, the latches now launch well after the flops
+that capture from them. Before the padding the latches were early and the
+worst pair was the tile's last flop into its latch (96.0 ps), so the latches
+sit between two groups that a single padding target can't serve.
+
+Two variants were built from the clock tree on with the tile unchanged, and
+judged by ``make check-clock-top CHECK_STAGE=final``: the stage as in
+``release_2`` (variant A) and the SRAMs balanced with the lockups left alone
+(variant B). A repeats ``release_2`` to the tenth of a picosecond. B keeps
+most of the gain in global skew and takes the bank out of the worst hold
+pair, so the flow now keeps the SRAM balance alone (commit ``cb239b2``).
+
+.. list-table:: The top at SS, flat with its tiles, every mode alike
+   :header-rows: 1
+
+   * - Figure
+     - ``release_2``, A
+     - SRAMs and lockups
+     - SRAMs alone, B
+   * - Global skew, SS / FF
+     - 62.1 / 41.4 ps
+     - 56.8 / 36.5 ps
+     - 58.9 / 41.5 ps
+   * - Path skew at setup, SS
+     - 96.0 ps
+     - 108.6 ps (fail)
+     - 95.2 ps
+   * - Path skew at hold, SS
+     - 97.1 ps
+     - 87.5 ps
+     - 86.5 ps
+   * - Insertion with derates, SS
+     - 391.6 to 512.0 ps
+     - 397.1 to 514.9 ps
+     - 390.2 to 507.4 ps
+   * - Flat setup (SS) and hold (FF), func
+     - +44.1, +10.1 ps
+     - +44.1, +11.4 ps
+     - +44.1, +13.0 ps
+   * - Balance buffers
+     - 0
+     - 22
+     - 11
+
+In B the worst setup pair is again a tile's flop into its lockup latch
+(``u_tile_4/u_fpu.u_divsqrt.bits[17]`` into ``scan_lockup_38``) and the worst
+hold pair a W1 relay flop into tile 4's E input FIFO. The global spread now
+runs from a lockup latch (424.3 ps) to a tile's register (483.2 ps) at SS.
+Aiming each latch at the middle of its own launching and capturing flops
+would shrink both, and is left for a later run. The whole sign-off of B is
+recorded in its own run.
+
