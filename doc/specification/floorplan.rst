@@ -276,7 +276,11 @@ SRAMs, which draw their fixed figures at every corner, draw (0.70 / 0.63)^2 =
 1.23 times the share. The tile, which has no SRAM, shows the first effect:
 its drop at the workload's power is 0.421% at SS (VSS, 2.65 mV at 5.46 mW)
 against 0.414% at TT (2.9 mV at 6.55 mW, run ``release_2``). At the top, the
-SRAMs' fixed figures add the second.
+SRAMs' fixed figures add the second, and the drop at the bumps is VDD 1.270%
+and VSS 1.326% (8.35 mV at 120.8 mW) at SS, against 1.04% and 1.09% (7.6 mV
+at 132.3 mW) at TT, both worst at a data bank's pins (runs
+``drop-array_top-SS-workload`` and ``release_2``; Power and static drop gives
+every run).
 
 R is lower at SS, because the links' added power falls with the supply while
 the SRAMs' does not. On the final netlists it is 1.146 at the tile and 1.096
