@@ -77,7 +77,7 @@ def main():
     parser.add_argument("--scale", type=float, default=1.0, help="ratio of full-load power to the run's")
     parser.add_argument("--top", type=float, required=True, help="drop in percent at the red end of the scale")
     parser.add_argument("--bin-um", type=float, default=4.0)
-    parser.add_argument("--pixels", type=int, default=2, help="pixels for each bin")
+    parser.add_argument("--pixels", type=int, default=3, help="pixels for each bin")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 

@@ -1,0 +1,168 @@
+Power and static drop
+=====================
+
+The array takes its supply from a bump array at 50 um pitch, VDD and VSS
+alternating, over the top's M8 and M9 mesh. Each tile is fed through the
+patches on its M6 straps under the top's M7 straps (specification, Floorplan
+and constraints, Power grid). This page gives the power of the tile and of
+the array top with its tiles, and the static drop on each supply net, for the
+three loads that integration plans for: full load, idle, and two tiles running
+with six idle. Figures are at SS (0.63 V, 100 C), where the targets stand and
+the drop is signed off, and at TT (0.70 V, 25 C). Every figure comes from the
+final routed netlists of run ``release_2``.
+
+Bench runs
+----------
+
+The array bench's runs below each print a 1,000-cycle window in their steady
+state, and every figure here is taken over that window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Load in the window
+     - Used for
+   * - ``workload``
+     - every tile runs the matrix kernel, with every FPU, static link and data
+       bank busy each cycle, and the dynamic links idle
+     - full load for the power targets, and the drop
+   * - ``dyn_load``
+     - block transfers on every dynamic link (0.26 to 0.55 words a cycle on a
+       row link) and read streams on every bank
+     - the power of a dynamic link word, for R
+   * - ``idle``
+     - clock running, no kernel
+     - idle
+   * - ``two_tiles``
+     - tiles 0 and 2 run, and tile 0's block writes to bank 2 cross idle tile 1
+     - two tiles running, six idle
+
+Power
+-----
+
+``make check-power CHECK_STAGE=final`` takes each run's register and port
+activity from the RTL simulation, sets it on the routed netlists of both
+levels with their parasitics, and lets the timer carry it through the logic
+by probability. Each of the eight tile copies gets its own activity. The
+SRAMs are not taken from their Liberty. They stand at the specification's
+fixed figures, 4 mW for a 256x64 bank and 7 mW for a 256x128 bank accessed
+every cycle and 0.2 mW deselected, prorated by each bank's accesses in the
+window. All power figures are therefore estimates.
+
+The tables split each level's power into the dynamic power of the clock
+network, the registers and the other logic, the leakage of all cells, and the
+SRAMs. Full load is the ``workload`` run, which draws more than ``dyn_load``
+at both corners, and the last two columns are the targets' ratios: idle
+standard-cell power at most 15% of full load, and two tiles running with six
+idle at most 35% of full load, cells and SRAMs together. The tile's rows are
+``u_tile_0``, which runs in ``two_tiles``. The unit rows add up each unit's
+cells by their names. Cells that carry no unit's name (the clock tree, the
+unit clock gates, port buffers and hold buffers) are counted in a row of
+their own.
+
+.. include:: power_tables.inc
+
+Both ratios pass at both corners and are higher at SS, where leakage is
+about seven times that at TT: idle cells draw 10.0% of full load at SS and
+7.8% at TT, and two tiles with six idle 18.6% and 16.8%. An idle tile draws
+0.50 mW at SS, 0.23 mW of it leakage and most of the rest in its clock tree.
+The FPU draws three fifths of a tile at full load. The top's own cells draw
+13.1 mW at SS in ``workload``, most of it in the bank wrappers and arbiters
+(6.7 mW) and in the clock tree and buffers (4.6 mW).
+
+The estimate is high for deep logic. The sign-off command's power check,
+which simulates the routed netlist, gives ``u_tile_0`` 5.46 mW at SS in
+``workload`` against the 10.87 mW here, because the timer's probabilities
+make the FPU's datapath toggle more than it does. The ratios are shares of
+one estimate and carry less of that, and the drop below rests on the sign-off
+command's own power.
+
+Full load with every dynamic link busy
+--------------------------------------
+
+The ``workload`` run leaves the dynamic links idle, while at full load every
+dynamic link also moves a word each cycle. ``make check-full-load`` fits the
+dynamic network's power against the link words of ``workload`` and
+``dyn_load`` and adds the power of a word a cycle on every link. R is the
+ratio of that full load to the power that sign-off takes (Project checks of
+the targets that sign-off does not measure, Full load for the drop limits).
+
+.. list-table:: R on the final netlists
+   :header-rows: 1
+
+   * - Corner
+     - Tile
+     - Top with its tiles
+     - Array at full load
+   * - SS
+     - 1.146
+     - 1.096
+     - 160.1 mW
+   * - TT
+     - 1.174
+     - 1.112
+     - 191.7 mW
+
+Static drop
+-----------
+
+The drop comes from the sign-off command's power and drop checks
+(``signoff run ... --only power,ir``), one run for each level, bench run and
+corner (``make drop-runs``, or one of them, such as ``make
+drop-tile-SS-idle``). The command simulates the level's final netlist through
+the run's window, computes each cell's power with extracted parasitics, and
+solves the grid with ideal supplies at the feed points: at the tile's M6 pin
+patches for the tile, and at the bumps for the top. At the top, every tile
+site draws the power that the tile's own run of the same bench run and
+corner gives ``u_tile_0``, and every SRAM its every-cycle figure (4 or 7 mW)
+on top of its Liberty's, whatever the run, so the SRAM part of the top's drop
+is that of full load in every row. VSS is given as its rise above ground.
+
+The static drop is linear in the currents that the cells draw. Full load is
+therefore the ``workload`` run with every drop scaled by R of its level and
+corner, which spreads the links' added current over the whole level in
+proportion to the workload's. The added current lies in the routers' band and
+at the link stages, so the scaled figure is an estimate. The specification's
+limit is 3% at 1.25 times full-load power, of which the tile takes 0.6% and
+the top 1.8% at full load, and the two add.
+
+.. include:: drop_tables.inc
+
+At SS, the sign-off corner, the top's drop at full load is 1.453% (VSS)
+against its 1.8% share, and the tile's 0.483% against 0.6%. The two levels
+add to 1.94% against 2.4%, and 1.25 times full load gives 2.42% against the
+3% limit. At the workload's power, where the limits in force stand, the
+tile's 0.421% and the top's 1.326% are within 0.51% and 1.62%. The top's worst pins are at the
+data banks' supply pins, where each SRAM's current comes up through its own
+M5 and M6 straps. At TT the whole sign-off run of ``release_2`` gave the
+tile 0.42% (2.9 mV) and the top 1.04% (VDD) and 1.09% (VSS) at the bumps, so
+SS gives the larger drop at both levels (run record Static drop at SS).
+
+The SRAM figure of the drop analysis is each macro's Liberty power plus the
+specification's figure, 6.4 mW for a data bank and 7.1 mW for a code bank
+where the specification gives 4 mW and 7 mW, so the top's drop is
+pessimistic at the SRAMs by about 19 mW of 120.8 mW. The idle and two-tile
+runs of the top also put the running tile's or the idle tile's power of
+``u_tile_0`` in every tile site. In ``two_tiles`` that is a running tile in
+all eight sites, so that row bounds the drop of two running tiles from
+above.
+
+The picture shows the top's drop at full load at SS, run
+``drop-array_top-SS-workload`` scaled by R = 1.096, VDD on the left and the
+VSS rise on the right, each 4 um bin coloured by its worst pin from blue (no
+drop) to red (1.8%, the top's share at full load). Inside the tiles the map
+shows the top's part only.
+
+.. image:: images/array_top_drop_SS.png
+   :width: 520
+   :alt: static drop of the array top at full load at SS, VDD and VSS
+
+What was not run
+----------------
+
+The drop runs that stand as not run in the tables were not made: the top's
+``two_tiles`` run at SS, and at TT every run of both levels but the whole
+sign-off of ``release_2``, whose figures are given above without their worst
+places. Each of them is one make target away, and takes about 22 minutes at
+the tile and 50 at the top on four jobs.
