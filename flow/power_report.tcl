@@ -1,5 +1,5 @@
 # Power of a placed or routed level with the activity of each copy from a
-# bench window. Run by openroad from the project's root with POWER_LEVEL,
+# bench window. Run by the layout tool from the project's root with POWER_LEVEL,
 # POWER_DEF, POWER_SPEF, POWER_CORNER, POWER_ACTIVITY and POWER_OUT in the
 # environment; writes one report_power file for each activity file, and one
 # of its cells.
