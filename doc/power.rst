@@ -73,10 +73,12 @@ The FPU draws three fifths of a tile at full load. The top's own cells draw
 
 The estimate is high for deep logic. The sign-off command's power check,
 which simulates the routed netlist, gives ``u_tile_0`` 5.46 mW at SS in
-``workload`` against the 10.87 mW here, because the timer's probabilities
-make the FPU's datapath toggle more than it does. The ratios are shares of
-one estimate and carry less of that, and the drop below rests on the sign-off
-command's own power.
+``workload`` against the 10.87 mW here. Nearly all of the difference is in
+the FPU (1.58 mW there against 6.52 mW), whose deep datapath the timer's
+probabilities make toggle far more than the simulation does, while the core
+and the static router come out 16% higher here. The ratios are shares of one estimate and
+carry less of that, and the drop below rests on the sign-off command's own
+power.
 
 Full load with every dynamic link busy
 --------------------------------------
@@ -94,7 +96,7 @@ the targets that sign-off does not measure, Full load for the drop limits).
    * - Corner
      - Tile
      - Top with its tiles
-     - Array at full load
+     - Array at full load, estimate
    * - SS
      - 1.146
      - 1.096
@@ -133,8 +135,8 @@ At SS, the sign-off corner, the top's drop at full load is 1.453% (VSS)
 against its 1.8% share, and the tile's 0.483% against 0.6%. The two levels
 add to 1.94% against 2.4%, and 1.25 times full load gives 2.42% against the
 3% limit. At the workload's power, where the limits in force stand, the
-tile's 0.421% and the top's 1.326% are within 0.51% and 1.62%. The top's worst pins are at the
-data banks' supply pins, where each SRAM's current comes up through its own
+tile's 0.421% and the top's 1.326% are within 0.51% and 1.62%. The top's
+worst pins are at the data banks' supply pins, where each SRAM's current comes up through its own
 M5 and M6 straps. At TT the whole sign-off run of ``release_2`` gave the
 tile 0.42% (2.9 mV) and the top 1.04% (VDD) and 1.09% (VSS) at the bumps, so
 SS gives the larger drop at both levels (run record Static drop at SS).
@@ -142,17 +144,18 @@ SS gives the larger drop at both levels (run record Static drop at SS).
 The SRAM figure of the drop analysis is each macro's Liberty power plus the
 specification's figure, 6.4 mW for a data bank and 7.1 mW for a code bank
 where the specification gives 4 mW and 7 mW, so the top's drop is
-pessimistic at the SRAMs by about 19 mW of 120.8 mW. The idle and two-tile
-runs of the top also put the running tile's or the idle tile's power of
-``u_tile_0`` in every tile site. In ``two_tiles`` that is a running tile in
-all eight sites, so that row bounds the drop of two running tiles from
-above.
+pessimistic at the SRAMs by about 19 mW of 120.8 mW. In its ``idle`` and
+``two_tiles`` runs the top also puts ``u_tile_0``'s power of the same run in
+every tile site. In ``two_tiles``, where tile 0 runs, all eight sites then
+draw a running tile's power, so that row bounds the drop of two running tiles
+from above.
 
 The picture shows the top's drop at full load at SS, run
 ``drop-array_top-SS-workload`` scaled by R = 1.096, VDD on the left and the
 VSS rise on the right, each 4 um bin coloured by its worst pin from blue (no
-drop) to red (1.8%, the top's share at full load). Inside the tiles the map
-shows the top's part only.
+drop) to red (1.8%, the top's share at full load). The tiles and SRAMs are
+grey, because the top's analysis sees each of them as one block at its supply
+pins.
 
 .. image:: images/array_top_drop_SS.png
    :width: 520
