@@ -98,6 +98,7 @@ drop-array_top-%:
 # check-full-load and the runs above. A run that is missing stands in the
 # tables as not run.
 POWER_TABLES := doc/power_tables.inc
+DROP_TABLES := doc/drop_tables.inc
 DROP_MAP_CORNER := SS
 DROP_MAP_SUPPLY := 0.63
 DROP_MAP := doc/images/array_top_drop_$(DROP_MAP_CORNER).png
@@ -105,7 +106,7 @@ DROP_MAP := doc/images/array_top_drop_$(DROP_MAP_CORNER).png
 power-tables:
 	@python3 scripts/power_tables.py --checks $(CHECK_BUILD)/power --stage final $(foreach corner,$(DROP_CORNERS),--corner $(corner)) \
 		$(foreach level,tile array_top,$(foreach corner,$(DROP_CORNERS),$(foreach run,$(DROP_RUNS),--drop $(level):$(corner):$(run)=$(call drop_out,$(level),$(corner),$(run))))) \
-		--generator "make power-tables" --out $(POWER_TABLES)
+		--generator "make power-tables" --out $(POWER_TABLES) --drop-out $(DROP_TABLES)
 	@ratio=$$(awk '/full-load: top R =/ { sub(":", "", $$5); print $$5 }' $(CHECK_BUILD)/power/full_load_final_$(DROP_MAP_CORNER).log); \
 		[ -n "$$ratio" ] || { echo "drop-map: FAIL no top R in $(CHECK_BUILD)/power/full_load_final_$(DROP_MAP_CORNER).log"; exit 1; }; \
 		python3 scripts/drop_map.py $(foreach net,VDD VSS,--voltages $(net)=$(call drop_out,array_top,$(DROP_MAP_CORNER),workload)/ir/$(net).voltage.csv) \
