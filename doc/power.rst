@@ -150,6 +150,13 @@ every tile site. In ``two_tiles``, where tile 0 runs, all eight sites then
 draw a running tile's power, so that row bounds the drop of two running tiles
 from above.
 
+The idle drops fall far less than the power does. At the top the SRAMs keep
+their fixed figures, so the idle array still draws 56.7 mW at SS and drops
+0.988% (VDD) at a code bank's pins. In the idle tile the clock tree draws 0.30 mW
+of its 0.50 mW through a few buffers, and the drop there is 0.174% (VDD)
+next to a leaf buffer, against 0.391% in ``workload`` at eleven times the
+power.
+
 The picture shows the top's drop at full load at SS, run
 ``drop-array_top-SS-workload`` scaled by R = 1.096, VDD on the left and the
 VSS rise on the right, each 4 um bin coloured by its worst pin from blue (no
