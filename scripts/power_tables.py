@@ -24,7 +24,10 @@ POWER_LABELS = {
     "tile": {"workload": "Full load (workload)", "idle": "Idle", "two_tiles": "Running, beside one more (two_tiles)"},
     "array_top": {"workload": "Full load (workload)", "idle": "Idle", "two_tiles": "Two tiles running, six idle"},
 }
-DROP_LABELS = {"workload": "Workload", "idle": "Idle", "two_tiles": "Two tiles running, six idle"}
+DROP_LABELS = {
+    "tile": {"workload": "Workload", "idle": "Idle", "two_tiles": "Running, beside one more (two_tiles)"},
+    "array_top": {"workload": "Workload", "idle": "Idle", "two_tiles": "Two tiles running, six idle"},
+}
 UNIT_LABELS = {"workload": "Full load", "idle": "Idle", "two_tiles": "Two tiles"}
 FULL_RUNS = ["workload", "dyn_load"]
 SIGNOFF_COPY = "u_tile_0"
@@ -250,7 +253,7 @@ def main():
         rows = []
         for corner in options.corner:
             for run in RUNS:
-                label = DROP_LABELS[run]
+                label = DROP_LABELS[level][run]
                 if (level, corner, run) not in runs:
                     continue
                 folder, found = runs[level, corner, run]
