@@ -137,9 +137,11 @@ add to 1.94% against 2.4%, and 1.25 times full load gives 2.42% against the
 3% limit. At the workload's power, where the limits in force stand, the
 tile's 0.421% and the top's 1.326% are within 0.51% and 1.62%. The top's
 worst pins are at the data banks' supply pins, where each SRAM's current comes up through its own
-M5 and M6 straps. At TT the whole sign-off run of ``release_2`` gave the
-tile 0.42% (2.9 mV) and the top 1.04% (VDD) and 1.09% (VSS) at the bumps, so
-SS gives the larger drop at both levels (run record Static drop at SS).
+M5 and M6 straps. At TT the tile drops 0.418% (VSS) and, in the whole
+sign-off run of ``release_2``, the top 1.04% (VDD) and 1.09% (VSS) at the
+bumps, so SS gives the larger drop at the workload's power at both levels
+(run record Static drop at SS). At full load the tile's TT figure, 0.491%,
+is slightly above its SS figure, because R is higher at TT.
 
 The SRAM figure of the drop analysis is each macro's Liberty power plus the
 specification's figure, 6.4 mW for a data bank and 7.1 mW for a code bank
@@ -172,7 +174,8 @@ What was not run
 ----------------
 
 The drop runs that stand as not run in the tables were not made: the top's
-``two_tiles`` run at SS, and at TT every run of both levels but the whole
-sign-off of ``release_2``, whose figures are given above without their worst
-places. Each of them is one make target away, and takes about 22 minutes at
-the tile and 50 at the top on four jobs.
+``two_tiles`` run at SS, the tile's ``idle`` and ``two_tiles`` runs at TT,
+and every run of the top at TT, for which the whole sign-off run of
+``release_2`` gives the workload's figures above without their worst places.
+Each of them is one make target away, and takes 15 to 22 minutes at the tile
+and 40 to 50 at the top on four jobs.

@@ -51,10 +51,10 @@ Results
      - VSS
      - Limit
    * - tile
-     - TT (``release_2``)
+     - TT (``drop-tile-TT-workload``)
      - 6.55 mW
-     - 0.42% (2.9 mV, the larger net)
-     -
+     - 0.392% (2.74 mV)
+     - 0.418% (2.93 mV)
      - 0.51%
    * - tile
      - SS
@@ -81,18 +81,21 @@ From ``build/signoff/drop-array_top-SS-workload/report.json``::
    1.2703 % (at most 1.62), 8 mV at g_bank[4].u_data_bank.u_ram (70.568, 64.272)
    1.3256 % (at most 1.62), 8.35 mV at g_bank[2].u_data_bank.u_ram (245.96, 299.352)
 
-SS gives the larger drop at both levels, by 2% at the tile and by 22% at the
-top, where the ten SRAMs draw 65.3 mW of the 120.8 mW. Scaled by R at SS
+SS gives the larger drop at the workload's power at both levels, by 0.7% at
+the tile (VSS) and by 22% at the top, where the ten SRAMs draw 65.3 mW of the
+120.8 mW. The tile's VDD is 0.392% at TT against 0.391% at SS. Scaled by R at SS
 (1.146 and 1.096, ``make check-full-load CHECK_STAGE=final``), full load gives
 0.483% at the tile and 1.453% at the top, within their shares of 0.6% and
-1.8%, and 1.94% for both levels together against 2.4%.
+1.8%, and 1.94% for both levels together against 2.4%. At TT, where R is
+higher, the tile's full load gives 0.491%, slightly above its SS figure.
 
 The SRAM power of the drop analysis is each macro's Liberty power plus the
 ``power.macro_mw`` figure, 6.4 mW for a data bank and 7.1 mW for a code bank,
 where the specification gives 4 mW and 7 mW for an access every cycle. The
-drop is therefore pessimistic at the SRAMs by about 19 mW in all. The TT
+drop is therefore pessimistic at the SRAMs by about 19 mW in all. The top's TT
 figures are those of the whole run of ``release_2``, whose reports were not at
-hand, so their worst places are not given.
+hand, so their worst places are not given. The tile's TT run was made
+afterwards with ``make drop-tile-TT-workload``.
 
 Not run
 -------

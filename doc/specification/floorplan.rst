@@ -275,7 +275,7 @@ grows about sevenfold, so their share of drop stays about level, while the
 SRAMs, which draw their fixed figures at every corner, draw (0.70 / 0.63)^2 =
 1.23 times the share. The tile, which has no SRAM, shows the first effect:
 its drop at the workload's power is 0.421% at SS (VSS, 2.65 mV at 5.46 mW)
-against 0.414% at TT (2.9 mV at 6.55 mW, run ``release_2``). At the top, the
+against 0.418% at TT (2.93 mV at 6.55 mW). At the top, the
 SRAMs' fixed figures add the second, and the drop at the bumps is VDD 1.270%
 and VSS 1.326% (8.35 mV at 120.8 mW) at SS, against 1.04% and 1.09% (7.6 mV
 at 132.3 mW) at TT, both worst at a data bank's pins (runs
@@ -286,7 +286,8 @@ R is lower at SS, because the links' added power falls with the supply while
 the SRAMs' does not. On the final netlists it is 1.146 at the tile and 1.096
 at the top at SS, which give 0.52% and 1.64%, so the limits above hold at the
 corner where the drop is signed off. At TT the routed top's R is 1.112, which
-would give 1.61%.
+would give 1.61%. Because R is higher at TT, the tile's drop at full load is
+slightly higher there, 0.491% against 0.483% at SS, both within 0.6%.
 
 .. list-table:: Tile grid (um)
    :header-rows: 1
