@@ -173,9 +173,7 @@ pins.
 What was not run
 ----------------
 
-The drop runs that stand as not run in the tables were not made: the top's
-``two_tiles`` run at SS, the tile's ``idle`` and ``two_tiles`` runs at TT,
-and every run of the top at TT, for which the whole sign-off run of
-``release_2`` gives the workload's figures above without their worst places.
-Each of them is one make target away, and takes 15 to 22 minutes at the tile
-and 40 to 50 at the top on four jobs.
+The top's runs at TT were not made (``drop-array_top-TT-workload``,
+``-idle`` and ``-two_tiles``). For the workload, the whole sign-off run of
+``release_2`` gives the figures above without their worst places. Each run is
+one make target away, and takes 40 to 50 minutes on four jobs.
