@@ -31,7 +31,7 @@ tile,excepted_endpoints,0
 tile,exceptions,4
 tile,hold_slack_ns,0.012204
 tile,period_ns,1.25
-tile,power_mw,6.54549
+tile,power_mw,5.45821
 tile,setup_slack_ns,0.06118
 tile,synth_cells,25084
 tile,timed_endpoints,26478
