@@ -37,7 +37,7 @@ at SS (108.6 ps), and the lockups were taken out of the balance
 (``runs/array_top_clock_balance.rst``). Its tile sign-off had passed.
 
 The top's sign-off run had not ended when this record was written
-(23:40): 26 checks had passed and none failed, and the routing check was in
+(23:35): 26 checks had passed and none failed, and the routing check was in
 its second pass over the die. Its verdict, and the figures that
 ``--record`` writes, are added below when the run ends.
 
