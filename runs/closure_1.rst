@@ -2,7 +2,7 @@ Closure: whole sign-off of both levels
 ======================================
 
 Run ``closure_1``: ``make signoff SIGNOFF_JOBS=10`` on a clean checkout of
-commit ``cb239b2``, started at 20:04 and still running when this record was written. It rebuilt
+commit ``cb239b2``, started at 20:04 and finished at 23:44. It rebuilt
 both levels from the RTL to GDS with their ECOs and views (the tile at four
 threads, the top at six), ran the sign-off command on the tile and then on
 the top with ``--record``, and the project's checks on the final netlists
@@ -36,10 +36,11 @@ was stopped after its project checks: ``check-clock-top`` failed path skew
 at SS (108.6 ps), and the lockups were taken out of the balance
 (``runs/array_top_clock_balance.rst``). Its tile sign-off had passed.
 
-The top's sign-off run had not ended when this record was written
-(23:35): 26 checks had passed and none failed, and the routing check was in
-its second pass over the die. Its verdict, and the figures that
-``--record`` writes, are added below when the run ends.
+Both levels give SIGNOFF PASS, every project check passes, and
+``signoff/pending`` is empty::
+
+    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS array_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 Sign-off of the tile
 --------------------
@@ -67,19 +68,27 @@ of lines and 96.9% of branches, mutants 93.3% caught, 25,075 cells against
 Sign-off of the top
 -------------------
 
-Checks that had passed when this record was written::
+::
 
-    PASS  size, structure, design, bench, coverage, equiv, rtl, gatesim,
-          mutants, crossings, power, placement, grid, lvs, electrical,
-          parasitics, corners, slack (54 of 54), drc, exceptions,
-          constrained, clocks, sdc, ir, macros, lock
-    N/A   frozen, rebuilt, antenna
+    PASS  slack        54 of 54 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 274 of the die's 1369 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      0 of 53724 signal nets open, 0 violations, 0 shorts
+    PASS  gatesim      24 of 24 items passed
+    PASS  power        120.9 mW on the run test=workload, mode func, corner SS
+    PASS  ir
+            drop/VDD 1.2708 % (at most 1.62), 8.01 mV at g_bank[4].u_data_bank.u_ram (70.568, 64.272)
+            drop/VSS 1.3267 % (at most 1.62), 8.36 mV at g_bank[2].u_data_bank.u_ram (245.96, 299.352)
+    PASS  size         39395 cells (at most 1.08e+05), buffers and ties aside; 72000 planned
+    PASS  levels       tile: build/signoff/tile/report.json says PASS
+    PASS  goals        hop latency 4, link words 1000 a kcycle, refill overhead 8
+    SIGNOFF PASS array_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-From the run's own reports: setup slack +153.7 ps at SS and hold slack
-+12.3 ps at FF (func and bist; shift +567.6 ps and +12.3 ps), with the tiles
-by their timing views. The drop at SS at the workload's power, fed at the
-bumps, is 1.27% on VDD (8.01 mV) and 1.33% on VSS (8.36 mV), against 1.62%.
-The DRC deck ran on 274 of the die's 1,369 windows, as it samples.
+Setup slack is +153.7 ps at SS and hold slack +12.3 ps at FF (func and bist;
+shift +567.6 ps and +12.3 ps), with the tiles by their timing views;
+coverage 96.8% of lines and 95.2% of branches, mutants 93.3% caught. The
+run took 185 minutes, most of it in the routing check.
 
 Project checks
 --------------

@@ -31,4 +31,4 @@ mesh_10um,array_top,eco,70.3,0.0,10.3,0,0,7955.2,51446,array_top_standing_srams.
 release_2,array_top,signoff,89.5,0.0,12.5,0,0,7956.2,51470,array_top_signoff_release_2.rst,whole sign-off run of a clean checkout at 6dec81e; 27 pass; gatesim failed on the edge link model and ir on a stale pending row; both pass when run again at 62a7970; drop VDD 1.04% VSS 1.09%
 clock_balance,array_top,finish,125.5,0.0,12.1,0,0,7895.1,49880,array_top_clock_balance.rst,SRAM gates a tree level up and 22 BUFx4 before SRAM gates and lockup leaves; clk spread without derates 62.2 to 56.8 ps at SS and 41.4 to 36.5 ps at FF; ECO reroutes the nets around a net that the stub repair left open
 closure_1,tile,final,61.2,0.0,12.2,,0,4564.8,28304,closure_1.rst,make signoff of a clean checkout of cb239b2; SIGNOFF PASS
-closure_1,array_top,final,153.7,0.0,12.3,,0,7847.2,49889,closure_1.rst,make signoff of a clean checkout of cb239b2; SRAM clock balance; project checks pass
+closure_1,array_top,final,153.7,0.0,12.3,,0,7847.2,49889,closure_1.rst,make signoff of a clean checkout of cb239b2; SIGNOFF PASS; SRAM clock balance; project checks pass
