@@ -32,12 +32,17 @@ SIGNOFF_THREADS := 4
 
 .PHONY: signoff signoff-tile signoff-array_top
 
+# A working run writes its figures to runs/signoff.csv. make signoff RELEASE=1
+# applies the release bars instead: nothing may be open, the extra benches
+# don't count, and the figures are compared with runs/signoff.csv, not written.
+SIGNOFF_BARS := $(if $(filter 1,$(RELEASE)),--release,--record)
+
 # The top's levels check reads the tile's run from its folder here
 signoff-tile:
-	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/tile
+	signoff run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/tile
 
 signoff-array_top:
-	signoff run signoff/array_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/array_top
+	signoff run signoff/array_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/array_top
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)/steps
