@@ -73,7 +73,8 @@ signoff:
 # as make drop-tile-SS-idle. The top's run takes each tile's power from the
 # tile's run of the same bench run and corner. The command takes a hardened
 # block's power only from a whole run of the block, so the figure goes into a
-# run-time copy of the top's configuration.
+# run-time copy of the top's configuration, one folder a run so that runs of
+# the top may go side by side.
 DROP_CORNERS := SS TT
 DROP_RUNS := workload idle two_tiles
 DROP_CONFIG := $(SIGNOFF_OUT)/drop-config
@@ -91,13 +92,13 @@ drop-tile-%:
 	$(call drop_run,signoff/tile.toml,tile,$(call drop_corner,$*),$(call drop_bench_run,$*))
 
 drop-array_top-%:
-	@mkdir -p $(DROP_CONFIG)
+	@mkdir -p $(DROP_CONFIG)/$*
 	@tile_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		$(call drop_out,tile,$(call drop_corner,$*),$(call drop_bench_run,$*))/report.json) \
 		|| { echo "drop-runs: FAIL no tile power for $*"; exit 1; }; \
-		awk -v power=$$tile_mw '{ print } /^to_ns = / { print "macro_mw.tile = " power }' signoff/array_top.toml > $(DROP_CONFIG)/array_top.toml; \
-		grep -q "^macro_mw.tile = " $(DROP_CONFIG)/array_top.toml || { echo "drop-runs: FAIL no to_ns under [power] in signoff/array_top.toml"; exit 1; }
-	$(call drop_run,$(DROP_CONFIG)/array_top.toml,array_top,$(call drop_corner,$*),$(call drop_bench_run,$*))
+		awk -v power=$$tile_mw '{ print } /^to_ns = / { print "macro_mw.tile = " power }' signoff/array_top.toml > $(DROP_CONFIG)/$*/array_top.toml; \
+		grep -q "^macro_mw.tile = " $(DROP_CONFIG)/$*/array_top.toml || { echo "drop-runs: FAIL no to_ns under [power] in signoff/array_top.toml"; exit 1; }
+	$(call drop_run,$(DROP_CONFIG)/$*/array_top.toml,array_top,$(call drop_corner,$*),$(call drop_bench_run,$*))
 
 # The tables and the top's drop map at full load, from check-power,
 # check-full-load and the runs above. A run that is missing stands in the
