@@ -120,12 +120,13 @@ allows 600 ps of insertion from the top's ``clk`` pin to any register with
 array on ``clk``, balance to the same figure.
 
 The table gives the insertion from each clock pin to the registers behind
-each block's pins, flat across the tiles with every net extracted
-(``make edge-clock`` at commit ``fba4042`` on the routed top and tiles of
-run ``release_2``). *Nominal* is the earliest and latest arrival without
-derates, and *Window* the spread with the SDC's 5% early and late derates.
-The port budgets count from the mean arrival over every register of the
-array, tiles included, given in the last row for each corner.
+each block's pins, flat across the tiles with every net extracted (``make
+edge-clock`` at commit ``25528d4`` on the routed top and tiles of run
+``closure_1``, whose layouts release 1.0 rebuilt unchanged). *Nominal* is
+the earliest and latest arrival without derates, and *Window* the spread
+with the SDC's 5% early and late derates. The port budgets count from the
+mean arrival over every register of the array, tiles included, given in the
+last row for each corner.
 
 .. list-table:: Clock insertion at the edge registers (ps)
    :header-rows: 1
@@ -137,93 +138,93 @@ array, tiles included, given in the last row for each corner.
      - Window with derates
    * - SS
      - ``w0_*`` (337)
-     - 431.0 to 474.2
-     - 454.5
-     - 409.5 to 497.9
+     - 428.5 to 471.4
+     - 451.8
+     - 407.1 to 494.9
    * - SS
      - ``w1_*`` (337)
-     - 422.0 to 466.1
-     - 447.3
-     - 400.9 to 489.4
+     - 420.4 to 464.2
+     - 445.5
+     - 399.4 to 487.4
    * - SS
      - ``e0_*`` (337)
-     - 424.1 to 468.9
-     - 449.1
-     - 402.9 to 492.3
+     - 422.2 to 466.4
+     - 447.0
+     - 401.1 to 489.7
    * - SS
      - ``e1_*`` (337)
-     - 425.8 to 460.8
-     - 446.8
-     - 404.6 to 483.8
+     - 422.4 to 457.8
+     - 443.9
+     - 401.3 to 480.7
    * - SS
      - ``rp_*`` on ``rp_clk`` (88)
-     - 211.7 to 224.5
-     - 217.7
-     - 201.2 to 235.8
+     - 211.1 to 224.2
+     - 217.2
+     - 200.6 to 235.4
    * - SS
      - every ``clk`` register
      -
-     - 456.3
+     - 454.1
      -
    * - TT
      - ``w0_*``
-     - 309.7 to 341.2
+     - 307.5 to 338.8
+     - 324.6
+     - 292.1 to 355.7
+   * - TT
+     - ``w1_*``
+     - 302.5 to 333.9
+     - 319.7
+     - 287.3 to 350.6
+   * - TT
+     - ``e0_*``
+     - 306.0 to 336.6
+     - 323.6
+     - 290.7 to 353.4
+   * - TT
+     - ``e1_*``
+     - 304.6 to 329.6
+     - 319.9
+     - 289.4 to 346.1
+   * - TT
+     - ``rp_*`` on ``rp_clk``
+     - 149.1 to 159.7
+     - 154.4
+     - 141.7 to 167.7
+   * - TT
+     - every ``clk`` register
+     -
      - 327.0
-     - 294.2 to 358.3
-   * - TT
-     - ``w1_*``
-     - 304.3 to 335.6
-     - 321.6
-     - 289.1 to 352.4
-   * - TT
-     - ``e0_*``
-     - 307.5 to 338.6
-     - 325.3
-     - 292.2 to 355.6
-   * - TT
-     - ``e1_*``
-     - 307.5 to 332.5
-     - 322.6
-     - 292.2 to 349.1
-   * - TT
-     - ``rp_*`` on ``rp_clk``
-     - 150.3 to 160.1
-     - 154.8
-     - 142.7 to 168.1
-   * - TT
-     - every ``clk`` register
-     -
-     - 329.0
      -
    * - FF
      - ``w0_*``
-     - 240.3 to 265.3
-     - 254.1
-     - 228.3 to 278.6
+     - 238.3 to 263.2
+     - 252.0
+     - 226.4 to 276.4
    * - FF
      - ``w1_*``
-     - 236.0 to 260.3
-     - 249.1
-     - 224.2 to 273.3
+     - 233.9 to 258.6
+     - 247.4
+     - 222.2 to 271.5
    * - FF
      - ``e0_*``
-     - 240.0 to 263.5
-     - 253.8
-     - 228.0 to 276.6
+     - 238.8 to 261.8
+     - 252.4
+     - 226.8 to 274.9
    * - FF
      - ``e1_*``
-     - 238.7 to 258.5
-     - 250.8
-     - 226.7 to 271.4
+     - 236.3 to 256.1
+     - 248.4
+     - 224.5 to 269.0
    * - FF
      - ``rp_*`` on ``rp_clk``
-     - 114.0 to 123.2
-     - 118.5
-     - 108.3 to 129.4
+     - 113.1 to 122.9
+     - 118.2
+     - 107.4 to 129.1
    * - FF
      - every ``clk`` register
      -
-     - 255.3
+     - 253.6
      -
 
 The registers behind a block's pins are the relay FIFO entries that its
@@ -232,7 +233,7 @@ its reset output. The SDC's 440 ps outside each edge pin count from the
 array's mean arrival, so a chip whose clock reaches the array's ``clk`` pin
 at time ``T`` should clock an I/O or DMA block's link registers at about
 ``T`` plus that mean, within the window of the block's edge registers. For
-example, at SS the ``w0`` block clocked at ``T + 456`` ps has 440 ps from
+example, at SS the ``w0`` block clocked at ``T + 454`` ps has 440 ps from
 that edge to launch a word and carry it to the array's ``w0_*_in`` pins, and
 the array's ``w0_*_out`` pins are stable 440 ps before the block's next edge,
 for its wires and its input registers. A block clocked 20 ps later gives up
@@ -315,7 +316,7 @@ behind each tile's scan output. Chain 64 holds the 96 ``rp_clk`` flops alone
 and is timed on ``rp_clk``. Every scan flop inverts (the kit's scan flop has
 only an inverted output), so a chain gives back its pattern true for an
 even length and inverted for an odd one. The stitch in the top's placement
-log gives each chain's length. On the routed top of run ``release_2``
+log gives each chain's length. On the routed top of run ``closure_1``
 chains 0 to 63 hold 955 to 964 flops, and ``make check-scan-top`` shifted
 through all 65 on its final netlists in 2,184 cycles.
 No test patterns are delivered.
