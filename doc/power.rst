@@ -9,7 +9,8 @@ the array top with its tiles, and the static drop on each supply net, for the
 three loads that integration plans for: full load, idle, and two tiles running
 with six idle. Figures are at SS (0.63 V, 100 C), where the targets stand and
 the drop is signed off, and at TT (0.70 V, 25 C). Every figure comes from the
-final routed netlists of run ``release_2``.
+final routed netlists of run ``closure_1``, which release 1.0 rebuilt
+unchanged (run record Release 1.0).
 
 Bench runs
 ----------
@@ -64,12 +65,12 @@ their own.
 .. include:: power_tables.inc
 
 Both ratios pass at both corners and are higher at SS, where leakage is
-about seven times that at TT: idle cells draw 10.0% of full load at SS and
-7.8% at TT, and two tiles with six idle 18.6% and 16.8%. An idle tile draws
+about seven times that at TT: idle cells draw 10.1% of full load at SS and
+7.9% at TT, and two tiles with six idle 18.7% and 16.8%. An idle tile draws
 0.50 mW at SS, 0.23 mW of it leakage and most of the rest in its clock tree.
 The FPU draws three fifths of a tile at full load. The top's own cells draw
-13.1 mW at SS in ``workload``, most of it in the bank wrappers and arbiters
-(6.7 mW) and in the clock tree and buffers (4.6 mW).
+13.2 mW at SS in ``workload``, most of it in the bank wrappers and arbiters
+(6.8 mW) and in the clock tree and buffers (4.5 mW).
 
 The estimate is high for deep logic. The sign-off command's power check,
 which simulates the routed netlist, gives ``u_tile_0`` 5.46 mW at SS in
@@ -103,8 +104,8 @@ the targets that sign-off does not measure, Full load for the drop limits).
      - 160.1 mW
    * - TT
      - 1.174
-     - 1.112
-     - 191.7 mW
+     - 1.111
+     - 191.5 mW
 
 Static drop
 -----------
@@ -131,30 +132,31 @@ the top 1.8% at full load, and the two add.
 
 .. include:: drop_tables.inc
 
-At SS, the sign-off corner, the top's drop at full load is 1.453% (VSS)
+At SS, the sign-off corner, the top's drop at full load is 1.454% (VSS)
 against its 1.8% share, and the tile's 0.483% against 0.6%. The two levels
 add to 1.94% against 2.4%, and 1.25 times full load gives 2.42% against the
 3% limit. At the workload's power, where the limits in force stand, the
-tile's 0.421% and the top's 1.326% are within 0.51% and 1.62%. The top's
-worst pins are at the data banks' supply pins, where each SRAM's current comes up through its own
-M5 and M6 straps. At TT the tile drops 0.418% (VSS) and, in the whole
-sign-off run of ``release_2``, the top 1.04% (VDD) and 1.09% (VSS) at the
-bumps, so SS gives the larger drop at the workload's power at both levels
-(run record Static drop at SS). At full load the tile's TT figure, 0.491%,
-is slightly above its SS figure, because R is higher at TT.
+tile's 0.421% and the top's 1.327% are within 0.51% and 1.62%. The top's
+worst pins at SS are at the data banks' supply pins, where each SRAM's
+current comes up through its own M5 and M6 straps. At TT the tile drops
+0.418% (VSS) and the top 1.157% (VDD, at the root buffer of data bank 4's
+clock branch beside that bank) and 1.090% (VSS), so SS gives the larger drop
+at the workload's power at both levels. At full load the tile's TT figure,
+0.491%, is slightly above its SS figure, because R is higher at TT; the
+top's, 1.285% (VDD), stays below its SS figure.
 
 The SRAM figure of the drop analysis is each macro's Liberty power plus the
 specification's figure, 6.4 mW for a data bank and 7.1 mW for a code bank
 where the specification gives 4 mW and 7 mW, so the top's drop is
-pessimistic at the SRAMs by about 19 mW of 120.8 mW. In its ``idle`` and
+pessimistic at the SRAMs by about 19 mW of 120.9 mW. In its ``idle`` and
 ``two_tiles`` runs the top also puts ``u_tile_0``'s power of the same run in
 every tile site. In ``two_tiles``, where tile 0 runs, all eight sites then
 draw a running tile's power, so that row bounds the drop of two running tiles
 from above.
 
 The idle drops fall far less than the power does. At the top the SRAMs keep
-their fixed figures, so the idle array still draws 56.7 mW at SS and drops
-0.988% (VDD) at a code bank's pins. In the idle tile the clock tree draws 0.30 mW
+their fixed figures, so the idle array still draws 56.8 mW at SS and drops
+0.989% (VDD) at a code bank's pins. In the idle tile the clock tree draws 0.30 mW
 of its 0.50 mW through a few buffers, and the drop there is 0.174% (VDD)
 next to a leaf buffer, against 0.391% in ``workload`` at eleven times the
 power.
@@ -170,10 +172,9 @@ pins.
    :width: 520
    :alt: static drop of the array top at full load at SS, VDD and VSS
 
-What was not run
-----------------
+Runs
+----
 
-The top's runs at TT were not made (``drop-array_top-TT-workload``,
-``-idle`` and ``-two_tiles``). For the workload, the whole sign-off run of
-``release_2`` gives the figures above without their worst places. Each run is
-one make target away, and takes 40 to 50 minutes on four jobs.
+All twelve runs of ``make drop-runs`` were made, on the routed layouts of
+run ``closure_1``, three jobs each and two at a time: a tile's run took 18
+to 27 minutes and a run of the top 45 to 56. None was left out.
