@@ -97,7 +97,7 @@ the tree builder otherwise trades skew for slack. A bound of 25 ps gave only
 2 ps less skew at the registers but 334 ps of latency, too close to the
 budget.
 
-.. list-table:: Clock figures of the routed tile of run ``release_2``, func and shift alike
+.. list-table:: Clock figures of the routed tile of run ``release_1.0``, func and shift alike
    :header-rows: 1
 
    * - Figure
@@ -308,7 +308,7 @@ tile. A limit of 60 um between the tree's buffers made the tree deeper (16 to
 23 levels) and its latency 200 ps longer, so the tree builder keeps its own
 spacing.
 
-.. list-table:: Clock figures of the routed top of run ``release_2``, flat with its eight tiles, func, shift and bist alike
+.. list-table:: Clock figures of the routed top of run ``release_1.0``, flat with its eight tiles, func, shift and bist alike
    :header-rows: 1
 
    * - Figure
@@ -317,30 +317,29 @@ spacing.
      - FF
    * - Insertion, latest
      - at most 600 ps
-     - 512.0 ps
-     - 288.1 ps
+     - 507.4 ps
+     - 286.6 ps
    * - Global skew
      - at most 100 ps
-     - 62.1 ps
-     - 41.4 ps
+     - 58.9 ps
+     - 41.5 ps
    * - Path skew, setup and hold
      - at most 100 ps
-     - 96.0 and 97.1 ps
-     - 59.8 and 49.7 ps
+     - 95.2 and 86.5 ps
+     - 59.7 and 46.4 ps
    * - Latest late less earliest early arrival (information)
      -
-     - 120.4 ps
-     - 73.4 ps
+     - 117.1 ps
+     - 73.3 ps
 
 ``make check-clock-top`` measured these figures against the specification's
-targets (Floorplan and constraints, Clock). The path skew at SS is within 4
-ps of its limit. Its setup pair runs from a divider flop in tile 4's FPU
-(late launch at 504.7 ps) to the lockup latch ``scan_lockup_38`` behind that
-tile's scan output (early capture at 391.9 ps), and its hold pair runs from
-the register port's write data (398.0 ps) to data bank 7's clock pin (512.0
-ps), each with 16.8 ps of CRPR. Both paths meet timing by a wide margin
-(371 ps of setup slack and 565 ps of hold slack), but the limit holds for
-every pair.
+targets (Floorplan and constraints, Clock). The setup path skew at SS is
+within 5 ps of its limit. Its pair runs from a divider flop in tile 4's FPU
+(late launch at 502.5 ps) to the lockup latch ``scan_lockup_38`` behind that
+tile's scan output (early capture at 390.5 ps), with 16.8 ps of CRPR; the
+hold pair runs from the W1 relay's inward valid flop (399.6 ps) to the count
+of tile 4's E receive FIFO (502.9 ps). The limit holds for every pair, and
+flat timing of the same layout passes setup and hold in every mode.
 
 The flow's own figures at each stage rest on the tile's timing view for the
 tile's registers and print the earliest early and latest late arrival, so

@@ -276,17 +276,17 @@ SRAMs, which draw their fixed figures at every corner, draw (0.70 / 0.63)^2 =
 1.23 times the share. The tile, which has no SRAM, shows the first effect:
 its drop at the workload's power is 0.421% at SS (VSS, 2.65 mV at 5.46 mW)
 against 0.418% at TT (2.93 mV at 6.55 mW). At the top, the
-SRAMs' fixed figures add the second, and the drop at the bumps is VDD 1.270%
-and VSS 1.326% (8.35 mV at 120.8 mW) at SS, against 1.04% and 1.09% (7.6 mV
-at 132.3 mW) at TT, both worst at a data bank's pins (runs
-``drop-array_top-SS-workload`` and ``release_2``; Power and static drop gives
-every run).
+SRAMs' fixed figures add the second, and the drop at the bumps is VDD 1.271%
+and VSS 1.327% (8.36 mV at 120.9 mW) at SS, against 1.157% and 1.090% (8.10
+mV at 132.2 mW) at TT, worst at a data bank's pins or beside them (runs
+``drop-array_top-SS-workload`` and ``drop-array_top-TT-workload`` on the
+release layout; Power and static drop gives every run).
 
 R is lower at SS, because the links' added power falls with the supply while
 the SRAMs' does not. On the final netlists it is 1.146 at the tile and 1.096
 at the top at SS, which give 0.52% and 1.64%, so the limits above hold at the
-corner where the drop is signed off. At TT the routed top's R is 1.112, which
-would give 1.61%. Because R is higher at TT, the tile's drop at full load is
+corner where the drop is signed off. At TT the routed top's R is 1.111, which
+gives 1.62%. Because R is higher at TT, the tile's drop at full load is
 slightly higher there, 0.491% against 0.483% at SS, both within 0.6%.
 
 .. list-table:: Tile grid (um)
@@ -350,7 +350,7 @@ and each lies over a crossing of its net's M8 and M9 straps. The mesh is five
 times denser than the bumps because M8 and M9 may be at most 2 um wide: at
 the bump pitch alone, the drop reached 3.64% at the SRAMs, whose current
 left them on one or two M7 straps each (run ``standing_srams``), and at 10
-um it is 1.04% (run ``release_2``). The SRAMs' M4 supply stripes run E to W,
+um it is 1.33% at SS and 1.16% at TT (drop runs of the release layout). The SRAMs' M4 supply stripes run E to W,
 so M5 straps cross them, and M6 straps carry them across to the M7 straps.
 V6 and V8 cuts stand 0.078 um and 0.114 um apart, wider than pdngen's own
 pitch, which the kit's spacing rules refuse.
@@ -446,12 +446,13 @@ A region's cells may fill at most 85% of its box, or the flow stops.
 .. figure:: ../images/tile_units.png
    :alt: the routed tile with its cells coloured by unit
 
-   The routed tile of run ``release_2`` (``make pictures``), N edge at the
-   top, with its cells coloured by unit. The routers and the routing store sit
-   in the middle, the core and its instruction store to the NW and the FPU to
+   The routed tile of run ``release_2``, whose layout release 1.0 repeats
+   (``make pictures`` draws the same picture from it), N edge at the top,
+   with its cells coloured by unit. The routers and the routing store sit in
+   the middle, the core and its instruction store to the NW and the FPU to
    the NE. The link input FIFOs are pink and the link output registers dark
-   pink. Grey cells belong to no unit: the tile's own glue logic, the buffers
-   that repair and hold fixing added, and the clock tree.
+   pink. Grey cells belong to no unit: the tile's own glue logic, the
+   buffers that repair and hold fixing added, and the clock tree.
 
 Scan
 ----
