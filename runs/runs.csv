@@ -32,3 +32,5 @@ release_2,array_top,signoff,89.5,0.0,12.5,0,0,7956.2,51470,array_top_signoff_rel
 clock_balance,array_top,finish,125.5,0.0,12.1,0,0,7895.1,49880,array_top_clock_balance.rst,SRAM gates a tree level up and 22 BUFx4 before SRAM gates and lockup leaves; clk spread without derates 62.2 to 56.8 ps at SS and 41.4 to 36.5 ps at FF; ECO reroutes the nets around a net that the stub repair left open
 closure_1,tile,final,61.2,0.0,12.2,,0,4564.8,28304,closure_1.rst,make signoff of a clean checkout of cb239b2; SIGNOFF PASS
 closure_1,array_top,final,153.7,0.0,12.3,,0,7847.2,49889,closure_1.rst,make signoff of a clean checkout of cb239b2; SIGNOFF PASS; SRAM clock balance; project checks pass
+release_1.0,tile,final,61.2,0.0,12.2,,0,4564.8,28304,release_1.0.rst,make signoff RELEASE=1 of a clean checkout of 25528d4; SIGNOFF PASS with the release bars; layout as closure_1
+release_1.0,array_top,final,153.7,0.0,12.3,,0,7848.3,49889,release_1.0.rst,make signoff RELEASE=1 of a clean checkout of 25528d4; SIGNOFF PASS with the release bars; project checks pass; layout as closure_1
