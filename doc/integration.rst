@@ -300,9 +300,9 @@ it between the levels: 0.6% in the tile and 1.8% in the top at full load.
 The two shares add up to the whole 2.4%, and sign-off measures both from
 the bump pads, so the budget leaves no share to the chip. Any drop in the
 package and the bumps comes on top of the 3%, and must be budgeted by the
-chip outside it, or the split agreed again. The
-drop of each level at sign-off, and the open item on the drop at the real
-full load, are in the README's table and Status section.
+chip outside it, or the split agreed again. The drop of each level at
+sign-off is in the README's table, and every workload's in Power and static
+drop.
 
 Test
 ----
@@ -361,11 +361,13 @@ bank accesses, and dynamic requests, refills and streams wait.
 What is not signed off
 ----------------------
 
-The tile has passed the whole sign-off run. The top has not yet passed one
-whole run, and its open items (among them the clock skew with derates, which
-bears on the edge register windows above, and the drop at the real full
-load) are listed with their figures in the README's Status section and in
-``signoff/pending``. The SRAM views are the kit's stand-ins, so every figure
+Release 1.0 (commit ``25528d4``) passed the sign-off command with the
+release bars at both levels, with nothing open, and every project check on
+its final netlists (run record Release 1.0). What the sign-off rests on, or
+leaves out, is this. The SRAM views are the kit's stand-ins, so every figure
 that includes them stays an estimate until the chip's memories replace them.
-Scan patterns, a functional ECO and power domains are not part of this
-delivery.
+The DRC decks ran on a sample of windows at both levels. The power ratios
+and the full-load drop are estimates, as Power and static drop says. Shift
+and BIST have no timing views of their own beyond the SDC's modes, and a
+capture cycle with ``scan_en`` switching at speed is not timed. Scan
+patterns, a functional ECO and power domains are not part of this delivery.
