@@ -250,6 +250,11 @@ Not run, and notes
   pictures`` gave files equal to the committed ones).
 * The DRC decks ran on a sample of windows, 36 of 81 in the tile and 274 of
   1,369 at the top.
+* The top's ECO log names three pin stubs that its repair rounds left
+  crossed by their own net: ``net1329`` at pin A of ``_17011_``, and
+  ``net6747`` and ``net6977`` at pins B and A of ``remap7130``. The
+  routing and LVS checks pass; the DRC deck judges them only where its
+  windows fall.
 * The SRAMs have a typical view and no layout; every figure through them is
   an estimate.
 * The power ratios and R are estimates from RTL activity on the final
