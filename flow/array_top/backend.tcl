@@ -56,10 +56,14 @@ proc report_stage {stage} {
     }
 
     puts [format "%s: setup %.1f ps at SS (TNS %.1f), hold %.1f ps (TNS %.1f)" $stage $setup $setup_total $hold $hold_total]
+    # The spread below is the timer's latest less earliest derated arrival
+    # over all registers, tile registers included. The specification's global
+    # and path skew are measured by make check-clock-top.
     foreach clock {clk rp_clk} {
         lassign [clock_figures $clock slow] early late skew
         set fast_skew [lindex [clock_figures $clock fast] 2]
-        puts [format "%s: %s latency %.1f to %.1f ps at SS, skew %.1f ps; at FF skew %.1f ps" $stage $clock $early $late $skew $fast_skew]
+        puts [format "%s: %s latency %.1f to %.1f ps at SS, spread %.1f ps; at FF spread %.1f ps (derated arrivals, for information)" \
+            $stage $clock $early $late $skew $fast_skew]
     }
     puts [format "%s: %d cells, %.1f um2, SLVT %.1f%%" $stage $cells $area [expr {100.0 * $slvt / $cells}]]
 

@@ -34,8 +34,10 @@ proc report_stage {stage} {
 
     lassign [dict get $latency slow] early late skew
     puts [format "%s: setup %.1f ps at SS (TNS %.1f), hold %.1f ps (TNS %.1f)" $stage $setup $setup_total $hold $hold_total]
-    puts [format "%s: clock latency %.1f to %.1f ps at SS, skew %.1f ps; at FF skew %.1f ps" $stage $early $late $skew \
-        [lindex [dict get $latency fast] 2]]
+    # The spread is the timer's latest less earliest derated arrival. The
+    # specification's global and path skew are measured by make check-clock.
+    puts [format "%s: clock latency %.1f to %.1f ps at SS, spread %.1f ps; at FF spread %.1f ps (derated arrivals, for information)" \
+        $stage $early $late $skew [lindex [dict get $latency fast] 2]]
     puts [format "%s: %d cells, %.1f um2, SLVT %.1f%%" $stage $cells $area [expr {100.0 * $slvt / $cells}]]
 
     set paths $::build/reports/${stage}_paths.txt
