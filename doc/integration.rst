@@ -58,11 +58,42 @@ are marked so:
   instance by its path, as ``make flat-timing`` does.
 * The power figures, each with its basis, are given in :doc:`power`.
 
-The SDCs count their port budgets from the mean clock arrival at the
-registers through the sign-off command's SDC procedures
-(``/opt/signoff/sdc.tcl``). A chip flow without that command must replace
-those lines by budgets against the clock's own edge, using the mean arrivals
-below.
+Constraints
+-----------
+
+Each level comes with one SDC for every mode and corner,
+``LEVEL_MODE_CORNER.sdc`` (``tile_func_slow.sdc`` or
+``array_top_bist_typical.sdc``, say), and each stands alone. It sources no
+other file and uses only commands that plain OpenSTA has, so it can be read
+with the level's netlist and the Liberty files of its corner alone, with
+clocks propagated. The constraints that the project builds with are in
+``constraints/``, one file a mode.
+
+The port budgets count from the mean clock arrival at the registers. In
+``constraints/`` that reference comes from a procedure of the sign-off
+command, which returns the clock and, once the tree is built, a reference
+pin on the register whose arrival lies nearest the mean. ``make
+handoff-sdc`` loads each level's final netlist and parasitics one corner at a
+time, the top with each tile by its timing view of that corner as sign-off
+times it, reads the mode's SDC with the tree marked as built, and writes out
+what the procedure returned as a fixed pin:
+
+.. code-block:: tcl
+
+   set core_outside [list -clock clk -reference_pin [get_pins {g_bank[6].u_arbiter.slot_kind[10]$_SDFFE_PP0P_/CLK}]]
+
+The rest of the text is the mode's own. The first line of each file names
+the constraints file and the commit of the layout it was resolved on.
+
+The register nearest the mean is not the same at SS, FF and TT (on the
+tile, a write buffer entry at SS, an instruction store word at FF and a
+static router FIFO entry at TT), so each corner has its own file. The modes
+of one corner have the same pins on the current layouts. The pins belong to
+one routed netlist, so a new layout needs new files. ``make handoff-check``
+reads every SDC in a plain OpenSTA session on the hand-off netlist and
+libraries of its corner, and fails on any warning, on a pin that is not
+found exactly once, on a ``source`` line and on a command that OpenSTA
+lacks.
 
 Pins
 ----

@@ -409,28 +409,30 @@ what chip integration takes into ``build/handoff/tile/`` and
      - timing models at SS, FF and TT
    * - ``LEVEL.spef``
      - parasitics of the finishing stage, for every corner
-   * - ``LEVEL_MODE.sdc``
-     - constraints of each mode: ``func`` and ``shift`` for the tile, and
-       ``bist`` as well for the top
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of each mode (``func`` and ``shift`` for the tile, and
+       ``bist`` as well for the top) at each corner, standing alone
    * - ``LEVEL.sha256``
      - checksums of the other files, headed by the commit they were made
        from and whether tracked files differed from it
 
 ASAP7 has one set of extraction rules, so one parasitics file serves SS, FF
 and TT. The top's parasitics cover its own nets only: a tile copy takes the
-tile's file by its instance path. The SDCs count their port budgets from the
-mean clock arrival at the registers through the sign-off command's SDC
-procedures, which they source from its installed path
-(``/opt/signoff/sdc.tcl``).
-An integrator without that command must replace those lines by budgets
-against the clock's own edge.
+tile's file by its instance path. The constraints in ``constraints/`` count
+their port budgets from the mean clock arrival at the registers through a
+procedure of the sign-off command. ``make handoff-sdc`` resolves that
+reference on the final layout, one corner at a time, and writes each mode's
+constraints with the reference pin written out, so that the hand-off SDCs
+source nothing (:doc:`../integration`, Constraints).
 
 ``make handoff-check`` checks that every file is there, is not empty and
-matches its checksum, and that the pins of each level's LEF and of its three
+matches its checksum, that the pins of each level's LEF and of its three
 Liberty models agree with :doc:`../pin_order` in name and direction, and in
-the LEF also in layer, edge and offset. ``make handoff-check-test`` moves one
-pin of the top's LEF by a track, in a copy of the folder, and expects the
-check to refuse it. Neither runs in CI, which builds no layout. After a
+the LEF also in layer, edge and offset, and that every SDC reads alone in a
+plain timer session. ``make handoff-check-test`` moves one pin of the top's
+LEF by a track, and puts an SDC that sources a file and one with a missing
+reference pin in place, in copies of the folder, and expects the check to
+refuse each. Neither runs in CI, which builds no layout. After a
 change to either level's pins, ``make pin-order`` writes the document again
 from the routed layouts, and ``make check-pin-match`` confirms that every
 tile pin of the top meets its partner across the channel.
