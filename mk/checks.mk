@@ -273,6 +273,15 @@ power_spef = $(if $(filter final,$(2)),$(1)/final.spef,none)
 POWER_BASIS = RTL activity on the tile's $(CHECK_STAGE) netlist and the top's $(POWER_TOP_STAGE) netlist, SRAMs as the specification gives
 POWER_BENCH := $(POWER_BUILD)/bench/Vpower_window
 
+# Each ratio stands on two bases: the estimate here, from RTL activity, and
+# the sign-off command's simulation of the final netlists in the runs of make
+# drop-runs. The larger of the two at the worse corner is judged.
+POWER_BASES := estimate simulation
+full_load_out = $(POWER_BUILD)/full_load_$(CHECK_STAGE)_$(1)_$(2)
+full_load_simulation = --basis simulation \
+	--signoff-tile base=$(call drop_out,tile,$(1),workload) --signoff-tile loaded=$(call drop_out,tile,$(1),dyn_load) \
+	--signoff-top base=$(call drop_out,array_top,$(1),workload) --signoff-top loaded=$(call drop_out,array_top,$(1),dyn_load)
+
 .PHONY: check-power check-power-test
 
 $(POWER_BENCH): $(ARRAY_RTL) $(BENCH_MODELS) $(ARRAY_BENCH_FILES) scripts/power_window.sv
@@ -321,14 +330,29 @@ check-power: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/dumps/$(run).window) $(C
 		$(call power_session,tile,$(CHECK_TILE)/$(CHECK_STAGE).def,$(call power_spef,$(CHECK_TILE),$(CHECK_STAGE)),$(foreach tile,$(POWER_TILES),$(POWER_ACTIVITY)/$$run/$(tile).activity),$(POWER_BUILD)/$(CHECK_STAGE)_$$corner/$$run,$$corner); \
 		$(call power_session,array_top,$(CHECK_TOP)/$(POWER_TOP_STAGE).def,$(call power_spef,$(CHECK_TOP),$(POWER_TOP_STAGE)),$(POWER_ACTIVITY)/$$run/array_top.activity,$(POWER_BUILD)/$(CHECK_STAGE)_$$corner/$$run,$$corner); \
 	done; done
+	@status=0; for corner in $(POWER_CORNERS); do for basis in $(POWER_BASES); do \
+		$(call full_load,$(POWER_BUILD)/$(CHECK_STAGE)_$$corner,$(CHECK_TILE)/$(CHECK_STAGE).v,$(CHECK_TOP)/$(POWER_TOP_STAGE).v,$(FULL_LOAD_LEFS),$$(echo $(POWER_TILES) | tr ' ' ,)) \
+			$$([ $$basis = simulation ] && echo "$(call full_load_simulation,$$corner)") --json $(call full_load_out,$$basis,$$corner).json \
+			> $(call full_load_out,$$basis,$$corner).log 2>&1 || status=1; \
+		sed "s/^/$$corner $$basis: /" $(call full_load_out,$$basis,$$corner).log; \
+	done; done; exit $$status
 	@python3 scripts/power_ratios.py $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(call power_out,$(corner))) \
-		--runs $$(echo $(POWER_RUNS) | tr ' ' ,) --copies $$(echo $(POWER_TILES) array_top | tr ' ' ,) --basis "$(POWER_BASIS)"
+		$(foreach corner,$(POWER_CORNERS),$(foreach basis,$(POWER_BASES),--full-load $(basis):$(corner)=$(call full_load_out,$(basis),$(corner)).json)) \
+		$(foreach corner,$(POWER_CORNERS),$(foreach run,$(POWER_RUNS),--signoff-tile $(corner):$(run)=$(call drop_out,tile,$(corner),$(run)) \
+			--signoff-top $(corner):$(run)=$(call drop_out,array_top,$(corner),$(run)))) \
+		--runs $$(echo $(POWER_RUNS) | tr ' ' ,) --copies $$(echo $(POWER_TILES) array_top | tr ' ' ,) --running two_tiles=2 \
+		--basis "$(POWER_BASIS)"
 
-# Four runs whose idle cells draw 20% of full load
+# Four runs whose idle cells draw 20% of full load in the simulation and 10%
+# in the estimate, so only the larger of the two refuses them
+POWER_TEST := tests/cases/power_idle_over
 check-power-test:
 	@mkdir -p $(CHECK_BUILD)
-	@python3 scripts/power_ratios.py --corner TT=tests/cases/power_idle_over --copies t0 --banks 1 > $(CHECK_BUILD)/power_test.log 2>&1; \
-		$(call refused,check-power-test,$(CHECK_BUILD)/power_test.log,FAIL idle cells 20.0% of full load)
+	@python3 scripts/power_ratios.py --corner TT=$(POWER_TEST) --copies t0 --banks 1 --sites 1 --running two_tiles=1 \
+		$(foreach basis,$(POWER_BASES),--full-load $(basis):TT=$(POWER_TEST)/full_load_$(basis).json) \
+		$(foreach run,$(POWER_RUNS),--signoff-tile TT:$(run)=$(POWER_TEST)/signoff/tile-$(run) --signoff-top TT:$(run)=$(POWER_TEST)/signoff/top-$(run)) \
+		> $(CHECK_BUILD)/power_test.log 2>&1; \
+		$(call refused,check-power-test,$(CHECK_BUILD)/power_test.log,FAIL idle cells 20.0% of full load (simulation at TT, limit 15%))
 
 # ---------------------------------------------------------------- full load
 
@@ -346,13 +370,18 @@ full_load = python3 scripts/full_load_power.py --base workload=$(1)/workload --l
 
 .PHONY: check-full-load check-full-load-test
 
-# R at each corner of check-power's reports
+# The drop of the workload run at the corner where it is signed off, against
+# each level's share divided by the larger R of the two bases, which
+# check-power wrote
+DROP_BAR_CORNER := SS
+drop_bars = python3 scripts/drop_bars.py $(foreach basis,$(POWER_BASES),--figures $(basis)=$(1)_$(basis)_$(DROP_BAR_CORNER).json) \
+	--drop tile=$(2) --drop top=$(3) --tile-share $(DROP_SHARE_TILE) --top-share $(DROP_SHARE_TOP)
+
 check-full-load:
-	@status=0; for corner in $(POWER_CORNERS); do \
-		$(call full_load,$(POWER_BUILD)/$(CHECK_STAGE)_$$corner,$(CHECK_TILE)/$(CHECK_STAGE).v,$(CHECK_TOP)/$(POWER_TOP_STAGE).v,$(FULL_LOAD_LEFS),$$(echo $(POWER_TILES) | tr ' ' ,)) \
-			> $(POWER_BUILD)/full_load_$(CHECK_STAGE)_$$corner.log 2>&1 || status=1; \
-		sed "s/^/$$corner: /" $(POWER_BUILD)/full_load_$(CHECK_STAGE)_$$corner.log; \
-	done; exit $$status
+	@for corner in $(POWER_CORNERS); do for basis in $(POWER_BASES); do \
+		grep -h "R = " $(call full_load_out,$$basis,$$corner).log 2>/dev/null | sed "s/^/$$corner $$basis: /"; \
+	done; done
+	@$(call drop_bars,$(POWER_BUILD)/full_load_$(CHECK_STAGE),$(call drop_out,tile,$(DROP_BAR_CORNER),workload),$(call drop_out,array_top,$(DROP_BAR_CORNER),workload))
 
 # One tile whose dyn_load cell report stops a cell short
 check-full-load-test:
@@ -360,6 +389,9 @@ check-full-load-test:
 	@$(call full_load,tests/cases/full_load_cut_report,tests/cases/full_load_cut_report/tile.v,tests/cases/full_load_cut_report/array_top.v,$(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef,u_tile_0) \
 		> $(CHECK_BUILD)/full_load_test.log 2>&1; \
 		$(call refused,check-full-load-test,$(CHECK_BUILD)/full_load_test.log,FAIL dyn_load u_tile_0: cells add up to 2.300 mW against 2.360 mW)
+	@$(call drop_bars,tests/cases/drop_over_bar/full_load,tests/cases/drop_over_bar/tile,tests/cases/drop_over_bar/top) \
+		> $(CHECK_BUILD)/drop_bars_test.log 2>&1; \
+		$(call refused,check-full-load-test,$(CHECK_BUILD)/drop_bars_test.log,FAIL top: drop 1.650% at the workload's power)
 
 # CI refuses every bad case and shifts through the placed tile's chains
 ci: checks-test check-scan check-slvt

@@ -19,11 +19,13 @@ ci-signoff: ci-signoff-tile ci-signoff-array_top
 # the final netlists. Every step runs, whatever failed before it, and the
 # summary gives each step's verdict and time. Two lanes run side by side once
 # the tile is built: the sign-off command on the tile and then the top, and
-# the top's build followed by the project's checks, which read only the
-# final netlists and never the sign-off folders.
+# the top's build followed by the sign-off command's power and drop runs
+# (make drop-runs) and the project's checks, which read the final netlists
+# and those runs, and never the two levels' sign-off folders.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LANE_CHECKS := $(CHECKS) check-full-load check-scan-top check-slvt-top check-clock-top flat-timing xcheck
-SIGNOFF_STEPS := tile-backend array_top-backend signoff-tile signoff-array_top $(SIGNOFF_LANE_CHECKS)
+SIGNOFF_STEPS := tile-backend array_top-backend drop-runs signoff-tile signoff-array_top $(SIGNOFF_LANE_CHECKS)
+SIGNOFF_DROP_PARALLEL := 3
 
 # Thread counts are pinned by step, since the layout repeats exactly only at
 # a fixed count: the tile was closed at four threads and the top at six
@@ -50,13 +52,14 @@ signoff:
 	@step() { \
 		echo "signoff: $$1 starts $$(date +%H:%M)"; start=$$(date +%s); threads=$(SIGNOFF_THREADS); \
 		[ $$1 = array_top-backend ] && threads=$(SIGNOFF_THREADS_LAYOUT_TOP); \
-		$(MAKE) --no-print-directory -k THREADS=$$threads CHECK_STAGE=final $$1 > $(SIGNOFF_OUT)/steps/$$1.log 2>&1; \
+		$(MAKE) --no-print-directory -k THREADS=$$threads CHECK_STAGE=final DROP_PARALLEL=$(SIGNOFF_DROP_PARALLEL) $$1 \
+			> $(SIGNOFF_OUT)/steps/$$1.log 2>&1; \
 		status=$$?; minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
 		printf '%-20s %-5s %4d min\n' $$1 $$([ $$status -eq 0 ] && echo PASS || echo FAIL) $$minutes >> $(SIGNOFF_OUT)/steps/summary.txt; \
 		echo "signoff: $$1 $$([ $$status -eq 0 ] && echo PASS || echo FAIL) after $$minutes min"; \
 	}; \
 	step tile-backend; \
-	{ step array_top-backend; touch $(SIGNOFF_OUT)/steps/top_built; \
+	{ step array_top-backend; touch $(SIGNOFF_OUT)/steps/top_built; step drop-runs; \
 		for check in $(SIGNOFF_LANE_CHECKS); do step $$check; done; } & \
 	step signoff-tile; \
 	while [ ! -e $(SIGNOFF_OUT)/steps/top_built ]; do sleep 20; done; \
@@ -75,30 +78,43 @@ signoff:
 # block's power only from a whole run of the block, so the figure goes into a
 # run-time copy of the top's configuration, one folder a run so that runs of
 # the top may go side by side.
+# These runs also give the power ratios and R their simulation basis
+# (check-power, check-full-load). DROP_PARALLEL runs go side by side, each on
+# DROP_JOBS jobs; a top's run waits for the tile's run that it takes its
+# tiles' power from.
 DROP_CORNERS := SS TT
-DROP_RUNS := workload idle two_tiles
+DROP_RUNS := workload dyn_load idle two_tiles
 DROP_CONFIG := $(SIGNOFF_OUT)/drop-config
+DROP_PARALLEL ?= 1
+DROP_JOBS ?= 2
 drop_out = $(SIGNOFF_OUT)/drop-$(1)-$(2)-$(3)
-drop_run = signoff run $(1) -D workload=test=$(4) -D power_corner=$(3) --only power,ir -j $(SIGNOFF_JOBS) \
-	--out $(call drop_out,$(2),$(3),$(4))
+drop_run = signoff run $(1) -D workload=test=$(4) -D power_corner=$(3) --only power,ir -j $(DROP_JOBS) \
+	--out $(call drop_out,$(2),$(3),$(4)) > $(call drop_out,$(2),$(3),$(4)).log 2>&1; \
+	status=$$?; grep -h -e "^PASS" -e "^FAIL" -e "^ERROR" -e "^SIGNOFF" -e "figures:" -e "drop/" $(call drop_out,$(2),$(3),$(4)).log \
+		| sed "s/^/drop-$(2)-$(3)-$(4): /"; exit $$status
 drop_corner = $(word 1,$(subst -, ,$(1)))
 drop_bench_run = $(word 2,$(subst -, ,$(1)))
+DROP_TARGETS := $(foreach corner,$(DROP_CORNERS),$(foreach run,$(DROP_RUNS),drop-tile-$(corner)-$(run) drop-array_top-$(corner)-$(run)))
 
 .PHONY: drop-runs power-tables
+.SECONDARY: $(DROP_TARGETS)
 
-drop-runs: $(foreach corner,$(DROP_CORNERS),$(foreach run,$(DROP_RUNS),drop-tile-$(corner)-$(run) drop-array_top-$(corner)-$(run)))
+drop-runs:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory -j $(DROP_PARALLEL) $(DROP_TARGETS)
 
 drop-tile-%:
-	$(call drop_run,signoff/tile.toml,tile,$(call drop_corner,$*),$(call drop_bench_run,$*))
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(call drop_run,signoff/tile.toml,tile,$(call drop_corner,$*),$(call drop_bench_run,$*))
 
-drop-array_top-%:
+drop-array_top-%: drop-tile-%
 	@mkdir -p $(DROP_CONFIG)/$*
 	@tile_mw=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 		$(call drop_out,tile,$(call drop_corner,$*),$(call drop_bench_run,$*))/report.json) \
 		|| { echo "drop-runs: FAIL no tile power for $*"; exit 1; }; \
 		awk -v power=$$tile_mw '{ print } /^to_ns = / { print "macro_mw.tile = " power }' signoff/array_top.toml > $(DROP_CONFIG)/$*/array_top.toml; \
 		grep -q "^macro_mw.tile = " $(DROP_CONFIG)/$*/array_top.toml || { echo "drop-runs: FAIL no to_ns under [power] in signoff/array_top.toml"; exit 1; }
-	$(call drop_run,$(DROP_CONFIG)/$*/array_top.toml,array_top,$(call drop_corner,$*),$(call drop_bench_run,$*))
+	@$(call drop_run,$(DROP_CONFIG)/$*/array_top.toml,array_top,$(call drop_corner,$*),$(call drop_bench_run,$*))
 
 # The tables and the top's drop map at full load, from check-power,
 # check-full-load and the runs above. A run that is missing stands in the

@@ -3,6 +3,7 @@
 ratio to the workload's power, for the drop limits of the tile and the top."""
 
 import argparse
+import json
 import math
 import os
 import re
@@ -234,6 +235,43 @@ def read_cells(path):
     return power
 
 
+def read_signoff(folder, exclude=()):
+    """Each instance's power in mW, and the standard-cell total, of one of the
+    sign-off command's power runs: power_mw less macro_power_mw of its
+    report, and power/instances.tsv. Instances in exclude (macros) are left
+    out of the cells."""
+    report = os.path.join(folder, "report.json")
+    table = os.path.join(folder, "power", "instances.tsv")
+    for path in (report, table):
+        if not os.path.isfile(path):
+            fail(f"missing {path}")
+    try:
+        figures = json.load(open(report))["figures"]
+        total = figures["power_mw"] - figures["macro_power_mw"]
+    except (ValueError, KeyError, TypeError):
+        fail(f"{report}: no power_mw and macro_power_mw")
+    power = {}
+    with open(table) as lines:
+        header = lines.readline().rstrip("\n").split("\t")
+        if header[:1] != ["instance"] or "total_w" not in header:
+            fail(f"{table}: header not understood: {' '.join(header)}")
+        column = header.index("total_w")
+        for line in lines:
+            words = line.rstrip("\n").split("\t")
+            if len(words) != len(header):
+                fail(f"{table}: line not understood: {line.strip()[:80]}")
+            name = plain(words[0])
+            if name in exclude:
+                continue
+            try:
+                power[name] = 1000.0 * float(words[column])
+            except ValueError:
+                fail(f"{table}: line not understood: {line.strip()[:80]}")
+    if not power:
+        fail(f"no cells in {table}")
+    return power, total
+
+
 def read_total(path):
     """Standard-cell power in mW of a report_power summary: the total less macros and pads."""
     if not os.path.isfile(path):
@@ -331,6 +369,13 @@ def main():
     parser.add_argument("--tile-share", type=float, required=True,
                         help="the tile's share of the drop at full load, percent")
     parser.add_argument("--top-share", type=float, required=True, help="the top's share, percent")
+    parser.add_argument("--basis", choices=("estimate", "simulation"), default="estimate",
+                        help="cell power from check-power's reports, or from the sign-off command's power runs")
+    parser.add_argument("--signoff-tile", action="append", default=[],
+                        help="base=FOLDER and loaded=FOLDER: the tile's power runs (simulation)")
+    parser.add_argument("--signoff-top", action="append", default=[],
+                        help="base=FOLDER and loaded=FOLDER: the top's power runs (simulation)")
+    parser.add_argument("--json", help="file for the full-load figures")
     options = parser.parse_args()
 
     tiles = options.tiles.split(",")
@@ -344,6 +389,23 @@ def main():
         runs[label] = (name, folder)
 
     shares = {"tile": options.tile_share, "top": options.top_share}
+
+    # On the simulation basis the tile's run gives one copy, which stands in
+    # every tile site
+    simulated = options.basis == "simulation"
+    signoff_runs = {}
+    if simulated:
+        for level, entries in (("tile", options.signoff_tile), ("top", options.signoff_top)):
+            for entry in entries:
+                label, _, folder = entry.partition("=")
+                if label not in runs or not folder:
+                    fail(f"--signoff-{level} {entry} needs base=FOLDER or loaded=FOLDER")
+                signoff_runs[level, label] = folder
+        missing = [f"{level} {label}" for level in ("tile", "top") for label in runs if (level, label) not in signoff_runs]
+        if missing:
+            fail(f"no sign-off power run for {', '.join(missing)}")
+    copies = [options.signoff_copy] if simulated else tiles
+    copy_of = {tile: (options.signoff_copy if simulated else tile) for tile in tiles}
 
     outputs, blocks = read_lef_pins(options.lef)
     tile_unit = assign_units(*read_netlist(options.tile_netlist, outputs), blocks)
@@ -364,9 +426,12 @@ def main():
     sram = {}
     for label, (name, folder) in runs.items():
         rates = read_links(os.path.join(folder, "links.txt"), tiles)
-        for tile in tiles:
-            power = read_cells(os.path.join(folder, "reports", f"{tile}.instances.rpt"))
-            total = read_total(os.path.join(folder, "reports", f"{tile}.rpt"))
+        for tile in copies:
+            if simulated:
+                power, total = read_signoff(signoff_runs["tile", label])
+            else:
+                power = read_cells(os.path.join(folder, "reports", f"{tile}.instances.rpt"))
+                total = read_total(os.path.join(folder, "reports", f"{tile}.rpt"))
             counted = sum(power.values())
             if abs(counted - total) > options.tolerance / 100.0 * total:
                 fail(f"{name} {tile}: cells add up to {counted:.3f} mW against {total:.3f} mW in the summary")
@@ -382,8 +447,12 @@ def main():
             stage_power[label, tile] += [sum(rates[tile, side, network, direction] for side in SIDES
                                              for direction in ("in", "out")) for network in ("sn", "dn")]
 
-        power = read_cells(os.path.join(folder, "reports", "array_top.instances.rpt"))
-        total = read_total(os.path.join(folder, "reports", "array_top.rpt"))
+        if simulated:
+            power, total = read_signoff(signoff_runs["top", label],
+                                        {cell for cell, master in top_cells.items() if master in blocks})
+        else:
+            power = read_cells(os.path.join(folder, "reports", "array_top.instances.rpt"))
+            total = read_total(os.path.join(folder, "reports", "array_top.rpt"))
         counted = sum(value for cell, value in power.items() if top_cells.get(cell) not in blocks)
         if abs(counted - total) > options.tolerance / 100.0 * total:
             fail(f"{name} array_top: cells add up to {counted:.3f} mW against {total:.3f} mW in the summary")
@@ -415,7 +484,7 @@ def main():
 
     print(f"{VERDICT} tile: dynamic network {tile_slope / frequency_ghz:.3f} pJ a link word (in and out ends counted), "
           f"{tile_intercept:.3f} mW at no words, fit within {tile_worst:.3f} mW over {len(tile_dyn)} copies and runs")
-    base_stages = [stage_power["base", tile] for tile in tiles]
+    base_stages = [stage_power["base", tile] for tile in copies]
     static_energy = (sum(static - dynamic for static, dynamic, _, _ in base_stages)
                      / sum(static_words - dynamic_words for _, _, static_words, dynamic_words in base_stages))
     print(f"{VERDICT} link stages in {runs['base'][0]}: {static_energy / frequency_ghz:.3f} pJ a link word, "
@@ -425,10 +494,12 @@ def main():
 
     # Every tile at eight link words a cycle, every arbiter and dynamic relay at two
     base = "base"
-    extra = {tile: tile_slope * max(0.0, full_tile - tile_words[base, tile]) for tile in tiles}
-    for tile in tiles:
+    extra = {tile: tile_slope * max(0.0, full_tile - tile_words[base, tile]) for tile in copies}
+    for tile in copies:
         print(f"{VERDICT} {tile}: {tile_total[base, tile]:.3f} mW in {runs[base][0]} at {tile_words[base, tile]:.2f} "
               f"link words a cycle, {extra[tile]:.3f} mW more at {full_tile}")
+    if simulated:
+        print(f"{VERDICT} every one of the {len(tiles)} tile sites takes {options.signoff_copy}'s power and words")
     extra_arbiters = sum(arbiter_slope * max(0.0, 2.0 - words) for (label, _), (words, _) in arbiters.items()
                          if label == base)
     extra_relays = sum(relay_slope * max(0.0, 2.0 - words) for (label, relay), (words, _) in relays.items()
@@ -441,11 +512,13 @@ def main():
     # that copy in every tile site, its own cells, and the SRAMs at their
     # every-cycle figures
     signoff_tile = tile_total[base, options.signoff_copy]
-    worst_tile = max(tiles, key=lambda tile: tile_total[base, tile] + extra[tile])
+    worst_tile = max(copies, key=lambda tile: tile_total[base, tile] + extra[tile])
     worst_power = tile_total[base, worst_tile] + extra[worst_tile]
     tile_ratio = worst_power / signoff_tile
     signoff_top = len(tiles) * signoff_tile + top_total[base] + sram[base]
-    full_top = sum(tile_total[base, tile] + extra[tile] for tile in tiles) + top_total[base] + extra_top + sram[base]
+    full_cells = (sum(tile_total[base, copy_of[tile]] + extra[copy_of[tile]] for tile in tiles)
+                  + top_total[base] + extra_top)
+    full_top = full_cells + sram[base]
     top_ratio = full_top / signoff_top
     if not all(math.isfinite(value) and value >= 1.0 for value in (tile_ratio, top_ratio)):
         fail(f"ratios {tile_ratio:g} and {top_ratio:g} out of range")
@@ -458,6 +531,12 @@ def main():
     # the drop at the workload's power; taken down to 0.01%
     limits = {level: math.floor(100.0 * shares[level] / ratio) / 100.0
               for level, ratio in (("tile", tile_ratio), ("top", top_ratio))}
+    print(f"{VERDICT} standard cells at full load {full_cells:.3f} mW ({options.basis})")
+    if options.json:
+        with open(options.json, "w") as output:
+            json.dump({"basis": options.basis, "tile_ratio": tile_ratio, "top_ratio": top_ratio,
+                       "full_cells_mw": full_cells, "full_tile_mw": worst_power, "signoff_tile_mw": signoff_tile,
+                       "signoff_top_mw": signoff_top, "full_top_mw": full_top}, output, indent=1)
     print(f"{VERDICT} PASS tile R {tile_ratio:.3f}, drop at the workload's power at most "
           f"{shares['tile']:g} / {tile_ratio:.3f} = {limits['tile']:.2f}%; top R {top_ratio:.3f}, at most "
           f"{shares['top']:g} / {top_ratio:.3f} = {limits['top']:.2f}%")

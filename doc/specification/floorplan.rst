@@ -225,6 +225,45 @@ it counts the 5% derates on the roughly 220 ps of trunk ahead of every tile
 pin as slow for one sink and fast for another at once. No register pair sees
 that spread, so the figure is not a target.
 
+Power targets
+-------------
+
+Idle standard-cell power must be at most 15% of full-load standard-cell
+power, and two tiles running with six idle at most 35% of full load, standard
+cells and SRAMs together. Full load is the bench's ``workload`` run with a
+word on every dynamic link in each cycle added (as for R below), and its
+SRAMs are the ``workload`` run's. The SRAMs count at their fixed figures
+(4 mW for a 256x64 bank and 7 mW for a 256x128 bank accessed every cycle,
+0.2 mW deselected), prorated by each bank's accesses in the run's window.
+
+Each ratio is computed on two bases, at SS and at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Basis
+     - Cell power of a run
+     - Tile sites
+   * - estimate (``make check-power``)
+     - register and port activity of the RTL simulation, carried through the
+       final netlists with their parasitics by the timer's probabilities
+     - each of the eight copies with its own activity
+   * - simulation (``make drop-runs``)
+     - the sign-off command's power check, which simulates the final netlist
+       of each level through the window: the top's own cells are its
+       ``power_mw`` less ``macro_power_mw``
+     - the tile's run of the same bench run in each running site and the
+       tile's ``idle`` run in each idle one: eight running in ``workload``
+       and ``dyn_load``, none in ``idle``, and two (tiles 0 and 2) with six
+       idle in ``two_tiles``
+
+The larger ratio of each pair, at the worse corner, is the one judged, and
+``check-power`` prints all eight and fails on that one. The estimate makes
+deep logic toggle more than it does (the FPU by about four times), and the
+simulation counts no glitches, so neither basis bounds the other. In
+``two_tiles`` idle tile 1 also passes tile 0's block writes, which its idle
+run does not count.
+
 Power grid
 ----------
 
