@@ -3,6 +3,12 @@
 # do not show V0, so the router may run M1 of the pin's own net over the stub
 # and past both of its sides. The contact is then enclosed on all four sides,
 # which breaks the kit's rule that V0 is exactly as wide as its M1.
+#
+# Since the LEFs do not show V0, every stub is taken to have one. Some do not
+# (NAND3x1 has the contacts of A and B on the bars that join its stubs), so a
+# crossing found here is not always a DRC fault, but it is repaired all the
+# same. A VIA12 on a stub that runs along x counts as a crossing, because the
+# via's M1 is 22 nm tall and the stub is 18 nm wide.
 
 # A box with x and y swapped, so that a stub's length always runs along x
 proc turn_box {box across} {
@@ -83,10 +89,93 @@ proc net_m1_boxes {net layer} {
     return $boxes
 }
 
-# Every stub whose free part (outside the pin's other rectangles) has the
-# net's M1 on both sides along at least one M1 width, which is the size of a
-# contact. Each item is {net instance pin stub sides}, where sides holds the
-# two boxes beside the free part, one M1 width deep.
+# M1 rectangles of an instance's pin, as placed
+proc pin_rects {iterm layer} {
+    set inst [$iterm getInst]
+    set rects {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[$geometry getTechLayer] ne $layer} continue
+            set rect [odb::Rect]
+            $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
+            [$inst getTransform] apply $rect
+            lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    return $rects
+}
+
+# Stubs of a pin whose free part (outside the pin's other rectangles) is at
+# least one M1 width long. Each item is {stub across free0 free1}, where
+# across tells a stub that runs along y and free0 and free1 end the free part
+# along the stub.
+proc pin_stubs {rects width} {
+    set stubs {}
+    foreach stub $rects {
+        lassign $stub x0 y0 x1 y1
+        if {$y1 - $y0 == $width && $x1 - $x0 > $width} {
+            set across 0
+        } elseif {$x1 - $x0 == $width && $y1 - $y0 > $width} {
+            set across 1
+        } else {
+            continue
+        }
+        lassign [turn_box $stub $across] x0 y0 x1 y1
+
+        set free0 $x0
+        set free1 $x1
+        foreach rect $rects {
+            if {$rect eq $stub} continue
+            lassign [turn_box $rect $across] rx0 ry0 rx1 ry1
+            if {$ry0 > $y0 || $ry1 < $y1} continue
+            if {$rx0 <= $free0 && $rx1 > $free0} {
+                set free0 [expr {min($rx1, $free1)}]
+            }
+            if {$rx1 >= $free1 && $rx0 < $free1} {
+                set free1 [expr {max($rx0, $free0)}]
+            }
+        }
+        if {$free1 - $free0 >= $width} {
+            lappend stubs [list $stub $across $free0 $free1]
+        }
+    }
+    return $stubs
+}
+
+# The boxes beside a stub's free part, one M1 width deep
+proc stub_sides {stub across free0 free1 width} {
+    lassign [turn_box $stub $across] x0 y0 x1 y1
+    return [list [turn_box [list $free0 $y1 $free1 [expr {$y1 + $width}]] $across] \
+                 [turn_box [list $free0 [expr {$y0 - $width}] $free1 $y0] $across]]
+}
+
+# Where the rest of the pin leaves a stub to one side only, the box on the
+# other side. A crossing needs metal on both sides, so that box alone keeps
+# the route off, and the pin can still be reached from its inner side. A
+# stub that the pin leaves to both sides or to none gets both boxes.
+proc stub_outer_sides {rects stub across free0 free1 width} {
+    lassign [turn_box $stub $across] x0 y0 x1 y1
+    set above 0
+    set below 0
+    foreach rect $rects {
+        if {$rect eq $stub} continue
+        lassign [turn_box $rect $across] rx0 ry0 rx1 ry1
+        if {$rx1 < $x0 || $rx0 > $x1 || $ry1 < $y0 || $ry0 > $y1} continue
+        set above [expr {max($above, $ry1 - $y1)}]
+        set below [expr {max($below, $y0 - $ry0)}]
+    }
+    lassign [stub_sides $stub $across $free0 $free1 $width] above_side below_side
+    if {$above > $below} {
+        return [list $below_side]
+    } elseif {$below > $above} {
+        return [list $above_side]
+    }
+    return [list $above_side $below_side]
+}
+
+# Every stub with the net's M1 on both sides of its free part along at least
+# one M1 width, which is the size of a contact. Each item is {net instance pin
+# stub sides}, where sides holds the two boxes beside the free part.
 proc crossed_stubs {block} {
     set layer [[[ord::get_db] getTech] findLayer M1]
     set width [$layer getWidth]
@@ -97,43 +186,9 @@ proc crossed_stubs {block} {
         if {![llength $wires]} continue
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            set rects {}
-            foreach mpin [[$iterm getMTerm] getMPins] {
-                foreach geometry [$mpin getGeometry] {
-                    if {[$geometry getTechLayer] ne $layer} continue
-                    set rect [odb::Rect]
-                    $rect init [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]
-                    [$inst getTransform] apply $rect
-                    lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-                }
-            }
-
-            foreach stub $rects {
-                lassign $stub x0 y0 x1 y1
-                if {$y1 - $y0 == $width && $x1 - $x0 > $width} {
-                    set across 0
-                } elseif {$x1 - $x0 == $width && $y1 - $y0 > $width} {
-                    set across 1
-                } else {
-                    continue
-                }
+            foreach item [pin_stubs [pin_rects $iterm $layer] $width] {
+                lassign $item stub across free0 free1
                 lassign [turn_box $stub $across] x0 y0 x1 y1
-
-                # Free part
-                set free0 $x0
-                set free1 $x1
-                foreach rect $rects {
-                    if {$rect eq $stub} continue
-                    lassign [turn_box $rect $across] rx0 ry0 rx1 ry1
-                    if {$ry0 > $y0 || $ry1 < $y1} continue
-                    if {$rx0 <= $free0 && $rx1 > $free0} {
-                        set free0 [expr {min($rx1, $free1)}]
-                    }
-                    if {$rx1 >= $free1 && $rx0 < $free1} {
-                        set free1 [expr {max($rx0, $free0)}]
-                    }
-                }
-                if {$free1 - $free0 < $width} continue
 
                 set near {}
                 foreach box $wires {
@@ -170,9 +225,8 @@ proc crossed_stubs {block} {
                 }
                 if {$longest < $width} continue
 
-                set sides [list [turn_box [list $free0 $y1 $free1 [expr {$y1 + $width}]] $across] \
-                               [turn_box [list $free0 [expr {$y0 - $width}] $free1 $y0] $across]]
-                lappend found [list $net $inst [[$iterm getMTerm] getName] $stub $sides]
+                lappend found [list $net $inst [[$iterm getMTerm] getName] $stub \
+                    [stub_sides $stub $across $free0 $free1 $width]]
             }
         }
     }
@@ -182,14 +236,37 @@ proc crossed_stubs {block} {
 # ECO step before detailed routing: block M1 beside each crossed stub and take
 # the wires of the stubs' nets, which the router then joins again. Returns the
 # blockages, for release_stubs after routing.
-proc block_crossed_stubs {block stage} {
+#
+# With guard "pin", M1 is blocked on the outer side only, but of every stub of
+# the crossed pin that runs the same way. A pin with two stubs joined by a bar
+# otherwise has its net move to the other stub, and blockages on the inner
+# sides would leave no room for a via on the bar.
+proc block_crossed_stubs {block stage {guard sides}} {
     set m1 [[[ord::get_db] getTech] findLayer M1]
+    set width [$m1 getWidth]
     set blockages {}
     set nets {}
+    set guarded {}
     set stubs [crossed_stubs $block]
     foreach stub $stubs {
         lassign $stub net inst pin box sides
         puts "$stage: [$net getName] crosses pin $pin of [$inst getName] ([[$inst getMaster] getName] [$inst getOrient]) at $box"
+        if {$guard eq "pin"} {
+            set iterm [$inst findITerm $pin]
+            set sides {}
+            if {$iterm ni $guarded} {
+                lappend guarded $iterm
+                set rects [pin_rects $iterm $m1]
+                lassign $box x0 y0 x1 y1
+                set direction [expr {$x1 - $x0 == $width}]
+                foreach item [pin_stubs $rects $width] {
+                    lassign $item other across free0 free1
+                    if {$across == $direction} {
+                        lappend sides {*}[stub_outer_sides $rects $other $across $free0 $free1 $width]
+                    }
+                }
+            }
+        }
         foreach side $sides {
             lappend blockages [odb::dbObstruction_create $block $m1 {*}$side]
         }
@@ -208,6 +285,10 @@ proc release_stubs {block blockages stage} {
         odb::dbObstruction_destroy $blockage
     }
     set stubs [crossed_stubs $block]
+    foreach stub $stubs {
+        lassign $stub net inst pin box
+        puts "$stage: still crossed: [$net getName] at pin $pin of [$inst getName] ([[$inst getMaster] getName] [$inst getOrient]) at $box"
+    }
     if {[llength $stubs] > 0} {
         error "$stage: [llength $stubs] pin stubs still crossed by their own net after routing"
     }

@@ -88,80 +88,86 @@ puts "eco: $changed nets to route again"
 global_route -end_incremental
 
 # The tile's pin stub repair (flow/tile/eco.tcl) applies here too, since the
-# top's router also reaches pins on M1
-lassign [block_crossed_stubs $block eco] blockages stub_nets
+# top's router also reaches pins on M1. Here M1 is blocked on the outer side
+# of every stub of a crossed pin, because with only the crossed stub blocked
+# a pin with two stubs (NAND3x1 A and B) has its net cross the other one in
+# the next round.
+set drc_report $build/reports/eco_drc.rpt
+lassign [block_crossed_stubs $block eco pin] blockages stub_nets
 
 if {$changed + $stub_nets > 0} {
     set antennas [check_antennas]
     if {$antennas > 0} {
         repair_antennas -ratio_margin 10
     }
-    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-}
-
-# A route can cross a stub anew on its way round another one's blockage, so
-# the repair goes round again, at most twice more. A pin with two stubs can
-# keep its net crossing one or the other: with both blocked the router left
-# that net open, so such a crossing stays, is listed, and the DRC deck judges
-# it.
-foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-}
-for {set round 1} {$round <= 2 && [llength [crossed_stubs $block]] > 0} {incr round} {
-    puts "eco: pin stub repair, round [expr {$round + 1}]"
-    lassign [block_crossed_stubs $block eco] blockages stub_nets
-    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-    foreach blockage $blockages {
-        odb::dbObstruction_destroy $blockage
-    }
-}
-
-# A round that blocks both stubs of a pin can leave a net open where the
-# pins around it take every track. The wires of every net with a pin within
-# 1.5 um of each marker are then taken up and routed again, without
-# blockages, which lets the router reorder that spot.
-set drc_report $build/reports/eco_drc.rpt
-set markers {}
-if {[file exists $drc_report] && [file mtime $drc_report] >= $stage_start} {
-    set channel [open $drc_report]
-    set markers [regexp -all -inline {bbox = \( ([0-9.]+), ([0-9.]+) \)} [read $channel]]
-    close $channel
-}
-if {[llength $markers]} {
-    global_route -start_incremental
-    set reach 1.5
-    set dbu [$block getDbUnitsPerMicron]
-    set nets {}
-    foreach {match x y} $markers {
-        set x [expr {round($x * $dbu)}]
-        set y [expr {round($y * $dbu)}]
-        set margin [expr {round($reach * $dbu)}]
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box xMax] < $x - $margin || [$box xMin] > $x + $margin
-                    || [$box yMax] < $y - $margin || [$box yMin] > $y + $margin} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: [expr {[llength $markers] / 3}] markers left, [dict size $nets] nets around them routed again"
-    global_route -end_incremental
     detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
 }
 
-foreach stub [crossed_stubs $block] {
-    lassign $stub net inst pin
-    puts "eco: still crossed: [$net getName] at pin $pin of [$inst getName] ([[$inst getMaster] getName] [$inst getOrient])"
+# Markers of this stage's last detailed route, three items each (the match,
+# then x and y in um). The router writes some boxes with spaces inside the
+# parentheses and some without.
+proc route_markers {report start} {
+    if {![file exists $report] || [file mtime $report] < $start} {
+        return {}
+    }
+    set channel [open $report]
+    set markers [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [read $channel]]
+    close $channel
+    return $markers
 }
+
+# At most two more rounds, while a stub is crossed or a marker is left. A
+# route can cross a stub anew on its way round another one's blockage. A
+# marker can be a net left open where the pins around it take every track, so
+# the wires of every net with a pin within 1.5 um of it are taken up and
+# routed again, which lets the router reorder that spot. A crossing that
+# those routes make is repaired in the next round, or after the last one
+# stops the stage.
+for {set round 2} {$round <= 3} {incr round} {
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    set blockages {}
+    set markers [route_markers $drc_report $stage_start]
+    if {![llength $markers] && ![llength [crossed_stubs $block]]} break
+    puts "eco: repair round $round"
+
+    if {[llength $markers]} {
+        global_route -start_incremental
+        set reach 1.5
+        set dbu [$block getDbUnitsPerMicron]
+        set nets {}
+        foreach {match x y} $markers {
+            set x [expr {round($x * $dbu)}]
+            set y [expr {round($y * $dbu)}]
+            set margin [expr {round($reach * $dbu)}]
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {[$box xMax] < $x - $margin || [$box xMin] > $x + $margin
+                        || [$box yMax] < $y - $margin || [$box yMin] > $y + $margin} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        puts "eco: [expr {[llength $markers] / 3}] markers left, [dict size $nets] nets around them routed again"
+        global_route -end_incremental
+    }
+
+    lassign [block_crossed_stubs $block eco pin] blockages stub_nets
+    detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
+}
+
+puts "eco: [expr {[llength [route_markers $drc_report $stage_start]] / 3}] router DRC markers left"
+release_stubs $block $blockages eco
 
 save_stage eco
 
