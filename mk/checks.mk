@@ -332,9 +332,9 @@ check-power: $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/dumps/$(run).window) $(C
 	done; done
 	@status=0; for corner in $(POWER_CORNERS); do for basis in $(POWER_BASES); do \
 		$(call full_load,$(POWER_BUILD)/$(CHECK_STAGE)_$$corner,$(CHECK_TILE)/$(CHECK_STAGE).v,$(CHECK_TOP)/$(POWER_TOP_STAGE).v,$(FULL_LOAD_LEFS),$$(echo $(POWER_TILES) | tr ' ' ,)) \
-			$$([ $$basis = simulation ] && echo "$(call full_load_simulation,$$corner)") --json $(call full_load_out,$$basis,$$corner).json \
-			> $(call full_load_out,$$basis,$$corner).log 2>&1 || status=1; \
-		sed "s/^/$$corner $$basis: /" $(call full_load_out,$$basis,$$corner).log; \
+			$$([ $$basis = simulation ] && echo "$(call full_load_simulation,$${corner})") --json $(call full_load_out,$${basis},$${corner}).json \
+			> $(call full_load_out,$${basis},$${corner}).log 2>&1 || status=1; \
+		sed "s/^/$$corner $$basis: /" $(call full_load_out,$${basis},$${corner}).log; \
 	done; done; exit $$status
 	@python3 scripts/power_ratios.py $(foreach corner,$(POWER_CORNERS),--corner $(corner)=$(call power_out,$(corner))) \
 		$(foreach corner,$(POWER_CORNERS),$(foreach basis,$(POWER_BASES),--full-load $(basis):$(corner)=$(call full_load_out,$(basis),$(corner)).json)) \
@@ -379,7 +379,7 @@ drop_bars = python3 scripts/drop_bars.py $(foreach basis,$(POWER_BASES),--figure
 
 check-full-load:
 	@for corner in $(POWER_CORNERS); do for basis in $(POWER_BASES); do \
-		grep -h "R = " $(call full_load_out,$$basis,$$corner).log 2>/dev/null | sed "s/^/$$corner $$basis: /"; \
+		grep -h "R = " $(call full_load_out,$${basis},$${corner}).log 2>/dev/null | sed "s/^/$$corner $$basis: /"; \
 	done; done
 	@$(call drop_bars,$(POWER_BUILD)/full_load_$(CHECK_STAGE),$(call drop_out,tile,$(DROP_BAR_CORNER),workload),$(call drop_out,array_top,$(DROP_BAR_CORNER),workload))
 
