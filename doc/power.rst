@@ -77,9 +77,17 @@ which simulates the routed netlist, gives ``u_tile_0`` 5.46 mW at SS in
 ``workload`` against the 10.87 mW here. Nearly all of the difference is in
 the FPU (1.58 mW there against 6.52 mW), whose deep datapath the timer's
 probabilities make toggle far more than the simulation does, while the core
-and the static router come out 16% higher here. The ratios are shares of one estimate and
-carry less of that, and the drop below rests on the sign-off command's own
-power.
+and the static router come out 16% higher here. The drop below rests on the
+sign-off command's own power.
+
+The ratios are therefore also taken on the sign-off command's simulation
+(specification, Floorplan and constraints, Power targets), and the larger
+stands. On the layouts of release 1.0 (run ``power_bases_1.0``) the idle
+array draws 9.55 mW of cells at SS by simulation, 5.53 mW of it in the top's
+own cells, against 66.72 mW at full load: 14.3%, where the estimate gives
+8.9% (and release 1.0 stated 10.1%, against the workload alone). Two tiles
+with six idle come to 21.3% by simulation and 17.0% by the estimate. The
+tables on this page are still release 1.0's estimate.
 
 Full load with every dynamic link busy
 --------------------------------------
