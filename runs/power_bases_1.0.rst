@@ -81,8 +81,8 @@ cells, so the array's cells draw 66.72 mW at full load by simulation, against
      - 1.110
      - sets the bar
 
-The idle ratio by simulation is 14.3%, within the limit but within a tenth of
-it. The simulation counts no glitches, so the design gets a change that
+The idle ratio by simulation is 14.3% at SS, within the limit but within a
+tenth of it (13.5%). The simulation counts no glitches, so the design gets a change that
 lowers idle power (record ``idle_power_gating``). The idle array's 9.55 mW is
 5.53 mW of the top's own cells and 8 x 0.50 mW of tiles: the top draws more
 than all eight idle tiles.
@@ -96,8 +96,42 @@ now holds the design to these bars.
 Figures at TT
 -------------
 
-The TT runs were still going when this record was first written; their
-figures follow below when they are in.
+.. list-table:: Cell power by simulation at TT (mW)
+   :header-rows: 1
+
+   * - Bench run
+     - Tile (``u_tile_0``)
+     - Top's own cells
+     - Array, as the ratios count it
+   * - ``workload``
+     - 6.545
+     - 14.500
+     - 66.864
+   * - ``dyn_load``
+     - 2.554
+     - 7.861
+     - 28.293
+   * - ``idle``
+     - 0.355
+     - 6.494
+     - 9.333
+   * - ``two_tiles``
+     - 3.426
+     - 7.149
+     - 16.130
+
+Full load is 81.06 mW of cells by simulation (145.54 mW by the estimate).
+The idle ratio is 11.5% by simulation and 6.9% by the estimate, two tiles
+19.6% and 15.2%, and R is 1.191 at the tile and 1.126 at the top (1.174 and
+1.111 by the estimate). At TT the top's idle cells draw more than at SS
+(6.49 against 5.53 mW), since their clock power grows with the square of the
+supply and their leakage is small, while the tiles' idle power falls with
+their leakage. SS gives the larger ratios, so SS is the corner judged.
+
+The bars from R by simulation at TT would be 0.50% and 1.59%. The drop is
+signed off at SS, where the larger R gives 0.50% and 1.62%, and release
+1.0's drop at TT (0.418% at the tile, 1.157% at the top) is within both TT
+bars too.
 
 What was not run
 ----------------

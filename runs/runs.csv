@@ -34,4 +34,4 @@ closure_1,tile,final,61.2,0.0,12.2,,0,4564.8,28304,closure_1.rst,make signoff of
 closure_1,array_top,final,153.7,0.0,12.3,,0,7847.2,49889,closure_1.rst,make signoff of a clean checkout of cb239b2; SIGNOFF PASS; SRAM clock balance; project checks pass
 release_1.0,tile,final,61.2,0.0,12.2,,0,4564.8,28304,release_1.0.rst,make signoff RELEASE=1 of a clean checkout of 25528d4; SIGNOFF PASS with the release bars; layout as closure_1
 release_1.0,array_top,final,153.7,0.0,12.3,,0,7848.3,49889,release_1.0.rst,make signoff RELEASE=1 of a clean checkout of 25528d4; SIGNOFF PASS with the release bars; project checks pass; layout as closure_1
-power_bases_1.0,array_top,final,,,,,,7847.2,49889,power_bases_1.0.rst,sign-off power of every bench run at SS and TT on the release 1.0 layouts; idle 14.3% of full load at SS by simulation (8.9% estimate); R by simulation 1.180 tile and 1.110 top at SS
+power_bases_1.0,array_top,final,,,,,,7847.2,49889,power_bases_1.0.rst,sign-off power of every bench run at SS and TT on the release 1.0 layouts; idle 14.3% (SS) and 11.5% (TT) of full load by simulation, 8.9% and 6.9% estimate; R by simulation 1.180 and 1.110 at SS, 1.191 and 1.126 at TT
