@@ -241,7 +241,12 @@ proc crossed_stubs {block} {
 # the crossed pin that runs the same way. A pin with two stubs joined by a bar
 # otherwise has its net move to the other stub, and blockages on the inner
 # sides would leave no room for a via on the bar.
-proc block_crossed_stubs {block stage {guard sides}} {
+#
+# With guard "pin", earlier is a list of {iterm direction} of pins crossed
+# in earlier rounds. They are guarded again, so that a route taken up around
+# a router marker cannot cross them anew. The list grows with this round's
+# pins and is returned third.
+proc block_crossed_stubs {block stage {guard sides} {earlier {}}} {
     set m1 [[[ord::get_db] getTech] findLayer M1]
     set width [$m1 getWidth]
     set blockages {}
@@ -252,19 +257,11 @@ proc block_crossed_stubs {block stage {guard sides}} {
         lassign $stub net inst pin box sides
         puts "$stage: [$net getName] crosses pin $pin of [$inst getName] ([[$inst getMaster] getName] [$inst getOrient]) at $box"
         if {$guard eq "pin"} {
-            set iterm [$inst findITerm $pin]
+            lassign $box x0 y0 x1 y1
+            set item [list [$inst findITerm $pin] [expr {$x1 - $x0 == $width}]]
             set sides {}
-            if {$iterm ni $guarded} {
-                lappend guarded $iterm
-                set rects [pin_rects $iterm $m1]
-                lassign $box x0 y0 x1 y1
-                set direction [expr {$x1 - $x0 == $width}]
-                foreach item [pin_stubs $rects $width] {
-                    lassign $item other across free0 free1
-                    if {$across == $direction} {
-                        lappend sides {*}[stub_outer_sides $rects $other $across $free0 $free1 $width]
-                    }
-                }
+            if {$item ni $guarded} {
+                lappend guarded $item
             }
         }
         foreach side $sides {
@@ -275,8 +272,25 @@ proc block_crossed_stubs {block stage {guard sides}} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    foreach item $earlier {
+        if {$item ni $guarded} {
+            lappend guarded $item
+        }
+    }
+    foreach item $guarded {
+        lassign $item iterm direction
+        set rects [pin_rects $iterm $m1]
+        foreach stub [pin_stubs $rects $width] {
+            lassign $stub other across free0 free1
+            if {$across == $direction} {
+                foreach side [stub_outer_sides $rects $other $across $free0 $free1 $width] {
+                    lappend blockages [odb::dbObstruction_create $block $m1 {*}$side]
+                }
+            }
+        }
+    }
     puts "$stage: [llength $stubs] pin stubs crossed by their own net, [llength $nets] nets to route again"
-    return [list $blockages [llength $nets]]
+    return [list $blockages [llength $nets] $guarded]
 }
 
 # After routing: the blockages go, and no stub may still be crossed

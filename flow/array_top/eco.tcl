@@ -93,7 +93,8 @@ global_route -end_incremental
 # a pin with two stubs (NAND3x1 A and B) has its net cross the other one in
 # the next round.
 set drc_report $build/reports/eco_drc.rpt
-lassign [block_crossed_stubs $block eco pin] blockages stub_nets
+set guarded {}
+lassign [block_crossed_stubs $block eco pin $guarded] blockages stub_nets guarded
 
 if {$changed + $stub_nets > 0} {
     set antennas [check_antennas]
@@ -116,14 +117,14 @@ proc route_markers {report start} {
     return $markers
 }
 
-# At most two more rounds, while a stub is crossed or a marker is left. A
+# At most three more rounds, while a stub is crossed or a marker is left. A
 # route can cross a stub anew on its way round another one's blockage. A
 # marker can be a net left open where the pins around it take every track, so
 # the wires of every net with a pin within 1.5 um of it are taken up and
-# routed again, which lets the router reorder that spot. A crossing that
-# those routes make is repaired in the next round, or after the last one
-# stops the stage.
-for {set round 2} {$round <= 3} {incr round} {
+# routed again, which lets the router reorder that spot. Every pin crossed
+# in an earlier round stays guarded, so those routes cannot cross it again.
+# A crossing that remains after the last round stops the stage.
+for {set round 2} {$round <= 4} {incr round} {
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }
@@ -162,7 +163,7 @@ for {set round 2} {$round <= 3} {incr round} {
         global_route -end_incremental
     }
 
-    lassign [block_crossed_stubs $block eco pin] blockages stub_nets
+    lassign [block_crossed_stubs $block eco pin $guarded] blockages stub_nets guarded
     detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
 }
 
