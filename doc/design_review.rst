@@ -6,7 +6,8 @@ and were given only the requirements and the plan. Each finding below is a
 case worked through the plan that failed, with its fix and the test or run
 that covers it. A second review of the plan added the cases S1 to S5, and a
 review of the change to standing SRAMs (floorplan, array top) the cases F1 to
-F6, and the limits set at RTL freeze the cases C1 to C3. The bench runs named here are those of the top-level testbench
+F6, the limits set at RTL freeze the cases C1 to C3, and the review of the
+clock gates added to the bank arbiters after RTL freeze the cases G1 to G9. The bench runs named here are those of the top-level testbench
 (``+test=NAME``).
 
 .. list-table::
@@ -284,3 +285,94 @@ F6, and the limits set at RTL freeze the cases C1 to C3. The bench runs named he
        1.62% at the top (1.8 / 1.110), from the ratios of case S4.
      - sign-off ``ir`` at both levels; ``check-full-load`` gives R again
        on every whole run
+   * - G1
+     - A request in the first cycle after the gate opens: a word that the
+       tile sends in cycle N-1 is captured by the free-clock request FIFO at
+       the end of N-1, the FIFO is not empty in N, and the parser pops it at
+       the end of N, the edge it takes without the gate. A register port
+       access and refill data are terms themselves, a stream word waits
+       under ``wr_enable``, and credits return to free-clock counters. No
+       case failed.
+     - none
+     - None needed.
+     - bank arbiter unit bench (requests 0 to 3 cycles after the last reply
+       word, gate open for every wake); ``gate-proof``
+   * - G2
+     - The gate under scan shift (test pin ``scan_en``), in capture
+       (``scan_mode`` in the enable) and under BIST: a busy arbiter stays
+       open by its own terms, an idle one stays closed, and BIST changes no
+       core register, provided that ``bist_active`` and the reset come from
+       the top's free-clock registers and not from flops behind the gate.
+       The unit bench case written for it found a fault of release 1.0 that
+       the gate does not touch: a store whose write half falls in the first
+       cycle of BIST was acknowledged and its word popped, but BIST held the
+       bank and the write was not made, against the interface's rule that
+       requests wait without losing words (a register port word write
+       likewise).
+     - serious
+     - Both stay registered in the top on the free clock. A write half that
+       BIST takes the bank from is dropped with its read, the word stays at
+       the FIFO head (or the register port access stays open), and the read
+       is granted again after BIST.
+     - ``check-scan-top``, ``check-bist``, array bench ``bist``, unit bench
+       case with BIST raised while a store's write half is due
+   * - G3
+     - Each reset alone: the core reset opens every gate for all of its at
+       least 8 cycles, so every synchronous reset takes effect, and the first
+       access after it opens the gate through the FIFO. A register port
+       reset alone cuts an access, which completes under the port flags.
+       The flag that waits for ``port_request`` to fall must be a term, or
+       the next access to that bank is never taken.
+     - serious if missed
+     - ``port_taken`` is a term.
+     - array bench ``reset_core`` and ``reset_rp``; unit bench cases with a
+       core reset in a block write and two port accesses back to back
+   * - G4
+     - Traffic through an idle tile's links: tile 0's block writes to bank
+       2 cross idle tile 1, whose link stages run on the free clock, and
+       bank 2's gate opens on the header and stays open through the message,
+       the held word and the reply.
+     - none
+     - None needed.
+     - array bench ``two_tiles`` and ``streams``
+   * - G5
+     - The stream engine's ``waited`` flag loads every cycle but is no
+       term: when the last term drops it is left at a value that the
+       ungated design would not keep, and the next wake starts from it.
+     - serious
+     - ``waited`` is a term of the stream engine's busy signal.
+     - ``gate-proof``, which refuses the enable without it
+       (``gate-proof-test``)
+   * - G6
+     - The planned checks would not catch a wrong enable: a formal check
+       bounded from reset sees only outputs, and the equivalence check
+       compares the netlist with the already gated RTL.
+     - moderate
+     - A one-step induction over every state and input: every core register
+       holds whenever the enable is low. Unit bench cases for wakes and
+       closes.
+     - ``gate-proof`` (all 108 core registers), ``gate-proof-test``
+   * - G7
+     - The write stream FIFO's "not empty" term only repeats ``wr_enable``
+       and holds the gate open for words that no stream takes.
+     - minor
+     - Dropped.
+     - ``gate-proof``
+   * - G8
+     - The gate adds a level to the arbiter's clock branch, where the top's
+       setup path skew had 4.8 ps left (95.2 ps) and insertion 92.6 ps. In a
+       trial layout with every arbiter register behind the gate, the
+       inferred gates below it made a second level, and the tree builder
+       deepened the whole tree by about 70 ps (latency at routing 592.8 ps
+       with derates).
+     - serious
+     - The wide registers with enables of their own stay on the free clock;
+       the clock tree stage moves each gate's clock up the tree until its
+       registers meet the middle of the tiles' window, and pads it.
+     - ``check-clock-top`` in every mode at SS and FF; flat timing
+   * - G9
+     - The change rested on no figure: no idle share, no full load and no
+       estimate of the saving.
+     - minor
+     - Measured first on release 1.0 and again after the change.
+     - runs ``power_bases_1.0`` and ``idle_power_gating``

@@ -468,6 +468,10 @@ macro's pins. The west strip holds the register port, the BIST sequencer,
 the reset synchronizers and the W boundary relays, and the east strip the E
 relays.
 
+Each bank arbiter stops the clock of its core while it has nothing to do,
+through one unit gate, and keeps its link stages on the free clock
+(Array top, Clock gating).
+
 Each boundary relay is a full link stage with a 4-word FIFO and a credit
 counter of its own in each direction. The relays and the outside link logic
 are reset together by the array's synchronized core reset, which the top
@@ -484,7 +488,11 @@ The RTL of both levels is frozen as of commit ``3ad5a19``, whose change (the
 register port's read data gathered over two ``clk`` cycles) came from a setup
 miss of 2.2 ps in the top's sign-off run. From then on an RTL change needs a
 reason from a report, a review case or a failing test, named in its commit
-message, and CI judges coverage on every landing.
+message, and CI judges coverage on every landing. One change has been made
+since, for release 1.1: the bank arbiters' core clock gates (Array top, Clock
+gating), whose reason is the idle power measured by simulation on release
+1.0, 14.3% of full load at SS against the 15% limit (run record Power ratios
+by simulation on the release 1.0 layouts). The tile's RTL is unchanged.
 
 Units
 -----

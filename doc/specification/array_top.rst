@@ -65,6 +65,85 @@ pin, and ``scan_en`` and ``scan_mode`` go to the tiles. The tiles' scan inputs
 are tied low and ``scan_out`` is driven low until the chains are stitched
 after placement.
 
+Clock gating
+------------
+
+Each bank arbiter has one explicit gate, ``u_gate_core``, a ``clock_gate``
+wrapper whose output ``clk_core`` clocks the registers of the arbiter and its
+stream engine that would otherwise take every edge: the parser, the sender,
+the reply slots and counts, the stream registers and flags, and the pair
+buffers' occupancy, 95 registers (346 flops) an arbiter. Two groups stay on
+the free ``clk``:
+
+* the four link stages, as in the tile: ``u_request_rx`` and ``u_reply_tx``
+  on the dynamic link, and the stream engine's ``u_write_rx`` and
+  ``u_read_tx`` on the static link. An arbiter whose core is stopped still
+  takes words into its FIFOs and counts returning credits.
+* the wide registers that load only under an enable of their own, which
+  synthesis gates on that enable: the message header fields, the held block
+  word, the refill request fields, both pair buffers' rows, the stream
+  engine's held and odd words and its read count. Under the core gate they
+  would put a second gate level into the core's branch, which deepened the
+  whole top's clock tree by about 70 ps in a trial layout. Each of their
+  enables is low while the core gate is closed.
+
+As in the tile, the enable is ORed with the arbiter's reset and with
+``scan_mode``, and the gate's test pin takes ``scan_en``.
+
+``enable_core`` is an OR of register outputs and decodes of them. It is high
+while any of the following holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Why
+   * - ``rst``
+     - every core flop has a synchronous reset, which needs edges
+   * - ``scan_mode``
+     - every gate open in scan capture, as in the tile
+   * - the request FIFO holds a word
+     - the parser pops a header in the cycle after it is captured
+   * - ``port_request``
+     - the parser takes a register port access in the cycle it is seen, and a
+       stream register write lands in that cycle
+   * - ``refill_load``
+     - refill data loads the reply buffer in that cycle
+   * - ``parse_state`` not ``PARSE_HEADER``, ``block_held_valid``,
+       ``merge_pending``, ``stream_locked``, ``port_taken``,
+       ``port_issued``, ``port_finished``, ``port_read_arriving``,
+       ``port_merge_done``, ``control_pending``
+     - a message or a register port access is in progress, or a register
+       port request is waiting to fall (``port_taken``)
+   * - ``send_state`` not ``SEND_IDLE``, a reply slot filled or an
+       acknowledgement count not zero, ``chosen`` not 0,
+       ``reply_arriving``, the reply buffer holding a word, ``refill_valid``,
+       ``refill_reply``
+     - replies are pending or leaving. ``chosen`` is loaded every cycle and
+       settles at 0 once nothing is pending, so it is a term of its own
+   * - the stream engine busy: ``rd_enable``, ``wr_enable``,
+       ``held_valid``, ``odd_valid``, ``waited``, ``merge_write``,
+       ``read_arriving``, the read buffer holding a word
+     - a stream is enabled, or a stream word is held or arriving
+
+With every term low, no core register changes at the next edge, so the gate
+changes nothing that the arbiter does. ``make gate-proof`` proves this for
+every register of the core, on ``clk_core`` or on the free clock, in every
+state and for every input, not only from reset. The terms are registers, so a request captured by the free
+``u_request_rx`` at the end of cycle N opens the gate for the edge at the end
+of cycle N+1, the edge at which the parser pops it without a gate: no latency
+changes. ``rst`` and ``bist_active`` come from the top's own free-clock
+registers. BIST blocks every grant (``bist_active``), and an idle arbiter's
+gate stays closed during BIST, which changes no core register.
+
+After the tree is built, the clock tree stage moves each gate's clock pin up
+the tree, level by level, until its registers arrive no later than the
+middle of the tiles' window, and pads it below with the SRAMs (Clock tree,
+routing and hand-off, Array top).
+The boundary relays, the refill engines, the BIST sequencer and the register
+port stay on the free clock. The relays are link stages, whose enable would
+need the raw valids from the edge tiles and from outside the array.
+
 Bank arbiter
 ------------
 
@@ -346,7 +425,9 @@ While ``bist_mode`` is high the collars own the SRAMs, and the units give way:
 the arbiters, stream engines and refill engines make no access and their
 traffic waits, the links stopping by credit, and the register port answers
 accesses to the data and code banks with ``rp_err``. Its other registers,
-tile control messages and stream registers work as usual.
+tile control messages and stream registers work as usual. A read-modify-write
+whose write half BIST takes the bank from is made again once BIST ends, read
+first, because the bank's read data do not wait.
 
 Register port
 -------------

@@ -91,6 +91,78 @@ foreach inst [get_cells * -filter "ref_name == $data_bank_cell || ref_name == $c
     lappend balance_branches [list $gate_clock [list $sink]]
 }
 
+# Registers behind a gate: through buffers and inverters, and through the
+# gates that synthesis inferred below it, to the first pin of anything else
+proc gated_sinks {gate} {
+    set sinks {}
+    set nets [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set master [get_lib_cells -of_objects $cell]
+            if {[get_property $master is_buffer] || [get_property $master is_inverter]
+                    || [string match ICG* [get_property $master name]]} {
+                if {[get_property $pin name] in {A CLK}} {
+                    lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                }
+                continue
+            }
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+# Each bank arbiter's core gate (any size, since the tree builder sizes the
+# gates) is a sink of the tree as well, and its
+# branch of some 600 registers lies behind it, so they arrive by the gate's
+# delay and the branch's depth after the tree's other leaves. The gate
+# takes the clock as many levels up the tree as that needs to bring its
+# registers to the middle of the window, and is padded below with the SRAMs.
+# A buffer left driving nothing on the way up is removed.
+set core_gates {}
+foreach cell [get_cells *] {
+    if {[string match *u_gate_core.u_icg [get_full_name $cell]]} {
+        lappend core_gates $cell
+    }
+}
+if {[llength $core_gates] != 8} {
+    error "cts: [llength $core_gates] arbiter core gates, not 8"
+}
+estimate_parasitics -placement
+foreach gate $core_gates {
+    set gate_clock [get_pins -of_objects $gate -filter "name == CLK"]
+    set sinks [gated_sinks $gate]
+    set before [mean_arrival $sinks]
+    set levels 0
+    while {[mean_arrival $sinks] > $window_middle} {
+        set net [get_nets -of_objects $gate_clock]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} break
+        set cell [get_cells -of_objects $driver]
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} break
+        set upper [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+        set gate_iterm [sta::sta_to_db_pin $gate_clock]
+        $gate_iterm disconnect
+        $gate_iterm connect [sta::sta_to_db_net $upper]
+        set left [sta::sta_to_db_net $net]
+        if {[llength [$left getITerms]] == 1} {
+            set buffer [sta::sta_to_db_inst $cell]
+            foreach iterm [$buffer getITerms] {
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $left
+        }
+        incr levels
+        estimate_parasitics -placement
+    }
+    lappend balance_branches [list $gate_clock $sinks]
+    puts [format "cts: %s takes the clock %d levels up, %d registers from %.1f to %.1f ps" [get_full_name $gate] \
+        $levels [llength $sinks] $before [mean_arrival $sinks]]
+}
+
 # Rounds of one BUFx4 ahead of each branch that still arrives before the
 # middle of the window. Aim at the middle, not the edge, because at this
 # stage the top's leaves read about 40 ps later than after routing and the

@@ -956,6 +956,7 @@ module array_top
     ) u_arbiter (
       .clk                    (clk),
       .rst                    (rst),
+      .scan_mode              (scan_mode),
       .scan_en                (scan_en),
       .bist_active            (bist_active),
       .from_tile_data         (tile_out_data[b][0][1]),

@@ -6,7 +6,9 @@
 // the words leave, with refill data ahead of everything and register port
 // control messages next. The bank makes one access a cycle: the write half of
 // a read-modify-write first, then the parser and the reply sender in turn, then
-// the stream engine.
+// the stream engine. Everything but the link stages runs on a gated core clock,
+// which stops while no request, port access or refill is waiting and every
+// core register is at its idle value.
 module bank_arbiter
   import trumpeter_pkg::*;
 #(
@@ -14,6 +16,7 @@ module bank_arbiter
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_mode,
   input  logic        scan_en,
   input  logic        bist_active,
 
@@ -95,6 +98,10 @@ module bank_arbiter
   parse_state_e parse_state;
   send_state_e  send_state;
 
+  logic clk_core;
+  logic enable_core;
+  logic stream_busy;
+
   // ------------------------------------------------------------------
   // Link stages
 
@@ -161,6 +168,7 @@ module bank_arbiter
   logic [63:0] stream_bank_wdata;
   logic        stream_grant;
   logic        merge_pending;
+  logic        merge_done;
   logic        stream_locked;
   logic        parse_turn;
 
@@ -210,7 +218,7 @@ module bank_arbiter
     ram_we = 1'b0;
     ram_addr = stream_bank_row;
     ram_wdata = stream_bank_wdata;
-    if (merge_pending && !bist_active) begin
+    if (merge_done) begin
       ram_ce = 1'b1;
       ram_we = 1'b1;
       ram_addr = merge_row;
@@ -229,7 +237,11 @@ module bank_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A write half that BIST takes the bank from is not made. Its read half is
+  // granted again once BIST ends, since the bank's read data do not wait.
+  assign merge_done = merge_pending && !bist_active;
+
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       merge_pending <= 1'b0;
       stream_locked <= 1'b0;
@@ -253,8 +265,10 @@ module bank_arbiter
 
   stream_engine u_stream (
     .clk             (clk),
+    .clk_core        (clk_core),
     .rst             (rst),
     .scan_en         (scan_en),
+    .busy            (stream_busy),
     .from_tile_data  (stream_from_tile_data),
     .from_tile_valid (stream_from_tile_valid),
     .from_tile_credit(stream_from_tile_credit),
@@ -356,8 +370,8 @@ module bank_arbiter
     case (parse_state)
       PARSE_HEADER: head_pop = header_pop;
       PARSE_ADDRESS: head_pop = address_pop;
-      PARSE_STORE_DATA: head_pop = merge_pending;
-      PARSE_BLOCK_WORDS: head_pop = head_valid && (merge_pending || (parse_grant && !parse_bank_lock) ||
+      PARSE_STORE_DATA: head_pop = merge_done;
+      PARSE_BLOCK_WORDS: head_pop = head_valid && (merge_done || (parse_grant && !parse_bank_lock) ||
                                                    (!message_word[0] && !block_last && !block_held_valid));
       PARSE_DROP: head_pop = head_valid;
       default: head_pop = 1'b0;
@@ -368,9 +382,9 @@ module bank_arbiter
   assign slot_fill = (address_pop && (message_op == OP_LOAD || message_op == OP_BLOCK_READ)) ||
                      (parse_state == PARSE_BLOCK_WORDS && head_pop && block_last);
   assign slot_fill_kind = message_op == OP_LOAD ? SLOT_LOAD : (message_op == OP_BLOCK_READ ? SLOT_BLOCK_READ : SLOT_BLOCK_DONE);
-  assign ack_add = parse_state == PARSE_STORE_DATA && merge_pending;
+  assign ack_add = parse_state == PARSE_STORE_DATA && merge_done;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       parse_state <= PARSE_HEADER;
       message_left <= '0;
@@ -407,7 +421,7 @@ module bank_arbiter
           end
         end
         PARSE_STORE_DATA: begin
-          if (merge_pending) begin
+          if (merge_done) begin
             message_left <= message_left - 5'd1;
             parse_state <= (message_left == 5'd1) ? PARSE_HEADER : PARSE_DROP;
           end
@@ -442,22 +456,28 @@ module bank_arbiter
     end
   end
 
-  // Message fields
+  // Message fields. The header fields and the held block word load only under
+  // their own enables, which synthesis turns into gates of their own, so they
+  // stay on the free clock and off the core gate's branch (both enables are
+  // low while the core gate is closed).
   always_ff @(posedge clk) begin
     if (header_pop) begin
       message_op <= head_op;
       message_source <= head_source;
       message_param <= head_data[HDR_PARAM_MSB:HDR_PARAM_LSB];
     end
+    if (parse_state == PARSE_BLOCK_WORDS && head_pop && !message_word[0]) begin
+      block_held <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
     if (address_pop) begin
       message_word <= head_data[BANK_WORD_MSB:BANK_WORD_LSB];
       block_left <= {1'b0, message_param[2:0]} + 4'd1;
     end else if (parse_state == PARSE_BLOCK_WORDS && head_pop) begin
       message_word <= message_word + 9'd1;
       block_left <= block_left - 4'd1;
-    end
-    if (parse_state == PARSE_BLOCK_WORDS && head_pop && !message_word[0]) begin
-      block_held <= head_data;
     end
   end
 
@@ -470,7 +490,7 @@ module bank_arbiter
   // Register port accesses, taken between messages
   assign stream_reg_write = take_port && port_kind == ACCESS_STREAM && port_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       port_taken <= 1'b0;
       port_issued <= 1'b0;
@@ -486,6 +506,8 @@ module bank_arbiter
         port_issued <= 1'b0;
       end else if (parse_grant) begin
         port_issued <= 1'b1;
+      end else if (port_merge_done && bist_active) begin
+        port_issued <= 1'b0;
       end
       if (take_port) begin
         port_taken <= 1'b1;
@@ -496,7 +518,7 @@ module bank_arbiter
         port_taken <= 1'b0;
       end
       if (parse_state == PARSE_PORT && !port_done) begin
-        if (port_kind == ACCESS_STREAM || port_merge_done || (port_kind == ACCESS_CONTROL && control_sent)) begin
+        if (port_kind == ACCESS_STREAM || (port_merge_done && !bist_active) || (port_kind == ACCESS_CONTROL && control_sent)) begin
           port_finished <= 1'b1;
         end
       end
@@ -523,7 +545,7 @@ module bank_arbiter
 
   assign refill_busy = refill_reply;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       refill_valid <= 1'b0;
     end else if (address_pop && message_op == OP_REFILL) begin
@@ -533,6 +555,7 @@ module bank_arbiter
     end
   end
 
+  // Loaded under its own enable, like the header fields
   always_ff @(posedge clk) begin
     if (address_pop && message_op == OP_REFILL) begin
       refill_addr <= head_data[9:0];
@@ -596,7 +619,7 @@ module bank_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       chosen <= '0;
     end else begin
@@ -690,7 +713,7 @@ module bank_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       reply_arriving <= 1'b0;
     end else begin
@@ -698,7 +721,7 @@ module bank_arbiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (send_grant) begin
       arriving_first <= send_state == SEND_IDLE ? first_word[0] : send_word[0];
       arriving_two <= send_read_two;
@@ -707,7 +730,8 @@ module bank_arbiter
 
   // Refill words come through the same buffer, half a code row at a time
   pair_buffer u_reply_buffer (
-    .clk       (clk),
+    .clk       (clk_core),
+    .clk_row   (clk),
     .rst       (rst),
     .load      (reply_arriving || refill_load),
     .load_row  (refill_load ? refill_data : ram_rdata),
@@ -743,7 +767,7 @@ module bank_arbiter
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       send_state <= SEND_IDLE;
       refill_reply <= 1'b0;
@@ -793,7 +817,7 @@ module bank_arbiter
   end
 
   // Words still to read from the bank and to push onto the link
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (send_state == SEND_IDLE && tx_ready && refill_wanted) begin
       send_to_push <= refill_count;
     end else if (reply_take && !reply_take_ack) begin
@@ -813,7 +837,7 @@ module bank_arbiter
 
   // Slot and count updates
   for (genvar r = 0; r < SLOTS; r++) begin : g_slot
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_core) begin
       if (rst) begin
         slot_kind[r] <= SLOT_EMPTY;
         acks[r] <= '0;
@@ -827,12 +851,33 @@ module bank_arbiter
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_core) begin
       if (slot_fill && message_source == 4'(r)) begin
         slot_word[r] <= (parse_state == PARSE_ADDRESS) ? head_data[BANK_WORD_MSB:BANK_WORD_LSB] : 9'd0;
         slot_count[r] <= message_param[2:0];
       end
     end
   end
+
+  // ------------------------------------------------------------------
+  // Core clock gate
+
+  // Open through reset and in test mode, for a request at the FIFO head, a
+  // register port access or refill data, and while any core register is away
+  // from its idle value. Registers loaded in every cycle (chosen, the port and
+  // arrival flags, the stream engine's waited) are terms of their own, and
+  // port_taken holds the gate open until the port drops an answered request.
+  assign enable_core = rst | scan_mode | head_valid | port_request | refill_load
+                     | (parse_state != PARSE_HEADER) | block_held_valid | merge_pending | stream_locked
+                     | port_taken | port_issued | port_finished | port_read_arriving | port_merge_done | control_pending
+                     | (send_state != SEND_IDLE) | (|pending) | (chosen != 4'd0) | reply_arriving | buffer_valid
+                     | refill_valid | refill_reply | stream_busy;
+
+  clock_gate u_gate_core (
+    .clk        (clk),
+    .enable     (enable_core),
+    .test_enable(scan_en),
+    .clk_gated  (clk_core)
+  );
 
 endmodule

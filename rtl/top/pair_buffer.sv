@@ -1,9 +1,11 @@
 // Two-word buffer between a bank read and a link sender. The first word of an
 // arriving row can leave in the cycle it arrives; the rest waits here. Its
 // owner reads the bank only when the buffer will be empty, so an arriving row
-// always finds room.
+// always finds room. The row has a clock of its own, since it loads only with
+// an arriving row and synthesis gates it on that enable.
 module pair_buffer (
   input  logic        clk,
+  input  logic        clk_row,
   input  logic        rst,
 
   // row arriving from the bank, one cycle after the read
@@ -45,7 +47,7 @@ module pair_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_row) begin
     if (load) begin
       row <= load_row;
     end

@@ -6,11 +6,14 @@
 // tile, reading a pair every second cycle. In follow mode it reads the write
 // region as a FIFO, by single words where only one is written. Reads go first,
 // and a pair write that loses its cycle keeps its odd word in a register and
-// goes next, so neither stream drops a link cycle to the other.
+// goes next, so neither stream drops a link cycle to the other. The link stages
+// run on the free clock and the rest on the arbiter's gated core clock.
 module stream_engine (
   input  logic        clk,
+  input  logic        clk_core,
   input  logic        rst,
   input  logic        scan_en,
+  output logic        busy,
 
   // tile's N static link
   input  logic [31:0] from_tile_data,
@@ -104,7 +107,7 @@ module stream_engine (
   assign rd_start = reg_write && reg_select == RD_CTL && reg_wdata[0] && !rd_enable;
   assign wr_start = reg_write && reg_select == WR_CTL && reg_wdata[0] && !wr_enable;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       rd_base <= '0;
       rd_len <= '0;
@@ -178,7 +181,7 @@ module stream_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst || wr_start) begin
       held_valid <= 1'b0;
       held_written <= 1'b0;
@@ -209,7 +212,8 @@ module stream_engine (
   end
 
   // A pair written from the odd register makes room for the next even word in
-  // the same cycle
+  // the same cycle. These words load under their own enables, which synthesis
+  // gates, so they stay on the free clock.
   always_ff @(posedge clk) begin
     if (even_take) begin
       held_data <= head_data;
@@ -226,7 +230,7 @@ module stream_engine (
   assign rd_two = !rd_offset[0] && (!rd_follow || fill >= 10'd2);
   assign want_read = rd_enable && buffer_empty_next && (!rd_follow || fill != 10'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst || rd_start) begin
       rd_offset <= '0;
     end else if (read_granted) begin
@@ -238,7 +242,7 @@ module stream_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       read_arriving <= 1'b0;
     end else begin
@@ -246,7 +250,7 @@ module stream_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (read_granted) begin
       arriving_first <= rd_offset[0];
       arriving_two <= rd_two;
@@ -254,7 +258,7 @@ module stream_engine (
   end
 
   // Occupancy of a followed region: words written less words read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst || wr_start) begin
       fill <= '0;
     end else begin
@@ -263,7 +267,7 @@ module stream_engine (
   end
 
   // Counts since each stream was enabled
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_core) begin
     if (rst || wr_start) begin
       wr_count <= '0;
     end else begin
@@ -271,6 +275,7 @@ module stream_engine (
     end
   end
 
+  // Free clock, as the held words
   always_ff @(posedge clk) begin
     if (rst || rd_start) begin
       rd_count <= '0;
@@ -280,7 +285,8 @@ module stream_engine (
   end
 
   pair_buffer u_read_buffer (
-    .clk       (clk),
+    .clk       (clk_core),
+    .clk_row   (clk),
     .rst       (rst),
     .load      (read_arriving),
     .load_row  (bank_rdata),
@@ -319,5 +325,9 @@ module stream_engine (
   assign bank_lock = pick_write && !merge_write && !want_pair && want_single;
   assign bank_row = pick_write ? wr_address[8:1] : rd_address[8:1];
   assign bank_wdata = merge_write ? {bank_rdata[63:32], held_data} : {odd_valid ? odd_data : head_data, held_data};
+
+  // Work in hand, for the arbiter's clock gate. Words waiting at the FIFO head
+  // count only once the write stream is enabled, which is already a term.
+  assign busy = rd_enable | wr_enable | held_valid | odd_valid | waited | merge_write | read_arriving | buffer_valid;
 
 endmodule

@@ -66,6 +66,7 @@ module bank_arbiter_tb;
   ) u_dut (
     .clk                    (clk),
     .rst                    (rst),
+    .scan_mode              (1'b0),
     .scan_en                (1'b0),
     .bist_active            (bist_active),
     .from_tile_data         (dn_out_data),
@@ -573,6 +574,116 @@ module bank_arbiter_tb;
   end
 
   // ------------------------------------------------------------------
+  // Core clock gate, seen through the arbiter's own enable
+
+  // A request at the FIFO head, a port access or refill data must find the gate open
+  always @(posedge clk) begin
+    if (!rst && !u_dut.enable_core && (u_dut.head_valid || port_request || refill_load[COLUMN])) begin
+      $display("ERROR core clock gate closed in cycle %0d with work waiting", cycle);
+      errors++;
+    end
+  end
+
+  int port_done_cycles = 0;
+  always @(negedge clk) begin
+    if (port_done) port_done_cycles++;
+  end
+
+  task automatic expect_closed(input string what, input int cycles);
+    int open_cycles;
+    open_cycles = 0;
+    repeat (cycles) begin
+      @(negedge clk);
+      if (u_dut.enable_core) open_cycles++;
+    end
+    if (open_cycles != 0) begin
+      $display("ERROR core clock gate open in %0d of %0d quiet cycles %s", open_cycles, cycles, what);
+      errors++;
+    end
+  endtask
+
+  // Steps to just after the next clock edge, counting cycles with the gate closed
+  task automatic next_cycle(inout int closed);
+    @(posedge clk);
+    #0.1;
+    if (!u_dut.enable_core) closed++;
+  endtask
+
+  // A load whose header goes out gap cycles after the last word of the reply
+  // before it. Gives the cycles from that header to its reply header, and the
+  // cycles in between with the gate closed.
+  task automatic load_after_reply(input int gap, input int word, output int latency, output int closed);
+    int sent;
+    int words;
+    closed = 0;
+    load(5, word + 1);
+    words = 0;
+    while (words < 2) begin
+      next_cycle(closed);
+      if (dn_in_valid) words++;
+    end
+    closed = 0;
+    repeat (gap) next_cycle(closed);
+    load(5, word);
+    sent = cycle;
+    do begin
+      next_cycle(closed);
+    end while (!dn_in_valid);
+    latency = cycle - sent;
+    wait_replies(100);
+  endtask
+
+  // A write and a read of one bank word or stream register with the request
+  // low for a single cycle between them, as the register port drops it in
+  // the cycle after the answer
+  task automatic port_back_to_back(input logic [1:0] kind, input int index, input logic [31:0] data);
+    int done_before;
+    int waited;
+    done_before = port_done_cycles;
+    if (kind == 2'd0) bank[index] = data;
+    @(negedge clk);
+    port_kind = kind;
+    port_write = 1'b1;
+    port_index = 10'(index);
+    port_wdata = data;
+    port_request = 1'b1;
+    waited = 0;
+    while (!port_done && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 100) begin
+      $display("ERROR back-to-back write %0d.%0d not done", kind, index);
+      errors++;
+    end
+    @(negedge clk);
+    port_request = 1'b0;
+    @(negedge clk);
+    port_write = 1'b0;
+    port_wdata = '0;
+    port_request = 1'b1;
+    waited = 0;
+    while (!port_done && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited == 100) begin
+      $display("ERROR back-to-back read %0d.%0d not done", kind, index);
+      errors++;
+    end else if (port_rdata !== data) begin
+      $display("ERROR back-to-back read %0d.%0d gives %08h, expected %08h", kind, index, port_rdata, data);
+      errors++;
+    end
+    @(negedge clk);
+    port_request = 1'b0;
+    repeat (4) @(negedge clk);
+    if (port_done_cycles - done_before != 2) begin
+      $display("ERROR two back-to-back port accesses were answered %0d times", port_done_cycles - done_before);
+      errors++;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
 
   logic [31:0] value;
   logic [31:0] stream_expect [$];
@@ -830,6 +941,118 @@ module bank_arbiter_tb;
     stream_check(3, 200);
     stream_check(4, 10);
     stream_check(5, 1);
+
+    // Gate closed once the streams stop and nothing is left. A lone even word
+    // stays held after its write until its partner comes, and keeps the gate
+    // open, so the write stream takes the words left in its FIFO and is then
+    // started once more with the FIFO empty, which drops the held word.
+    sn_send.delete();
+    stream_write(2, 0);
+    stream_write(5, 1);
+    repeat (20) @(negedge clk);
+    stream_write(5, 0);
+    stream_write(5, 1);
+    stream_write(5, 0);
+    repeat (10) @(negedge clk);
+    expect_closed("after the streams stop", 20);
+
+    // A load 0 to 3 cycles after the last reply word leaves, against the same
+    // loads with the gate held open
+    begin
+      int latency [4];
+      int open_latency [4];
+      int closed [4];
+      int unused;
+      force u_dut.enable_core = 1'b1;
+      for (int gap = 0; gap < 4; gap++) begin
+        load_after_reply(gap, 130 + 2 * gap, open_latency[gap], unused);
+        repeat (10) @(negedge clk);
+      end
+      release u_dut.enable_core;
+      repeat (10) @(negedge clk);
+      for (int gap = 0; gap < 4; gap++) begin
+        load_after_reply(gap, 130 + 2 * gap, latency[gap], closed[gap]);
+        $display("FIGURE wake_gap_%0d latency %0d closed_cycles %0d", gap, latency[gap], closed[gap]);
+        if (latency[gap] != open_latency[gap]) begin
+          $display("ERROR a load %0d cycles after a reply took %0d cycles, %0d with the gate held open", gap,
+                   latency[gap], open_latency[gap]);
+          errors++;
+        end
+        repeat (10) @(negedge clk);
+      end
+      if (closed[3] == 0) begin
+        $display("ERROR the gate never closed between a reply and a load 3 cycles later");
+        errors++;
+      end
+    end
+
+    // Register port accesses back to back to the idle bank
+    expect_closed("before the port accesses", 10);
+    port_back_to_back(2'd0, 140, 32'h1400_beef);
+    port_back_to_back(2'd0, 141, 32'h1410_cafe);
+    port_check_word(140);
+    port_check_word(141);
+    expect_closed("between the port accesses", 5);
+    port_back_to_back(2'd2, 3, 32'd120);
+    stream_check(3, 120);
+    expect_closed("after the port accesses", 10);
+
+    // Core reset in the middle of a block write, then a load in the first
+    // cycle out of reset. The block is written once in full first, so the bank
+    // holds the same words however much of the second write lands.
+    block_write(6, 150, 8, 32'hc500_0000);
+    wait_replies(300);
+    expect_closed("before the cut block write", 5);
+    block_write(6, 150, 8, 32'hc500_0000);
+    while (dn_send.size() > 4) @(negedge clk);
+    repeat (2) @(negedge clk);
+    if (u_dut.parse_state.name() != "PARSE_BLOCK_WORDS") begin
+      $display("ERROR the block write was not under way when the reset came");
+      errors++;
+    end
+    rst = 1'b1;
+    dn_send.delete();
+    expected[6].delete();
+    repeat (10) @(negedge clk);
+    load(6, 153);
+    @(posedge clk);
+    #0.1;
+    rst = 1'b0;
+    #0.1;
+    if (u_dut.enable_core) begin
+      $display("ERROR core clock gate open in the first cycle out of reset");
+      errors++;
+    end
+    wait_replies(100);
+    for (int w = 150; w < 158; w++) port_check_word(w);
+
+    // BIST taking the bank while a store's write half is due, and giving it
+    // back while a load waits
+    expect_closed("before BIST", 5);
+    store(4, 160, 32'h1600_5a5a, 4'b1111);
+    while (!u_dut.merge_pending) begin
+      @(posedge clk);
+      #0.1;
+    end
+    bist_active = 1'b1;
+    load(4, 161);
+    begin
+      int closed_in_bist;
+      closed_in_bist = 0;
+      repeat (30) next_cycle(closed_in_bist);
+      if (closed_in_bist != 0) begin
+        $display("ERROR core clock gate closed in %0d cycles of BIST with a load waiting", closed_in_bist);
+        errors++;
+      end
+    end
+    if (expected[4].size() != 1) begin
+      $display("ERROR a load was answered while BIST held the bank");
+      errors++;
+    end
+    bist_active = 1'b0;
+    wait_replies(300);
+    port_check_word(160);
+    expect_closed("at the end", 20);
 
     $display("FIGURE replies %0d", replies_seen);
     if (errors == 0) begin
