@@ -117,14 +117,14 @@ proc route_markers {report start} {
     return $markers
 }
 
-# At most three more rounds, while a stub is crossed or a marker is left. A
+# At most nine more rounds, while a stub is crossed or a marker is left. A
 # route can cross a stub anew on its way round another one's blockage. A
 # marker can be a net left open where the pins around it take every track, so
 # the wires of every net with a pin within 1.5 um of it are taken up and
 # routed again, which lets the router reorder that spot. Every pin crossed
 # in an earlier round stays guarded, so those routes cannot cross it again.
 # A crossing that remains after the last round stops the stage.
-for {set round 2} {$round <= 4} {incr round} {
+for {set round 2} {$round <= 10} {incr round} {
     foreach blockage $blockages {
         odb::dbObstruction_destroy $blockage
     }
