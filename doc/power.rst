@@ -89,6 +89,12 @@ own cells, against 66.72 mW at full load: 14.3%, where the estimate gives
 with six idle come to 21.3% by simulation and 17.0% by the estimate. The
 tables on this page are still release 1.0's estimate.
 
+With the bank arbiters' core clock gates (run ``gating_1``, not yet
+signed off) the idle top's own cells draw 2.38 mW at SS by simulation
+against 5.53 mW, and the ratios come to 9.5% idle and 18.8% for two tiles at
+SS by simulation (6.2% and 15.5% by the estimate). The tables and the drop
+below will be made again on the release 1.1 layouts.
+
 Full load with every dynamic link busy
 --------------------------------------
 
