@@ -72,7 +72,7 @@ Each bank arbiter has one explicit gate, ``u_gate_core``, a ``clock_gate``
 wrapper whose output ``clk_core`` clocks the registers of the arbiter and its
 stream engine that would otherwise take every edge: the parser, the sender,
 the reply slots and counts, the stream registers and flags, and the pair
-buffers' occupancy, 95 registers (346 flops) an arbiter. Two groups stay on
+buffers' occupancy, 95 registers (363 flops) an arbiter. Two groups stay on
 the free ``clk``:
 
 * the four link stages, as in the tile: ``u_request_rx`` and ``u_reply_tx``

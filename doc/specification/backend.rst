@@ -303,7 +303,7 @@ are sinks of the register tree. ``rp_clk`` gets a tree of its own in the W
 strip.
 
 Each bank arbiter's core gate (Array top, Clock gating) is also a sink of
-the tree, with a branch of 346 flops behind it. The tree builder balances
+the tree, with a branch of 363 flops behind it. The tree builder balances
 gated branches against the rest of the tree. After it, the stage takes each
 gate's clock pin one level up the tree at a time, while its registers still
 arrive after the middle of the window of the tiles' registers, removing a
@@ -313,8 +313,10 @@ gates. With all of the arbiter's registers behind the core gate, the gates
 that synthesis infers for its wide registers formed a second gate level in
 that branch, and the tree builder deepened the whole tree to match it (path
 depth 13 against 9, every latency about 70 ps later). Those registers
-therefore stay on the free clock, and the tree's latency moves by about
-10 ps.
+therefore stay on the free clock. The latest latency after the ECO then
+came 13 to 44 ps after release 1.0's in the two layouts built so far, and
+the second missed the path skew target (run record Clock gates for the
+bank arbiters).
 
 Clock wires are estimated as M6 along the channel and strips and M7 across
 them, and route on M5 to M7. The tree's skew is bounded at 50 ps as in the
