@@ -126,8 +126,9 @@ SRAM gates, the arbiters' core gates and the entry gates needs to be done
 against the routed tree, not the estimate after the tree. This miss stands
 in ``signoff/pending`` (``clock_skew_top``).
 
-Flat timing passes in every mode, and ``check-slvt-top``, ``check-pin-match``,
-``check-bist`` and ``check-xprop`` pass on this layout. Hold on the west
+Flat timing passes in every mode, and ``check-scan-top`` (31 minutes),
+``check-slvt-top``, ``check-pin-match``, ``check-bist`` and ``check-xprop``
+pass on this layout. Hold on the west
 relay's credit input at FF is met by 0.04 ps, from the port's 0 ps minimum
 delay against the mean arrival, since the relay's flops take the clock 55 ps
 after that mean.
@@ -206,6 +207,5 @@ What was not run
 ----------------
 
 The whole sign-off run of either level, the drop (``ir``) of the new top,
-``check-scan-top`` to its end at the time of this record, and the hand-off
-views' regeneration. The top's clock path skew misses (above), so this
+and the hand-off views' regeneration. The top's clock path skew misses (above), so this
 layout is not the release.
