@@ -203,6 +203,16 @@ The gates take 3.14 mW off the idle top at SS and 3.91 mW at TT, and add
 padding buffers). The idle ratio is now a third below its limit on both
 bases at both corners. The top's drop was not run on this layout.
 
+The sign-off command's ``slack`` and ``electrical`` checks on this layout
+(``signoff run signoff/array_top.toml --only slack,clocks,electrical -j
+4``), which time every mode at SS, FF and TT with its own extraction and the
+tiles by their views, pass::
+
+    PASS  electrical   19 of 19 items passed, 3052 s
+    PASS  slack        54 of 54 items passed, 3053 s
+
+Its ``clocks`` check was still running when this record was written.
+
 What was not run
 ----------------
 
