@@ -203,15 +203,20 @@ The gates take 3.14 mW off the idle top at SS and 3.91 mW at TT, and add
 padding buffers). The idle ratio is now a third below its limit on both
 bases at both corners. The top's drop was not run on this layout.
 
-The sign-off command's ``slack`` and ``electrical`` checks on this layout
+The sign-off command's ``slack``, ``clocks`` and ``electrical`` checks on this layout
 (``signoff run signoff/array_top.toml --only slack,clocks,electrical -j
 4``), which time every mode at SS, FF and TT with its own extraction and the
 tiles by their views, pass::
 
     PASS  electrical   19 of 19 items passed, 3052 s
     PASS  slack        54 of 54 items passed, 3053 s
+    PASS  clocks       24 of 24 items passed, 5044 s
+    figures: period_ns=1.25 setup_slack_ns=0.10458 hold_slack_ns=0.009047
 
-Its ``clocks`` check was still running when this record was written.
+Setup slack is +104.6 ps at SS and hold slack +9.0 ps at FF (release 1.0:
++153.7 and +12.3 ps). The command's ``clocks`` check, which looks at the
+port registers against the mean arrival, passes; the project's path skew
+check does not (above).
 
 What was not run
 ----------------

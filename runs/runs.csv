@@ -38,4 +38,4 @@ power_bases_1.0,array_top,final,,,,,,7847.2,49889,power_bases_1.0.rst,sign-off p
 gating_trial_a,array_top,route,,,,,,8013.6,51461,idle_power_gating.rst,every arbiter register behind its core gate with the inferred gates below it; tree depth 5 to 13 and every latency about 70 ps later (592.8 ps at routing with derates); dropped
 gating_trial_e,array_top,finish,106.9,0.0,12.6,,0,8021.1,51425,idle_power_gating.rst,load-enabled wide registers on the free clock; insertion 515.4 ps, global skew 63.2 ps, path skew 93.2 and 92.3 ps; idle top cells 2.62 mW at SS
 gating_trial_raise_all,array_top,cts,-18.6,-118.1,-91.3,,,8363.9,56004,idle_power_gating.rst,362 other gates raised 685 levels; latency 386.8 to 778.9 ps; dropped
-gating_1,array_top,final,89.5,0.0,12.6,,0,7969.4,51292,idle_power_gating.rst,8c915b6; idle 9.5% of full load at SS by simulation (6.2% estimate); check-clock-top fails path skew 118.8 and 121.3 ps; flat timing passes; ECO took 7 rounds after 6522 router markers
+gating_1,array_top,final,104.6,0.0,9.0,,0,7969.4,51292,idle_power_gating.rst,8c915b6; sign-off slack,clocks,electrical pass; idle 9.5% of full load at SS by simulation (6.2% estimate); check-clock-top fails path skew 118.8 and 121.3 ps; flat timing passes; ECO took 7 rounds after 6522 router markers
