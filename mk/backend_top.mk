@@ -3,7 +3,7 @@
 
 TOP_BACKEND := $(FLOW_COMMON) flow/array_top.tcl constraints/array_top_func.sdc flow/array_top/backend.tcl $(TILE_VIEWS)
 
-.PHONY: array_top-cts array_top-route array_top-eco array_top-finish array_top-gds array_top-views array_top-backend
+.PHONY: array_top-cts array_top-route array_top-balance array_top-eco array_top-finish array_top-gds array_top-views array_top-backend
 
 build/array_top/stamps/cts: build/array_top/place.odb $(TOP_BACKEND) flow/array_top/cts.tcl FORCE
 	$(call stamp)
@@ -17,7 +17,15 @@ build/array_top/route.odb: build/array_top/stamps/route
 	$(call layout,array_top,route)
 	@grep -h -E "^(global_route|repair|route):|DRT-9910" build/array_top/logs/route.log
 
-build/array_top/stamps/eco: build/array_top/route.odb $(TOP_BACKEND) flow/array_top/eco.tcl flow/pin_stubs.tcl FORCE
+# Clock balance on the routed wires: branches of the top resized or padded
+# into the window of the tiles' registers, and routed again
+build/array_top/stamps/balance: build/array_top/route.odb $(TOP_BACKEND) flow/array_top/balance.tcl FORCE
+	$(call stamp)
+build/array_top/balance.odb: build/array_top/stamps/balance
+	$(call layout,array_top,balance)
+	@grep -h -E "^balance: (round|no move|setup|clk|[0-9])" build/array_top/logs/balance.log
+
+build/array_top/stamps/eco: build/array_top/balance.odb $(TOP_BACKEND) flow/array_top/eco.tcl flow/pin_stubs.tcl FORCE
 	$(call stamp)
 build/array_top/eco.odb: build/array_top/stamps/eco
 	$(call layout,array_top,eco)
@@ -56,6 +64,7 @@ build/array_top/views/array_top_final.lef: build/array_top/views/array_top_slow.
 
 array_top-cts: build/array_top/cts.odb
 array_top-route: build/array_top/route.odb
+array_top-balance: build/array_top/balance.odb
 array_top-eco: build/array_top/eco.odb
 array_top-finish: build/array_top/final.def
 array_top-gds: build/array_top/final.gds

@@ -234,6 +234,9 @@ under ``flow/array_top/``, and ``mk/backend_top.mk`` runs them
    * - routing
      - ``route.tcl``
      - ``route.odb``
+   * - clock balance
+     - ``balance.tcl``
+     - ``balance.odb``
    * - ECO
      - ``eco.tcl``
      - ``eco.odb``
@@ -317,6 +320,24 @@ therefore stay on the free clock. The latest latency after the ECO then
 came 13 to 44 ps after release 1.0's in the two layouts built so far, and
 the second missed the path skew target (run record Clock gates for the
 bank arbiters).
+
+The clock balance stage then balances the routed tree. The tree builder
+balances on estimated wires and takes a clock gate's pin for a register, and
+on the routed wires of run ``gating_1`` the top's sinks came at 437.9 to
+521.0 ps at SS without derates, the SRAMs earliest and the link receivers of
+bank 5 latest, and path skew missed its limit. Each round of the stage reads
+the routed arrivals at SS without derates, and sets a window for the top's
+sinks that ends 8 ps after the tiles' latest register by their views and is
+46 ps wide. From the root down, a branch (the tree behind one buffer or gate,
+or an SRAM's clock pin) that lies wholly outside the window and is no wider
+than it either has its buffer or gate resized, to the size of the same kind
+and threshold voltage that the timer finds puts its registers most inside
+the window, or, if early, gets a BUFx4 ahead of it. The changed nets are then
+routed again and extracted, for at most five rounds. Taking a branch's
+clock from the input of the buffer above it was tried as well, and dropped:
+the nets up the tree are long and near their slew limit, every added load
+made their other branches later, and the rounds drifted apart. A window
+40 ps wide left bank 5's request receivers beyond reach of any size.
 
 Clock wires are estimated as M6 along the channel and strips and M7 across
 them, and route on M5 to M7. The tree's skew is bounded at 50 ps as in the

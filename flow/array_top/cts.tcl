@@ -18,27 +18,6 @@ set_cts_config -buf_list {BUFx12_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R
 clock_tree_synthesis -max_skew 50
 report_cts -out_file $build/reports/cts_tree.txt
 
-# Clock insertion inside a tile at the slew on its clk pin, from the tile's
-# timing view (a min_clock_tree_path or max_clock_tree_path table)
-proc view_insertion {view type slew} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"}]
-    if {![regexp $pattern $view -> template values]} {
-        error "no $type in the tile's view"
-    }
-    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"}]
-    if {![regexp $pattern $view -> index]} {
-        error "no table $template in the tile's view"
-    }
-    set index [split $index ,]
-    set values [split $values ,]
-    for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
-    set x0 [lindex $index [expr {$i - 1}]]
-    set x1 [lindex $index $i]
-    set y0 [lindex $values [expr {$i - 1}]]
-    set y1 [lindex $values $i]
-    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-}
-
 proc mean_arrival {pins} {
     set total 0.0
     foreach pin $pins {

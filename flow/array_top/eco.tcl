@@ -6,13 +6,13 @@ source flow/common.tcl
 source flow/array_top.tcl
 source flow/array_top/backend.tcl
 source flow/pin_stubs.tcl
-load_backend $build/route.odb
+load_backend $build/balance.odb
 
 # Parasitics of sign-off's own extraction where a run on this routing has left
 # them, else ours
 set signoff_spef build/signoff/$design/parasitics
 if {[file exists $signoff_spef/SS.spef] && [file exists $signoff_spef/FF.spef]
-        && [file mtime $signoff_spef/SS.spef] > [file mtime $build/route.odb]} {
+        && [file mtime $signoff_spef/SS.spef] > [file mtime $build/balance.odb]} {
     read_spef -corner slow $signoff_spef/SS.spef
     read_spef -corner fast $signoff_spef/FF.spef
     puts "eco: parasitics from $signoff_spef"
