@@ -118,7 +118,8 @@ drop-array_top-%: drop-tile-%
 
 # The tables and the top's drop map at full load, from check-power,
 # check-full-load and the runs above. A run that is missing stands in the
-# tables as not run.
+# tables as not run. The drop at full load scales by the larger R of the two
+# bases.
 POWER_TABLES := doc/power_tables.inc
 DROP_TABLES := doc/drop_tables.inc
 DROP_MAP_CORNER := SS
@@ -129,7 +130,8 @@ power-tables:
 	@python3 scripts/power_tables.py --checks $(CHECK_BUILD)/power --stage final $(foreach corner,$(DROP_CORNERS),--corner $(corner)) \
 		$(foreach level,tile array_top,$(foreach corner,$(DROP_CORNERS),$(foreach run,$(DROP_RUNS),--drop $(level):$(corner):$(run)=$(call drop_out,$(level),$(corner),$(run))))) \
 		--generator "make power-tables" --out $(POWER_TABLES) --drop-out $(DROP_TABLES)
-	@ratio=$$(awk '/full-load: top R =/ { sub(":", "", $$5); print $$5 }' $(CHECK_BUILD)/power/full_load_final_$(DROP_MAP_CORNER).log); \
-		[ -n "$$ratio" ] || { echo "drop-map: FAIL no top R in $(CHECK_BUILD)/power/full_load_final_$(DROP_MAP_CORNER).log"; exit 1; }; \
+	@ratio=$$(python3 -c 'import json, sys; print(max(json.load(open(path))["top_ratio"] for path in sys.argv[1:]))' \
+		$(foreach basis,estimate simulation,$(CHECK_BUILD)/power/full_load_final_$(basis)_$(DROP_MAP_CORNER).json)) \
+		|| { echo "drop-map: FAIL no top R for both bases at $(DROP_MAP_CORNER)"; exit 1; }; \
 		python3 scripts/drop_map.py $(foreach net,VDD VSS,--voltages $(net)=$(call drop_out,array_top,$(DROP_MAP_CORNER),workload)/ir/$(net).voltage.csv) \
 		--supply $(DROP_MAP_SUPPLY) --scale $$ratio --top 1.8 --out $(DROP_MAP)

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-from power_ratios import NUMBER, SKIP, sram_power
+from power_ratios import NUMBER, SKIP, signoff_cells, sram_power
 
 VERDICT = "power-tables:"
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad"]
@@ -17,7 +17,10 @@ GROUP_ROW = re.compile(r"^(\w+)\s+" + r"\s+".join([NUMBER] * 4) + r"\s+[0-9.]+%$
 CELL_ROW = re.compile(r"^([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+(\S+)$")
 CELL_HEADER = re.compile(r"^(Internal\s+Switching\s+Leakage\s+Total|Power\s+Power\s+Power\s+Power \(Watts\)|-+)$")
 DROP = re.compile(r"^([0-9.]+) % \(at most [0-9.]+\), ([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)$")
-RATIO = re.compile(r"^full-load: (tile|top) R = ([0-9.]+):")
+BASES = ["estimate", "simulation"]
+# Tile sites that run in each bench run; the others are idle
+RUNNING = {"workload": 8, "dyn_load": 8, "idle": 0, "two_tiles": 2}
+SITES = 8
 
 RUNS = ["workload", "idle", "two_tiles"]
 POWER_LABELS = {
@@ -130,17 +133,23 @@ def level_power(folder, level):
     return power, own
 
 
-def ratios(path):
+def full_load(path):
+    """R of both levels and the standard cells at full load, from
+    check-full-load's figures on one basis at one corner."""
     if not os.path.isfile(path):
-        fail(f"missing log {path}")
-    found = {}
-    for line in open(path):
-        match = RATIO.match(line.strip())
-        if match:
-            found["tile" if match.group(1) == "tile" else "array_top"] = float(match.group(2))
-    if len(found) != 2:
-        fail(f"{path}: no R for both levels")
-    return found
+        fail(f"missing full-load figures {path}")
+    try:
+        figures = json.load(open(path))
+        return {"tile": float(figures["tile_ratio"]), "array_top": float(figures["top_ratio"]),
+                "cells": float(figures["full_cells_mw"]), "tile_cells": float(figures["full_tile_mw"])}
+    except (ValueError, KeyError, TypeError):
+        fail(f"{path}: no tile_ratio, top_ratio and full_cells_mw")
+
+
+def full_tile(figures, corner):
+    """One tile at full load on the simulation basis: its workload power times
+    the tile's R, which check-full-load records as full_tile_mw."""
+    return figures["simulation", corner]["tile_cells"]
 
 
 def drops(folder):
@@ -192,9 +201,13 @@ def main():
 
     power = {}
     unit_power = {}
+    full_figures = {}
     ratio = {}
     for corner in options.corner:
-        ratio[corner] = ratios(os.path.join(options.checks, f"full_load_{options.stage}_{corner}.log"))
+        for basis in BASES:
+            full_figures[basis, corner] = full_load(os.path.join(options.checks, f"full_load_{options.stage}_{basis}_{corner}.json"))
+        # The larger R of the two bases stands
+        ratio[corner] = {level: max((full_figures[basis, corner][level], basis) for basis in BASES) for level in LEVEL_TITLES}
         for run in RUNS + ["dyn_load"]:
             folder = os.path.join(options.checks, f"{options.stage}_{corner}", run)
             for level in LEVEL_TITLES:
@@ -237,6 +250,48 @@ def main():
         title = "Tile units (mW), u_tile_0" if level == "tile" else "Array top groups (mW)"
         lines += table(f"{title}, estimate", header, rows)
 
+    # The same runs on the simulation basis: the sign-off command's power runs
+    # of each level (make drop-runs), each tile site at the tile's run of the
+    # same bench run where that site's tile runs and at its idle run where it
+    # doesn't, the SRAMs as above. Full load is check-full-load's on this basis.
+    signoff = {}
+    for entry in options.drop:
+        key, _, folder = entry.partition("=")
+        parts = tuple(key.split(":"))
+        if len(parts) == 3:
+            signoff[parts] = folder
+    for level, title in LEVEL_TITLES.items():
+        rows = []
+        for corner in options.corner:
+            full_cells = full_figures["simulation", corner]["cells"]
+            full_all = full_cells + power[level, corner, "workload"]["sram"]
+            for run in RUNS:
+                needed = [("tile", corner, run), ("tile", corner, "idle")]
+                if level == "array_top":
+                    needed.append(("array_top", corner, run))
+                missing = [key for key in needed if key not in signoff
+                           or not os.path.isfile(os.path.join(signoff[key], "report.json"))]
+                if missing:
+                    rows.append([DROP_LABELS[level][run], corner] + ["not run"] * 6)
+                    continue
+                tile = signoff_cells(signoff["tile", corner, run])
+                if level == "tile":
+                    sites, top = tile, 0.0
+                    sram = 0.0
+                else:
+                    idle_tile = signoff_cells(signoff["tile", corner, "idle"])
+                    sites = RUNNING[run] * tile + (SITES - RUNNING[run]) * idle_tile
+                    top = signoff_cells(signoff["array_top", corner, run])
+                    sram = power[level, corner, run]["sram"]
+                cells = sites + top
+                full_level = full_cells if level == "array_top" else full_tile(full_figures, corner)
+                share_all = 100.0 * (cells + sram) / (full_all if level == "array_top" else full_level)
+                rows.append([DROP_LABELS[level][run], corner, f"{sites:.2f}", f"{top:.2f}", f"{sram:.2f}",
+                             f"{cells + sram:.2f}", f"{100.0 * cells / full_level:.1f}%", f"{share_all:.1f}%"])
+        lines += table(f"{title}: power (mW), simulation",
+                       ["Run", "Corner", "Tile sites", "Top cells", "SRAM", "Total", "Cells / full load",
+                        "Cells and SRAM / full load"], rows)
+
     with open(options.out, "w") as text:
         text.write("\n".join(lines))
     lines = [f".. Generated by {options.generator}; do not edit.", ""]
@@ -267,8 +322,8 @@ def main():
                     cells += [f"{percent:.3f}% ({millivolts:.2f} mV)", f"``{where}`` ({x:g}, {y:g})"]
                 rows.append(cells)
                 if run == "workload":
-                    scale = ratio[corner][level]
-                    rows.append([f"Full load (workload x R, R = {scale:.3f})", corner, name,
+                    scale, basis = ratio[corner][level]
+                    rows.append([f"Full load (workload x R, R = {scale:.3f} on the {basis} basis)", corner, name,
                                  f"{scale * found['power']:.2f}"]
                                 + [cell for net in ("VDD", "VSS") for cell in
                                    (f"{scale * found[net][0]:.3f}% ({scale * found[net][1]:.2f} mV)", "as above")])
