@@ -218,9 +218,112 @@ Setup slack is +104.6 ps at SS and hold slack +9.0 ps at FF (release 1.0:
 port registers against the mean arrival, passes; the project's path skew
 check does not (above).
 
+Clock balance on the routed wires (layout of run closure_2)
+------------------------------------------------------------
+
+On the routed database of run ``gating_1`` the top's sinks (its flops,
+latches and SRAM clock pins) arrive at 437.9 to 521.0 ps at SS without
+derates, and the tiles' registers at 441.6 to 483.0 ps (flat, by a one-off
+timing script that is not part of the repository). The top's registers lay
+mostly at 470 to 500 ps. The early end was the SRAMs, padded at the tree
+stage against estimated wires that read them about 48 ps later than routed;
+the late end was the branches behind the link receivers' entry gates and
+other inferred gates of banks 4 and 5 and the register port, which hang on
+leaf buffers with 20 to 45 ps more behind the gate. Tiles 1 and 5 take the
+clock 12 ps before tiles 0, 3, 4 and 7, and the worst hold pair ran from tile
+5's N link transmitter to bank 5's write receiver.
+
+A stage between routing and the ECO (``flow/array_top/balance.tcl``,
+specification, Clock tree, routing and hand-off) now balances the top's
+branches on the routed wires. Its trials, each from the same routed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Moves
+     - Top sinks at SS without derates, by round
+   * - raise, resize, pad
+     - also single registers, window 42 ps wide ending 4 ps after the
+       tiles' latest register, one raise onto a net a round
+     - 437.9-519.9, 446.8-530.8, ... 445.3-548.4 ps after six rounds
+   * - raise, resize, pad
+     - branches only, window 46 ps ending 8 ps after the tiles, four
+       raises onto a net
+     - 437.9-519.9, 446.9-509.5, 447.2-527.6, ... 447.2-538.1 ps
+   * - raise only
+     - two raises onto a net, one round
+     - 437.9-519.9, 446.4-537.5 ps
+   * - resize and pad (kept)
+     - window 46 ps ending 8 ps after the tiles
+     - 437.9-519.9, 447.0-512.1, 446.4-494.8, 446.4-492.3 ps, none outside
+   * - resize and pad
+     - window 40 ps ending 6 ps after the tiles
+     - 437.9-519.9, 448.3-529.2, 450.8-523.1, 451.7-507.7 ps, then no move
+       left with 368 sinks outside
+
+A raise takes a branch's clock from the input of the buffer above it. The
+nets there are long, with slews of 55 to 80 ps at SS, and every load added
+to them made their other branches later: raising bank 5's leaf buffer and two
+of its gates made the stream engine's held data of that bank 20 ps later,
+and the rounds drifted apart. A resize is tried in the timer on the
+extracted wires, size by size, and the kept trial made 67 of them, 9 and 2
+in its three rounds, with three BUFx4 pads ahead of SRAM gates.
+
+``make array_top-backend`` at commit ``eba0157`` rebuilt the top from its
+placement (the tree, routing and everything before the balance are those of
+``gating_1``), and this layout is the one that run ``closure_2`` signs off.
+The ECO's detailed route met 3,025 markers in the pass that follows its
+incremental iterations, 3,014 of them M1 spacing, and closed them in the
+same route, so no repair round followed; 35 stubs were crossed before the
+ECO and none after. On ``gating_1`` that pass had ended with 6,522 markers
+left and needed seven repair rounds. Why that pass finds M1 spacing over
+the whole die after a small reroute is still not known.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - gating_1
+     - closure_2
+   * - Cells, area (flow's count)
+     - 51,292, 7,969.4 um2
+     - 51,876, 8,016.7 um2
+   * - Setup at SS, hold (flow, the tiles by their views)
+     - +89.5 ps, +12.6 ps
+     - +90.9 ps, +13.8 ps
+   * - Flat timing, setup at SS and hold at FF, every mode
+     - +44.1 ps, +0.04 ps
+     - +44.1 ps, +5.6 ps
+   * - Clock insertion at SS, latest
+     - 547.0 ps
+     - 516.9 ps
+   * - Global skew at SS, FF
+     - 83.1 ps
+     - 49.4 ps, 50.5 ps
+   * - Path skew at SS, setup and hold
+     - 118.8 ps, 121.3 ps (fails)
+     - 90.9 ps, 90.9 ps
+   * - Path skew at FF, setup and hold
+     -
+     - 60.3 ps, 65.5 ps
+
+``make check-clock-top`` passes in every mode at SS and FF::
+
+    check-clock: setup path skew 90.9 ps, launch g_bank[1].u_arbiter.u_request_rx.g_entry[1].value[5]$_DFF_P_/CLK at 516.0 ps, capture g_bank[1].u_data_bank.u_ram/clk at 409.7 ps, CRPR 15.4 ps
+    check-clock: hold path skew -90.9 ps, launch g_bank[1].u_data_bank.u_ram/clk at 409.7 ps, capture u_reg_port.u_access.side_data[25]$_DFFE_PP_/CLK at 516.0 ps, CRPR 15.4 ps
+    check-clock: PASS array_top func slow: global skew 49.4 ps, path skew 90.9 ps setup and 90.9 ps hold (limit 100), insertion 403.6 to 516.9 ps (limit 600), information 113.3 ps
+
+The pairs that bind now run between bank 1's data SRAM, at the window's early
+end, and registers at its late end, with 9.1 ps to spare. ``make
+flat-timing`` and ``make check-pin-match`` pass as well. The whole sign-off
+of this layout is run ``closure_2`` (``runs/closure_2.rst``).
+
 What was not run
 ----------------
 
-The whole sign-off run of either level, the drop (``ir``) of the new top,
-and the hand-off views' regeneration. The top's clock path skew misses (above), so this
-layout is not the release.
+On ``gating_1``: the whole sign-off run of either level, the drop (``ir``)
+of the new top, and the hand-off views' regeneration; its clock path skew
+missed (above), so that layout is not the release. Those runs are made on
+the balanced layout in run ``closure_2``.

@@ -39,3 +39,5 @@ gating_trial_a,array_top,route,,,,,,8013.6,51461,idle_power_gating.rst,every arb
 gating_trial_e,array_top,finish,106.9,0.0,12.6,,0,8021.1,51425,idle_power_gating.rst,load-enabled wide registers on the free clock; insertion 515.4 ps, global skew 63.2 ps, path skew 93.2 and 92.3 ps; idle top cells 2.62 mW at SS
 gating_trial_raise_all,array_top,cts,-18.6,-118.1,-91.3,,,8363.9,56004,idle_power_gating.rst,362 other gates raised 685 levels; latency 386.8 to 778.9 ps; dropped
 gating_1,array_top,final,104.6,0.0,9.0,,0,7969.4,51292,idle_power_gating.rst,8c915b6; sign-off slack,clocks,electrical pass; idle 9.5% of full load at SS by simulation (6.2% estimate); check-clock-top fails path skew 118.8 and 121.3 ps; flat timing passes; ECO took 7 rounds after 6522 router markers
+balance_trial_raise,array_top,balance,,,,,,,,idle_power_gating.rst,post-route clock balance with raises onto the buffers' input nets; top sinks drifted from 437.9-519.9 to 445.3-548.4 ps over six rounds; dropped
+balance_trial_narrow,array_top,balance,,,,,,,,idle_power_gating.rst,resize and pad in a window 40 ps wide; 451.7-507.7 ps with 368 sinks outside and no move left; dropped
