@@ -152,8 +152,8 @@ array on ``clk``, balance to the same figure.
 
 The table gives the insertion from each clock pin to the registers behind
 each block's pins, flat across the tiles with every net extracted (``make
-edge-clock`` at commit ``25528d4`` on the routed top and tiles of run
-``closure_1``, whose layouts release 1.0 rebuilt unchanged). *Nominal* is
+edge-clock`` at commit ``80e2fc6`` on the routed top and tiles of run
+``closure_2``). *Nominal* is
 the earliest and latest arrival without derates, and *Window* the spread
 with the SDC's 5% early and late derates. The port budgets count from the
 mean arrival over every register of the array, tiles included, given in the
@@ -169,59 +169,59 @@ last row for each corner.
      - Window with derates
    * - SS
      - ``w0_*`` (337)
-     - 428.5 to 471.4
-     - 451.8
-     - 407.1 to 494.9
+     - 442.9 to 488.6
+     - 471.6
+     - 420.7 to 513.1
    * - SS
      - ``w1_*`` (337)
-     - 420.4 to 464.2
-     - 445.5
-     - 399.4 to 487.4
+     - 445.5 to 485.9
+     - 469.6
+     - 423.2 to 510.2
    * - SS
      - ``e0_*`` (337)
-     - 422.2 to 466.4
-     - 447.0
-     - 401.1 to 489.7
+     - 445.2 to 490.8
+     - 474.0
+     - 423.0 to 515.3
    * - SS
      - ``e1_*`` (337)
-     - 422.4 to 457.8
-     - 443.9
-     - 401.3 to 480.7
+     - 442.7 to 480.3
+     - 466.3
+     - 420.5 to 504.3
    * - SS
      - ``rp_*`` on ``rp_clk`` (88)
-     - 211.1 to 224.2
-     - 217.2
-     - 200.6 to 235.4
+     - 161.4 to 173.7
+     - 166.9
+     - 153.3 to 182.4
    * - SS
      - every ``clk`` register
      -
-     - 454.1
+     - 454.7
      -
    * - TT
      - ``w0_*``
-     - 307.5 to 338.8
-     - 324.6
-     - 292.1 to 355.7
+     - 321.5 to 354.5
+     - 343.0
+     - 305.4 to 372.2
    * - TT
      - ``w1_*``
-     - 302.5 to 333.9
-     - 319.7
-     - 287.3 to 350.6
+     - 323.0 to 352.3
+     - 340.9
+     - 306.8 to 369.9
    * - TT
      - ``e0_*``
-     - 306.0 to 336.6
-     - 323.6
-     - 290.7 to 353.4
+     - 318.2 to 355.8
+     - 341.7
+     - 302.3 to 373.6
    * - TT
      - ``e1_*``
-     - 304.6 to 329.6
-     - 319.9
-     - 289.4 to 346.1
+     - 318.2 to 345.1
+     - 334.7
+     - 302.3 to 362.4
    * - TT
      - ``rp_*`` on ``rp_clk``
-     - 149.1 to 159.7
-     - 154.4
-     - 141.7 to 167.7
+     - 111.9 to 119.5
+     - 115.6
+     - 106.3 to 125.5
    * - TT
      - every ``clk`` register
      -
@@ -229,33 +229,33 @@ last row for each corner.
      -
    * - FF
      - ``w0_*``
-     - 238.3 to 263.2
-     - 252.0
-     - 226.4 to 276.4
+     - 250.5 to 279.1
+     - 268.4
+     - 238.0 to 293.1
    * - FF
      - ``w1_*``
-     - 233.9 to 258.6
-     - 247.4
-     - 222.2 to 271.5
+     - 251.5 to 274.4
+     - 266.0
+     - 238.9 to 288.1
    * - FF
      - ``e0_*``
-     - 238.8 to 261.8
-     - 252.4
-     - 226.8 to 274.9
+     - 244.8 to 278.2
+     - 265.9
+     - 232.6 to 292.1
    * - FF
      - ``e1_*``
-     - 236.3 to 256.1
-     - 248.4
-     - 224.5 to 269.0
+     - 245.0 to 267.8
+     - 259.4
+     - 232.8 to 281.2
    * - FF
      - ``rp_*`` on ``rp_clk``
-     - 113.1 to 122.9
-     - 118.2
-     - 107.4 to 129.1
+     - 83.7 to 89.9
+     - 86.6
+     - 79.5 to 94.4
    * - FF
      - every ``clk`` register
      -
-     - 253.6
+     - 254.0
      -
 
 The registers behind a block's pins are the relay FIFO entries that its

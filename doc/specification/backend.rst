@@ -319,7 +319,7 @@ depth 13 against 9, every latency about 70 ps later). Those registers
 therefore stay on the free clock. The latest latency after the ECO then
 came 13 to 44 ps after release 1.0's in the two layouts built so far, and
 the second missed the path skew target (run record Clock gates for the
-bank arbiters).
+bank arbiters), which the clock balance stage below then met.
 
 The clock balance stage then balances the routed tree. The tree builder
 balances on estimated wires and takes a clock gate's pin for a register, and
@@ -345,7 +345,7 @@ tile. A limit of 60 um between the tree's buffers made the tree deeper (16 to
 23 levels) and its latency 200 ps longer, so the tree builder keeps its own
 spacing.
 
-.. list-table:: Clock figures of the routed top of run ``release_1.0``, flat with its eight tiles, func, shift and bist alike
+.. list-table:: Clock figures of the routed top of run ``closure_2``, flat with its eight tiles, func, shift and bist alike
    :header-rows: 1
 
    * - Figure
@@ -354,29 +354,31 @@ spacing.
      - FF
    * - Insertion, latest
      - at most 600 ps
-     - 507.4 ps
-     - 286.6 ps
+     - 516.9 ps
+     - 304.4 ps
    * - Global skew
      - at most 100 ps
-     - 58.9 ps
-     - 41.5 ps
+     - 49.4 ps
+     - 50.5 ps
    * - Path skew, setup and hold
      - at most 100 ps
-     - 95.2 and 86.5 ps
-     - 59.7 and 46.4 ps
+     - 90.9 and 90.9 ps
+     - 60.3 and 65.5 ps
    * - Latest late less earliest early arrival (information)
      -
-     - 117.1 ps
-     - 73.3 ps
+     - 113.3 ps
+     - 84.7 ps
 
 ``make check-clock-top`` measured these figures against the specification's
-targets (Floorplan and constraints, Clock). The setup path skew at SS is
-within 5 ps of its limit. Its pair runs from a divider flop in tile 4's FPU
-(late launch at 502.5 ps) to the lockup latch ``scan_lockup_38`` behind that
-tile's scan output (early capture at 390.5 ps), with 16.8 ps of CRPR; the
-hold pair runs from the W1 relay's inward valid flop (399.6 ps) to the count
-of tile 4's E receive FIFO (502.9 ps). The limit holds for every pair, and
-flat timing of the same layout passes setup and hold in every mode.
+targets (Floorplan and constraints, Clock). Both path skews at SS are within
+10 ps of the limit, and both pairs run through bank 1's data SRAM, which the
+balance left at the window's early end (409.7 ps with the early derate): the
+setup pair from an entry of that bank's request receiver (late launch at
+516.0 ps), the hold pair to a register port flop (516.0 ps), each with
+15.4 ps of CRPR. At FF the pairs run between tile 5's N link stages and bank
+5's arbiter. Release 1.0's top gave 507.4 ps, 58.9 ps and 95.2 and 86.5 ps at
+SS. The limit holds for every pair, and flat timing of the same layout
+passes setup and hold in every mode.
 
 The flow's own figures at each stage rest on the tile's timing view for the
 tile's registers and print the earliest early and latest late arrival, so
