@@ -41,3 +41,5 @@ gating_trial_raise_all,array_top,cts,-18.6,-118.1,-91.3,,,8363.9,56004,idle_powe
 gating_1,array_top,final,104.6,0.0,9.0,,0,7969.4,51292,idle_power_gating.rst,8c915b6; sign-off slack,clocks,electrical pass; idle 9.5% of full load at SS by simulation (6.2% estimate); check-clock-top fails path skew 118.8 and 121.3 ps; flat timing passes; ECO took 7 rounds after 6522 router markers
 balance_trial_raise,array_top,balance,,,,,,,,idle_power_gating.rst,post-route clock balance with raises onto the buffers' input nets; top sinks drifted from 437.9-519.9 to 445.3-548.4 ps over six rounds; dropped
 balance_trial_narrow,array_top,balance,,,,,,,,idle_power_gating.rst,resize and pad in a window 40 ps wide; 451.7-507.7 ps with 368 sinks outside and no move left; dropped
+closure_2,tile,final,61.2,0.0,12.2,,0,4564.8,28304,closure_2.rst,make signoff at 80e2fc6 in the working checkout (layouts already built); SIGNOFF PASS; layout as release 1.0
+closure_2,array_top,final,105.7,0.0,12.8,,0,8017.7,51876,closure_2.rst,make signoff at 80e2fc6 in the working checkout (top built at eba0157 with the clock balance stage); SIGNOFF PASS; every project check passes; idle 9.5% and two tiles 18.8% at SS by simulation; path skew 90.9 ps
