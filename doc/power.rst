@@ -9,8 +9,9 @@ the array top with its tiles, and the static drop on each supply net, for the
 three loads that integration plans for: full load, idle, and two tiles running
 with six idle. Figures are at SS (0.63 V, 100 C), where the targets stand and
 the drop is signed off, and at TT (0.70 V, 25 C). Every figure comes from the
-final routed netlists of run ``closure_1``, which release 1.0 rebuilt
-unchanged (run record Release 1.0).
+final routed netlists of run ``closure_2`` (commit ``80e2fc6``), whose top has
+the bank arbiters' core clock gates and the clock balance on the routed wires
+(run record Clock gates for the bank arbiters, and run record Closure 2).
 
 Bench runs
 ----------
@@ -51,12 +52,13 @@ fixed figures, 4 mW for a 256x64 bank and 7 mW for a 256x128 bank accessed
 every cycle and 0.2 mW deselected, prorated by each bank's accesses in the
 window. All power figures are therefore estimates.
 
-The tables split each level's power into the dynamic power of the clock
-network, the registers and the other logic, the leakage of all cells, and the
-SRAMs. Full load is the ``workload`` run, which draws more than ``dyn_load``
-at both corners, and the last two columns are the targets' ratios: idle
-standard-cell power at most 15% of full load, and two tiles running with six
-idle at most 35% of full load, cells and SRAMs together. The tile's rows are
+The estimate's tables split each level's power into the dynamic power of the
+clock network, the registers and the other logic, the leakage of all cells,
+and the SRAMs. The last two columns are the targets' ratios against full
+load, which is the ``workload`` run with every dynamic link also busy
+(``make check-full-load``, below), on the same basis: idle standard-cell
+power at most 15% of full load, and two tiles running with six idle at most
+35% of full load, cells and SRAMs together. The tile's rows are
 ``u_tile_0``, which runs in ``two_tiles``. The unit rows add up each unit's
 cells by their names. Cells that carry no unit's name (the clock tree, the
 unit clock gates, port buffers and hold buffers) are counted in a row of
@@ -65,12 +67,13 @@ their own.
 .. include:: power_tables.inc
 
 Both ratios pass at both corners and are higher at SS, where leakage is
-about seven times that at TT: idle cells draw 10.1% of full load at SS and
-7.9% at TT, and two tiles with six idle 18.7% and 16.8%. An idle tile draws
-0.50 mW at SS, 0.23 mW of it leakage and most of the rest in its clock tree.
-The FPU draws three fifths of a tile at full load. The top's own cells draw
-13.2 mW at SS in ``workload``, most of it in the bank wrappers and arbiters
-(6.8 mW) and in the clock tree and buffers (4.5 mW).
+about seven times that at TT: by the estimate, idle cells draw 6.2% of full
+load at SS and 4.3% at TT, and two tiles with six idle 15.5% and 13.6%. An
+idle tile draws 0.50 mW at SS, 0.23 mW of it leakage and most of the rest in
+its clock tree. The FPU draws three fifths of a tile at full load. The top's
+own cells draw 13.4 mW at SS in ``workload``, most of it in the bank wrappers
+and arbiters (7.0 mW) and in the clock tree and buffers (4.6 mW); idle, the
+arbiters' core gates hold the wrappers and arbiters to 0.79 mW.
 
 The estimate is high for deep logic. The sign-off command's power check,
 which simulates the routed netlist, gives ``u_tile_0`` 5.46 mW at SS in
@@ -82,18 +85,21 @@ sign-off command's own power.
 
 The ratios are therefore also taken on the sign-off command's simulation
 (specification, Floorplan and constraints, Power targets), and the larger
-stands. On the layouts of release 1.0 (run ``power_bases_1.0``) the idle
-array draws 9.55 mW of cells at SS by simulation, 5.53 mW of it in the top's
-own cells, against 66.72 mW at full load: 14.3%, where the estimate gives
-8.9% (and release 1.0 stated 10.1%, against the workload alone). Two tiles
-with six idle come to 21.3% by simulation and 17.0% by the estimate. The
-tables on this page are still release 1.0's estimate.
+stands. The simulation tables take each level's cells from the sign-off
+command's power run of each bench run (``make drop-runs``, below), with
+every tile site at the tile's own run: a running tile's where that site's
+tile runs, and the idle tile's where it doesn't (two running and six idle in
+``two_tiles``). The SRAMs stand at the same figures as in the estimate, and
+full load is ``check-full-load``'s on this basis.
 
-With the bank arbiters' core clock gates (run ``gating_1``, not yet
-signed off) the idle top's own cells draw 2.38 mW at SS by simulation
-against 5.53 mW, and the ratios come to 9.5% idle and 18.8% for two tiles at
-SS by simulation (6.2% and 15.5% by the estimate). The tables and the drop
-below will be made again on the release 1.1 layouts.
+By simulation the idle array draws 6.42 mW of cells at SS, 2.40 mW of them
+in the top's own cells, against 67.24 mW at full load: 9.5%, and 6.7% at TT.
+Two tiles with six idle come to 18.8% at SS and 16.9% at TT. Those are the
+larger of the two bases at both corners, and pass. On the layouts of release
+1.0, before the arbiters' core gates (run ``power_bases_1.0``), the idle
+array drew 9.55 mW at SS, 5.53 mW of it in the top's own cells: 14.3%, where
+the estimate gave 8.9% (and release 1.0 stated 10.1%, against the workload
+alone).
 
 Full load with every dynamic link busy
 --------------------------------------
@@ -105,21 +111,35 @@ dynamic network's power against the link words of ``workload`` and
 ratio of that full load to the power that sign-off takes (Project checks of
 the targets that sign-off does not measure, Full load for the drop limits).
 
-.. list-table:: R on the final netlists
+.. list-table:: R on the final netlists of run ``closure_2``
    :header-rows: 1
 
-   * - Corner
+   * - Corner, basis
      - Tile
      - Top with its tiles
-     - Array at full load, estimate
-   * - SS
+     - Array at full load
+   * - SS, estimate
      - 1.146
-     - 1.096
-     - 160.1 mW
-   * - TT
+     - 1.095
+     - 160.3 mW
+   * - SS, simulation
+     - 1.180
+     - 1.112
+     - 113.2 mW
+   * - TT, estimate
      - 1.174
-     - 1.111
-     - 191.5 mW
+     - 1.110
+     - 191.8 mW
+   * - TT, simulation
+     - 1.191
+     - 1.128
+     - 127.8 mW
+
+The larger R of each level and corner stands: the simulation's at both. At
+SS it sets the drop limits at the workload's power to 0.6% / 1.180 = 0.51%
+for the tile and 1.8% / 1.112 = 1.62% for the top, which are the locked
+limits, so the sign-off command's own drop check holds the design to them
+(``check-full-load`` confirms it on the drop runs).
 
 Static drop
 -----------
@@ -146,37 +166,37 @@ the top 1.8% at full load, and the two add.
 
 .. include:: drop_tables.inc
 
-At SS, the sign-off corner, the top's drop at full load is 1.454% (VSS)
-against its 1.8% share, and the tile's 0.483% against 0.6%. The two levels
-add to 1.94% against 2.4%, and 1.25 times full load gives 2.42% against the
+At SS, the sign-off corner, the top's drop at full load is 1.473% (VSS)
+against its 1.8% share, and the tile's 0.497% against 0.6%. The two levels
+add to 1.97% against 2.4%, and 1.25 times full load gives 2.46% against the
 3% limit. At the workload's power, where the limits in force stand, the
-tile's 0.421% and the top's 1.327% are within 0.51% and 1.62%. The top's
+tile's 0.421% and the top's 1.324% are within 0.51% and 1.62%. The top's
 worst pins at SS are at the data banks' supply pins, where each SRAM's
 current comes up through its own M5 and M6 straps. At TT the tile drops
-0.418% (VSS) and the top 1.157% (VDD, at the root buffer of data bank 4's
-clock branch beside that bank) and 1.090% (VSS), so SS gives the larger drop
-at the workload's power at both levels. At full load the tile's TT figure,
-0.491%, is slightly above its SS figure, because R is higher at TT; the
-top's, 1.285% (VDD), stays below its SS figure.
+0.418% (VSS) and the top 1.067% (VDD, at a hold buffer by the W edge) and
+1.249% (VSS), so SS gives the larger drop at the workload's power at both
+levels. At full load the tile's TT figure, 0.498%, is slightly above its SS
+figure, because R is higher at TT; the top's, 1.409% (VSS), stays below its
+SS figure.
 
 The SRAM figure of the drop analysis is each macro's Liberty power plus the
 specification's figure, 6.4 mW for a data bank and 7.1 mW for a code bank
 where the specification gives 4 mW and 7 mW, so the top's drop is
-pessimistic at the SRAMs by about 19 mW of 120.9 mW. In its ``idle`` and
+pessimistic at the SRAMs by about 19 mW of 121.1 mW. In its ``idle`` and
 ``two_tiles`` runs the top also puts ``u_tile_0``'s power of the same run in
 every tile site. In ``two_tiles``, where tile 0 runs, all eight sites then
 draw a running tile's power, so that row bounds the drop of two running tiles
 from above.
 
 The idle drops fall far less than the power does. At the top the SRAMs keep
-their fixed figures, so the idle array still draws 56.8 mW at SS and drops
-0.989% (VDD) at a code bank's pins. In the idle tile the clock tree draws 0.30 mW
+their fixed figures, so the idle array still draws 53.7 mW at SS and drops
+0.966% (VDD) at a code bank's pins. In the idle tile the clock tree draws 0.30 mW
 of its 0.50 mW through a few buffers, and the drop there is 0.174% (VDD)
 next to a leaf buffer, against 0.391% in ``workload`` at eleven times the
 power.
 
 The picture shows the top's drop at full load at SS, run
-``drop-array_top-SS-workload`` scaled by R = 1.096, VDD on the left and the
+``drop-array_top-SS-workload`` scaled by R = 1.112, VDD on the left and the
 VSS rise on the right, each 4 um bin coloured by its worst pin from blue (no
 drop) to red (1.8%, the top's share at full load). The tiles and SRAMs are
 grey, because the top's analysis sees each of them as one block at its supply
@@ -189,6 +209,8 @@ pins.
 Runs
 ----
 
-All twelve runs of ``make drop-runs`` were made, on the routed layouts of
-run ``closure_1``, three jobs each and two at a time: a tile's run took 18
-to 27 minutes and a run of the top 45 to 56. None was left out.
+All sixteen runs of ``make drop-runs`` (four bench runs at two corners for
+each level) were made as a step of run ``closure_2``, on its layouts, two
+jobs each and three at a time beside the sign-off runs of both levels: a
+tile's run took 23 to 34 minutes and a run of the top 31 to 38, 180 minutes
+in all. None was left out.

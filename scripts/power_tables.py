@@ -23,16 +23,11 @@ RUNNING = {"workload": 8, "dyn_load": 8, "idle": 0, "two_tiles": 2}
 SITES = 8
 
 RUNS = ["workload", "idle", "two_tiles"]
-POWER_LABELS = {
-    "tile": {"workload": "Full load (workload)", "idle": "Idle", "two_tiles": "Running, beside one more (two_tiles)"},
-    "array_top": {"workload": "Full load (workload)", "idle": "Idle", "two_tiles": "Two tiles running, six idle"},
-}
 DROP_LABELS = {
     "tile": {"workload": "Workload", "idle": "Idle", "two_tiles": "Running, beside one more (two_tiles)"},
     "array_top": {"workload": "Workload", "idle": "Idle", "two_tiles": "Two tiles running, six idle"},
 }
 UNIT_LABELS = {"workload": "Full load", "idle": "Idle", "two_tiles": "Two tiles"}
-FULL_RUNS = ["workload", "dyn_load"]
 SIGNOFF_COPY = "u_tile_0"
 TILES = [f"u_tile_{index}" for index in range(8)]
 LEVEL_TITLES = {"tile": "Tile", "array_top": "Array top with its eight tiles"}
@@ -152,6 +147,7 @@ def full_tile(figures, corner):
     return figures["simulation", corner]["tile_cells"]
 
 
+
 def drops(folder):
     """Power and each net's drop of one sign-off run, or None where it was not run."""
     path = os.path.join(folder, "report.json")
@@ -220,11 +216,15 @@ def main():
     for level, title in LEVEL_TITLES.items():
         rows = []
         for corner in options.corner:
-            full = max(FULL_RUNS, key=lambda run: power[level, corner, run]["cells"] + power[level, corner, run]["sram"])
-            full_cells = power[level, corner, full]["cells"]
-            full_all = full_cells + power[level, corner, full]["sram"]
+            # Full load is check-full-load's on this basis: the workload
+            # with every dynamic link busy, and the SRAMs as in the workload
+            if level == "array_top":
+                full_cells = full_figures["estimate", corner]["cells"]
+            else:
+                full_cells = full_figures["estimate", corner]["tile_cells"]
+            full_all = full_cells + power[level, corner, "workload"]["sram"]
             for run in RUNS:
-                label = POWER_LABELS[level][run]
+                label = DROP_LABELS[level][run]
                 figures = power[level, corner, run]
                 cells = figures["cells"]
                 share_cells = 100.0 * cells / full_cells
