@@ -152,7 +152,7 @@ array on ``clk``, balance to the same figure.
 
 The table gives the insertion from each clock pin to the registers behind
 each block's pins, flat across the tiles with every net extracted (``make
-edge-clock`` at commit ``80e2fc6`` on the routed top and tiles of run
+edge-clock`` at commit ``6d07564`` on the routed top and tiles of run
 ``closure_2``). *Nominal* is
 the earliest and latest arrival without derates, and *Window* the spread
 with the SDC's 5% early and late derates. The port budgets count from the
@@ -347,7 +347,7 @@ behind each tile's scan output. Chain 64 holds the 96 ``rp_clk`` flops alone
 and is timed on ``rp_clk``. Every scan flop inverts (the kit's scan flop has
 only an inverted output), so a chain gives back its pattern true for an
 even length and inverted for an odd one. The stitch in the top's placement
-log gives each chain's length. On the routed top of run ``closure_1``
+log gives each chain's length. On the routed top of run ``closure_2``
 chains 0 to 63 hold 955 to 964 flops, and ``make check-scan-top`` shifted
 through all 65 on its final netlists in 2,184 cycles.
 No test patterns are delivered.
@@ -394,11 +394,16 @@ What is not signed off
 
 Release 1.0 (commit ``25528d4``) passed the sign-off command with the
 release bars at both levels, with nothing open, and every project check on
-its final netlists (run record Release 1.0). What the sign-off rests on, or
+its final netlists (run record Release 1.0). The layouts delivered now are
+those of run ``closure_2``, with the bank arbiters' clock gates: they passed
+the sign-off command at both levels in a working run with ``--record`` and
+every project check (run record Closure 2), and their release run has not
+been made yet. What the sign-off rests on, or
 leaves out, is this. The SRAM views are the kit's stand-ins, so every figure
 that includes them stays an estimate until the chip's memories replace them.
 The DRC decks ran on a sample of windows at both levels. The power ratios
-and the full-load drop are estimates, as Power and static drop says. Shift
+and the full-load drop are estimates on both of their bases, as Power and
+static drop says. Shift
 and BIST have no timing views of their own beyond the SDC's modes, and a
 capture cycle with ``scan_en`` switching at speed is not timed. Scan
 patterns, a functional ECO and power domains are not part of this delivery.
