@@ -25,7 +25,10 @@ ci-signoff: ci-signoff-tile ci-signoff-array_top
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LANE_CHECKS := $(CHECKS) check-full-load check-scan-top check-slvt-top check-clock-top flat-timing xcheck
 SIGNOFF_STEPS := tile-backend array_top-backend drop-runs signoff-tile signoff-array_top $(SIGNOFF_LANE_CHECKS)
-SIGNOFF_DROP_PARALLEL := 3
+# The drop runs' checks run one process each, and with three at a time they
+# took 180 minutes of run closure_2, longer than the top's sign-off; four at
+# a time keep their memory (up to 6 GB each) within the machine's beside it
+SIGNOFF_DROP_PARALLEL := 4
 
 # Thread counts are pinned by step, since the layout repeats exactly only at
 # a fixed count: the tile was closed at four threads and the top at six
