@@ -143,6 +143,15 @@ checkout at commit ``6d07564`` with copies of the same layout folders,
 
     handoff-check: PASS tile 16 files, 569 pins, array_top 19 files, 771 pins, 15 SDCs read alone, LEF and Liberty as doc/pin_order.rst
 
+A clean rebuild
+---------------
+
+``make THREADS=4 tile-backend`` and then ``make THREADS=6
+array_top-backend`` in a clean clone of commit ``59ca8e6``, with an empty
+build folder, took 15 minutes and gave final DEF, netlist and SPEF files of
+both levels byte for byte equal to those that this run signed off, so the
+layouts of ``closure_2`` repeat from the committed files alone.
+
 What was not run
 ----------------
 
