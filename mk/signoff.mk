@@ -25,10 +25,12 @@ ci-signoff: ci-signoff-tile ci-signoff-array_top
 SIGNOFF_OUT := build/signoff
 SIGNOFF_LANE_CHECKS := $(CHECKS) check-full-load check-scan-top check-slvt-top check-clock-top flat-timing xcheck
 SIGNOFF_STEPS := tile-backend array_top-backend drop-runs signoff-tile signoff-array_top $(SIGNOFF_LANE_CHECKS)
-# The drop runs' checks run one process each, and with three at a time they
-# took 180 minutes of run closure_2, longer than the top's sign-off; four at
-# a time keep their memory (up to 6 GB each) within the machine's beside it
-SIGNOFF_DROP_PARALLEL := 4
+# The drop runs' checks run one process each, three at a time, as in run
+# closure_2 (180 minutes, longer than the top's sign-off beside them). Four at
+# a time, up to 6 GB each, left too little memory for the top's sign-off
+# beside them on a 47 GB machine: its run was killed out of memory after 62
+# minutes (run record Release 1.1)
+SIGNOFF_DROP_PARALLEL := 3
 
 # Thread counts are pinned by step, since the layout repeats exactly only at
 # a fixed count: the tile was closed at four threads and the top at six
