@@ -392,13 +392,12 @@ bank accesses, and dynamic requests, refills and streams wait.
 What is not signed off
 ----------------------
 
-Release 1.0 (commit ``25528d4``) passed the sign-off command with the
-release bars at both levels, with nothing open, and every project check on
-its final netlists (run record Release 1.0). The layouts delivered now are
-those of run ``closure_2``, with the bank arbiters' clock gates: they passed
-the sign-off command at both levels in a working run with ``--record`` and
-every project check (run record Closure 2), and their release run has not
-been made yet. What the sign-off rests on, or
+Release 1.1 (commit ``cc88b98``), with the bank arbiters' clock gates,
+passed the sign-off command with the release bars at both levels, with
+nothing open, and every project check on its final netlists (run record
+Release 1.1); its layouts are those of the working run ``closure_2``,
+rebuilt byte for byte. Release 1.0 (commit ``25528d4``) passed the same way
+(run record Release 1.0). What the sign-off rests on, or
 leaves out, is this. The SRAM views are the kit's stand-ins, so every figure
 that includes them stays an estimate until the chip's memories replace them.
 The DRC decks ran on a sample of windows at both levels. The power ratios

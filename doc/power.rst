@@ -9,7 +9,8 @@ the array top with its tiles, and the static drop on each supply net, for the
 three loads that integration plans for: full load, idle, and two tiles running
 with six idle. Figures are at SS (0.63 V, 100 C), where the targets stand and
 the drop is signed off, and at TT (0.70 V, 25 C). Every figure comes from the
-final routed netlists of run ``closure_2`` (commit ``80e2fc6``), whose top has
+final routed netlists of run ``closure_2`` (commit ``80e2fc6``; release 1.1, run
+``release_1.1``, rebuilt them byte for byte), whose top has
 the bank arbiters' core clock gates and the clock balance on the routed wires
 (run record Clock gates for the bank arbiters, and run record Closure 2).
 
@@ -214,3 +215,9 @@ each level) were made as a step of run ``closure_2``, on its layouts, two
 jobs each and three at a time beside the sign-off runs of both levels: a
 tile's run took 23 to 34 minutes and a run of the top 31 to 38, 180 minutes
 in all. None was left out.
+
+The release run ``release_1.1`` (commit ``cc88b98``) rebuilt the same
+layouts byte for byte and made all sixteen runs again as a step of its
+``make signoff``, three at a time, in 177 minutes: every figure of their
+reports equals that of run ``closure_2``, so the tables stand for release
+1.1.

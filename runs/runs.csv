@@ -43,3 +43,6 @@ balance_trial_raise,array_top,balance,,,,,,,,idle_power_gating.rst,post-route cl
 balance_trial_narrow,array_top,balance,,,,,,,,idle_power_gating.rst,resize and pad in a window 40 ps wide; 451.7-507.7 ps with 368 sinks outside and no move left; dropped
 closure_2,tile,final,61.2,0.0,12.2,,0,4564.8,28304,closure_2.rst,make signoff at 80e2fc6 in the working checkout (layouts already built); SIGNOFF PASS; layout as release 1.0
 closure_2,array_top,final,105.7,0.0,12.8,,0,8017.7,51876,closure_2.rst,make signoff at 80e2fc6 in the working checkout (top built at eba0157 with the clock balance stage); SIGNOFF PASS; every project check passes; idle 9.5% and two tiles 18.8% at SS by simulation; path skew 90.9 ps
+release_1.1_start_2,array_top,final,,,,,,,,release_1.1.rst,make signoff RELEASE=1 at b0d1a0c; tile SIGNOFF PASS; the top's sign-off run killed out of memory after 62 minutes beside four drop runs; stopped; three drop runs at a time again in cc88b98
+release_1.1,tile,final,61.2,0.0,12.2,,0,4564.8,28304,release_1.1.rst,make signoff RELEASE=1 at cc88b98 on a clean checkout; SIGNOFF PASS with the release bars; layout of closure_2 byte for byte
+release_1.1,array_top,final,105.7,0.0,12.8,,0,8017.7,51876,release_1.1.rst,make signoff RELEASE=1 at cc88b98 on a clean checkout; SIGNOFF PASS with the release bars; every project check passes; layout of closure_2 byte for byte
