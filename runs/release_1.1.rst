@@ -109,12 +109,12 @@ um2. Without the tile bench, the array bench alone reaches 96.7% of the
 tile's lines and 95.7% of its branches, and catches 93.3% of the mutants
 drawn over all modules and 90.0% of those in control logic. Every figure
 equals release 1.0's, since the tile has not changed. The survivors, each a
-place for a better test:
+place for a better test::
 
-* survivor 10 (all): rtl/tile/dyn_arbiter.sv:23: bit 4 of a constant inverted in 'first_allowed <= '1;'
-* survivor 23 (all): rtl/tile/tile.sv:193: 'rst | scan_mode' stuck at 0 in 'rst | scan_mode | fpu_busy'
-* survivor 96 (control): rtl/tile/dyn_router.sv:110: '!held[o]' inverted, in the logic of u_dyn_router.header_move
-* survivor 98 (control): rtl/tile/net_if.sv:509: u_net_if.take_param[0] stuck at 1 in 'take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_RSTORE'
+    survivor 10 (all): rtl/tile/dyn_arbiter.sv:23: bit 4 of a constant inverted in 'first_allowed <= '1;'
+    survivor 23 (all): rtl/tile/tile.sv:193: 'rst | scan_mode' stuck at 0 in 'rst | scan_mode | fpu_busy'
+    survivor 96 (control): rtl/tile/dyn_router.sv:110: '!held[o]' inverted, in the logic of u_dyn_router.header_move
+    survivor 98 (control): rtl/tile/net_if.sv:509: u_net_if.take_param[0] stuck at 1 in 'take_word && take_state == TAKE_REFILL && take_param[0] == REFILL_RSTORE'
 
 Sign-off of the top
 -------------------
@@ -155,14 +155,14 @@ minutes. By the array bench alone, coverage is 96.6% of lines and 95.0% of
 branches, and the mutants caught are 90.0% over all modules and 85.0% in
 control logic. Every main figure equals run ``closure_2``'s, which the record
 check compared within its bars (21 of 21). The survivors, each a place for
-a better test (the bench is locked for this release, so they stand):
+a better test (the bench is locked for this release, so they stand)::
 
-* survivor 11 (all): rtl/tile/dyn_route_compute.sv:46: u_tile_4.u_dyn_router.g_input[4].u_route.kind[1] stuck at 1 in 'kind == DEST_TILE'
-* survivor 22 (all): rtl/top/mbist_collar.sv:78: g_bank[4].u_data_bank.u_collar.ce_q stuck at 0 in 'en_q && ce_q'
-* survivor 26 (all): rtl/common/clock_gate.sv:9: g_bank[0].u_arbiter.u_stream.u_write_rx.g_entry[0].u_gate.clk inverted at pin CLK of u_relay_e1_dn.u_inward_rx.g_entry[3].u_gate.u_icg
-* survivor 96 (control): rtl/tile/tile.sv:196: '|dn_rx_valid' inverted in 'rst | scan_mode | core_running | dyn_busy | net_if_busy | (|dn_rx_valid)'
-* survivor 102 (control): rtl/top/bank_arbiter.sv:782: the case match for 'if (tx_ready && refill_wanted) begin' stuck at 0
-* survivor 108 (control): rtl/top/bank_arbiter.sv:560: 'address_pop && message_op == OP_REFILL' stuck at 0
+    survivor 11 (all): rtl/tile/dyn_route_compute.sv:46: u_tile_4.u_dyn_router.g_input[4].u_route.kind[1] stuck at 1 in 'kind == DEST_TILE'
+    survivor 22 (all): rtl/top/mbist_collar.sv:78: g_bank[4].u_data_bank.u_collar.ce_q stuck at 0 in 'en_q && ce_q'
+    survivor 26 (all): rtl/common/clock_gate.sv:9: g_bank[0].u_arbiter.u_stream.u_write_rx.g_entry[0].u_gate.clk inverted at pin CLK of u_relay_e1_dn.u_inward_rx.g_entry[3].u_gate.u_icg
+    survivor 96 (control): rtl/tile/tile.sv:196: '|dn_rx_valid' inverted in 'rst | scan_mode | core_running | dyn_busy | net_if_busy | (|dn_rx_valid)'
+    survivor 102 (control): rtl/top/bank_arbiter.sv:782: the case match for 'if (tx_ready && refill_wanted) begin' stuck at 0
+    survivor 108 (control): rtl/top/bank_arbiter.sv:560: 'address_pop && message_op == OP_REFILL' stuck at 0
 
 The working run ``closure_2`` listed five at the top and three in the
 tile, since a working run lists only the mutants that no bench catches:
