@@ -301,8 +301,11 @@ Resets of either side alone follow these rules. Both ``rst_n`` and
   the array, and the next access waits until it has, so every access gets its
   own answer.
 * A request held high through a whole ``rp_rst_n`` reset is answered with
-  ``rp_err`` and has no effect. A request raised in the first ``rp_clk``
-  cycle after either reset ends is carried out.
+  ``rp_err``, and may have taken effect, as the access that the reset cut.
+  A request raised while ``rp_rst_n`` is low and held past the reset is
+  carried out, or answered with ``rp_err``, and then it may have taken
+  effect. A request raised in the first ``rp_clk`` cycle after either reset
+  ends is carried out.
 
 Stream engines
 ~~~~~~~~~~~~~~
@@ -313,6 +316,8 @@ static link: the read stream to ``n_sn_in``, the write stream from
 ``(base + i) mod 512`` for ``i`` from 0 to length - 1, as a ring that wraps
 with no gap.
 
+* Reset clears every stream register and both counts, so both streams are
+  stopped.
 * Bases and lengths are even. Bit 0 of a write is ignored and reads as zero.
   A length of 0 means 512 words.
 * Writing a control register with bit 0 set, when it was clear, starts that
@@ -347,14 +352,18 @@ dynamic messages in link order, with register port accesses between them.
   against a register port write or a write stream, the order is free.
 * Two writes to one word from different requesters leave the one that reached
   the arbiter last. Which that is, is free.
-* A requester must have received a block read's last word before it writes
-  to that block, and must have received a block write's ``BLOCK_DONE`` before
-  it reads the words written. For a tile program that means popping the
-  read's last word from x30 before a store to the block, and popping the
-  write's completion from x31 before a load or store of its words, because a
-  tile's loads and stores pass its block commands still queued.
+* A requester must have received a load's reply, or a block read's last
+  word, before it writes to those words, and must have received a block
+  write's ``BLOCK_DONE`` before it reads the words written. For a tile
+  program that means popping the read's last word from x30 before a store to
+  the block, and popping the write's completion from x31 before a load or
+  store of its words, because a tile's loads and stores pass its block
+  commands still queued.
 * A register port write to a code bank and a refill of the same block meet
   in free order: the refill returns each word old or new.
+* A code bank write does not reach a block that a tile's store holds. Start
+  and stop keep the stores, so changed code in such a block runs only after
+  a core reset or after the tile has refilled another block.
 
 Replies carry the bank number (0 to 7) in their source field, and ``CONTROL``
 messages carry 12. A reply goes to the requester named in the request's source
@@ -392,7 +401,8 @@ A DMA block that reaches the banks through a dynamic edge link is a requester
 like a tile (sources 8 to 11) and follows the same rules: at most one load or
 block transfer outstanding, at most four stores not yet acknowledged, room
 reserved for every reply before its request is sent, and every message sent
-whole once begun.
+whole once begun. Cycles without valid inside a message are allowed, but the
+sender must not wait there for anything that the network delivers.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -466,7 +466,8 @@ crossing.
      - the access completes inside; the next request waits until the core
        side is idle, so it gets its own answer
    * - host holds ``rp_req`` high through a whole port reset
-     - answered with ``rp_err`` and no effect
+     - answered with ``rp_err``, and may have taken effect, as the access
+       that the reset cut
    * - host raises a request in the first ``rp_clk`` cycle after a reset
      - carried out
 
