@@ -488,11 +488,15 @@ The RTL of both levels is frozen as of commit ``3ad5a19``, whose change (the
 register port's read data gathered over two ``clk`` cycles) came from a setup
 miss of 2.2 ps in the top's sign-off run. From then on an RTL change needs a
 reason from a report, a review case or a failing test, named in its commit
-message, and CI judges coverage on every landing. One change has been made
-since, for release 1.1: the bank arbiters' core clock gates (Array top, Clock
+message, and CI judges coverage on every landing. Two changes have been made
+since. For release 1.1, the bank arbiters' core clock gates (Array top, Clock
 gating), whose reason is the idle power measured by simulation on release
 1.0, 14.3% of full load at SS against the 15% limit (run record Power ratios
-by simulation on the release 1.0 layouts). The tile's RTL is unchanged.
+by simulation on the release 1.0 layouts). After it, the units' wait for the
+collars to hand the SRAMs back after BIST (``bist_hold``, Array top, SRAM
+wrappers and BIST), whose reason is the array bench run ``bist``, which
+failed with a store that waited for BIST acknowledged but not written. The
+tile's RTL is unchanged.
 
 Units
 -----

@@ -1093,6 +1093,14 @@ module array_tb;
       #0.1;
       waited++;
 
+      // a store sent while BIST runs waits for the run and is made after it
+      if (waited == 10) begin
+        link_expect(1, edge_reply(1, 5, OP_STORE_ACK, 0, 0), '1);
+        link_send(1, header(DEST_BANK, 1, 1, edge_source(1), OP_STORE, 2, 15));
+        link_send(1, data_byte_address(5, 20));
+        link_send(1, 32'h5A5A_C3C3);
+      end
+
       // the port refuses bank accesses while BIST owns the SRAMs
       if (waited == 100) begin
         fork
@@ -1133,6 +1141,19 @@ module array_tb;
     host.check(data_rp_address(7, 511), 32'd0);
     host.check(code_rp_address(1, 7), 32'd0);
     host.check(code_rp_address(0, 9), 32'd0);
+
+    // the store that waited for the run is acknowledged, and its word holds it
+    waited = 0;
+    while (link_pending_expects(1) != 0 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited == 400) begin
+      $display("ERROR no STORE_ACK for the store sent during BIST");
+      errors++;
+    end
+    host.check(data_rp_address(5, 20), 32'h5A5A_C3C3);
+    host.check(data_rp_address(5, 21), 32'd0);
 
     // the banks serve the port again
     host.write(data_rp_address(7, 300), 32'h1357_9BDF);

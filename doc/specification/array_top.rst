@@ -59,8 +59,8 @@ same for its own units (``rst``) and for the four edge reset outputs
 top's units and the outside link logic leave reset at the same clock edge.
 ``rp_rst_n`` has its own synchronizer on ``rp_clk`` inside the register port.
 
-``bist_mode`` passes a two-flop synchronizer before it reaches the sequencer
-and the units that give way to it. ``scan_en`` goes to every clock gate's test
+``bist_mode`` passes a two-flop synchronizer before it reaches the sequencer,
+which tells the units when to give way (``bist_hold``). ``scan_en`` goes to every clock gate's test
 pin, and ``scan_en`` and ``scan_mode`` go to the tiles. The tiles' scan inputs
 are tied low and ``scan_out`` is driven low until the chains are stitched
 after placement.
@@ -428,6 +428,15 @@ accesses to the data and code banks with ``rp_err``. Its other registers,
 tile control messages and stream registers work as usual. A read-modify-write
 whose write half BIST takes the bank from is made again once BIST ends, read
 first, because the bank's read data do not wait.
+
+The units give way on ``bist_hold`` from the sequencer, not on the
+synchronized ``bist_mode`` itself. Each collar takes its macro two cycles
+after the synchronized ``bist_mode`` rises and hands it back two cycles after
+it falls, because the broadcast is registered in the sequencer and again in
+the collar. ``bist_hold`` is high from the rise to the cycle in which the
+collars let go, after a complete run or a cut one, so the units stop two
+cycles before the collars take the SRAMs and start again in the first cycle
+in which every SRAM is theirs.
 
 Register port
 -------------

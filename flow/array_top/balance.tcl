@@ -29,13 +29,16 @@ load_backend $build/route.odb
 
 set block [ord::get_db_block]
 set rounds 5
-# The window for the top's sinks ends a little after the tiles' latest
-# register by their views. Its width leaves the derates (5% each way on some
-# 480 ps), the gap of about 15 ps between a register's early and late arrival
-# and the CRPR of a pair within the path skew limit of 100 ps.
-# A window of 40 ps, 6 ps after the tiles, left the request receivers of
-# bank 5 beyond reach of any size; this one closed in three rounds.
-set window_over 8.0
+# The window for the top's sinks ends at the tiles' latest register by their
+# views. Its width leaves the derates (5% each way on some 480 ps), the gap of
+# about 15 ps between a register's early and late arrival and the CRPR of a
+# pair within the path skew limit of 100 ps. A window of 40 ps, 6 ps after
+# the tiles, left the request receivers of bank 5 beyond reach of any size.
+# One that ended 8 ps after the tiles closed, but put bank 3's and bank 6's
+# stream registers at 492 ps, and their pairs with the N link registers of
+# tiles 3 and 6, which take the clock some 70 ps earlier, missed the path
+# skew limit by 0.7 ps setup and 3.9 ps hold at SS.
+set window_over 0.0
 set window_width 46.0
 set pad_cell BUFx4_ASAP7_75t_R
 
@@ -297,6 +300,49 @@ proc pin_places {} {
     return $places
 }
 
+# Markers of a detailed route begun at start, three items each (the match,
+# then x and y in um), as the ECO reads them
+proc route_markers {report start} {
+    if {![file exists $report] || [file mtime $report] < $start} {
+        return {}
+    }
+    set channel [open $report]
+    set markers [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} [read $channel]]
+    close $channel
+    return $markers
+}
+
+# The signal nets with a pin within 1.5 um of a marker lose their wires, so
+# that the router can reorder that spot for the clock net there
+proc free_markers {markers} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round(1.5 * $dbu)}]
+    set nets {}
+    foreach {match x y} $markers {
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box xMax] < $x - $margin || [$box xMin] > $x + $margin
+                    || [$box yMax] < $y - $margin || [$box yMin] > $y + $margin} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [dict size $nets]
+}
+
+set drc_report $build/reports/balance_drc.rpt
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set pad_delay 40.0
 set all_pads {}
@@ -391,9 +437,42 @@ for {set round 1} {1} {incr round} {
         incr changed
     }
     global_route -end_incremental
-    detailed_route -output_drc $build/reports/balance_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+    set route_start [clock seconds]
+    detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
     puts "balance: round $round, $changed nets routed again"
+
+    # A route that leaves markers can leave a clock net open, and the open
+    # net's extraction moves the next round's arrivals by tens of ps: on the
+    # first build with bist_hold, round 2 left 7 opens, and round 3 read the
+    # tiles' registers 29 ps early, and its moves put a data SRAM's clock
+    # 155 ps after the window.
+    # Up to four repairs here, and a marker that still remains ends the
+    # rounds, for the ECO's own repair. The nets around a few markers are
+    # routed again. Many markers are the M1 spacing that the router can meet
+    # over the whole die after a small reroute: freeing the nets around 1,498
+    # of them took up 12,651 nets, whose new routes crossed 116 pin stubs, so
+    # those are left to a plain second route.
+    for {set repair 1} {$repair <= 4} {incr repair} {
+        set markers [route_markers $drc_report $route_start]
+        set count [expr {[llength $markers] / 3}]
+        if {!$count} break
+        if {$count <= 50} {
+            global_route -start_incremental
+            set freed [free_markers $markers]
+            global_route -end_incremental
+            puts "balance: round $round, $count markers left, $freed nets around them routed again"
+        } else {
+            puts "balance: round $round, $count markers left, routed again as they are"
+        }
+        set route_start [clock seconds]
+        detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7
+    }
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    set left [expr {[llength [route_markers $drc_report $route_start]] / 3}]
+    if {$left} {
+        puts "balance: round $round, $left markers left, no further round"
+        break
+    }
 }
 if {[llength $all_pads]} {
     set_dont_touch $all_pads

@@ -117,6 +117,7 @@ module array_top
   end
 
   logic bist_active;
+  logic bist_hold;
 
   sync_2ff u_bist_sync (
     .clk(clk),
@@ -820,7 +821,7 @@ module array_top
     .rst         (rst),
     .rp_clk      (rp_clk),
     .rp_rst_n    (rp_rst_n),
-    .bist_active (bist_active),
+    .bist_active (bist_hold),
     .rp_req      (rp_req),
     .rp_we       (rp_we),
     .rp_addr     (rp_addr),
@@ -870,6 +871,7 @@ module array_top
     .bist_expect(bist_expect),
     .bist_clear (bist_clear),
     .sram_fail  (sram_fail),
+    .bist_hold  (bist_hold),
     .done       (bist_done),
     .fail       (bist_fail)
   );
@@ -897,7 +899,7 @@ module array_top
     refill_engine u_refill (
       .clk         (clk),
       .rst         (rst),
-      .bist_active (bist_active),
+      .bist_active (bist_hold),
       .refill_valid(refill_valid[s]),
       .refill_addr (refill_addr[s]),
       .refill_count(refill_count[s]),
@@ -958,7 +960,7 @@ module array_top
       .rst                    (rst),
       .scan_mode              (scan_mode),
       .scan_en                (scan_en),
-      .bist_active            (bist_active),
+      .bist_active            (bist_hold),
       .from_tile_data         (tile_out_data[b][0][1]),
       .from_tile_valid        (tile_out_valid[b][0][1]),
       .from_tile_credit       (tile_out_credit[b][0][1]),

@@ -19,6 +19,9 @@ module mbist (
   output logic       bist_clear,
   input  logic [9:0] sram_fail,
 
+  // functional units keep off the SRAMs while high
+  output logic       bist_hold,
+
   output logic       done,
   output logic       fail
 );
@@ -27,6 +30,7 @@ module mbist (
   localparam int DRAIN_CYCLES = 4;
 
   logic       active_q;
+  logic       en_late;
   logic       running;
   logic [2:0] element;
   logic       phase;
@@ -122,6 +126,19 @@ module mbist (
       bist_clear <= start;
     end
   end
+
+  // Each collar registers bist_en once more and hands its macro back only a
+  // cycle after bist_en falls. en_late follows the collars' copy, so the units
+  // wait until every macro is theirs again, after a complete or a cut run.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      en_late <= 1'b0;
+    end else begin
+      en_late <= bist_en;
+    end
+  end
+
+  assign bist_hold = bist_active || bist_en || en_late;
 
   always_ff @(posedge clk) begin
     bist_addr <= address;

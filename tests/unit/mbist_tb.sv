@@ -16,6 +16,7 @@ module mbist_tb;
   logic         bist_expect;
   logic         bist_clear;
   logic [9:0]   sram_fail;
+  logic         bist_hold;
   logic         done;
   logic         fail;
 
@@ -39,6 +40,7 @@ module mbist_tb;
     .bist_expect(bist_expect),
     .bist_clear (bist_clear),
     .sram_fail  (sram_fail),
+    .bist_hold  (bist_hold),
     .done       (done),
     .fail       (fail)
   );
@@ -106,6 +108,25 @@ module mbist_tb;
     $finish;
   end
 
+  // The functional side may use an SRAM only when no collar drives it, so
+  // every cycle in which a collar holds its macro must also hold the units off
+  logic [9:0] collar_en;
+
+  for (genvar i = 0; i < 8; i++) begin : g_data_en
+    assign collar_en[i] = g_data[i].u_sram.u_collar.en_q;
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_code_en
+    assign collar_en[8 + i] = g_code[i].u_sram.u_collar.en_q;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && collar_en != '0 && !bist_hold) begin
+      $display("ERROR cycle %0d: collars %b drive their SRAMs while bist_hold is low", cycle, collar_en);
+      errors++;
+    end
+  end
+
   // Faults are applied between edges, so each read sees the faulty cell
   int fault_set = 0;
   always @(negedge clk) begin
@@ -166,6 +187,21 @@ module mbist_tb;
     func_we = 1'b0;
   endtask
 
+  // A unit starts an access in the first cycle in which bist_hold is low
+  task automatic func_write_when_free(input logic [7:0] addr, input logic [63:0] data);
+    @(negedge clk);
+    while (bist_hold) begin
+      @(negedge clk);
+    end
+    func_ce = 1'b1;
+    func_we = 1'b1;
+    func_addr = addr;
+    func_wdata = {64'd0, data};
+    @(negedge clk);
+    func_ce = 1'b0;
+    func_we = 1'b0;
+  endtask
+
   task automatic func_check(input logic [7:0] addr, input logic [63:0] data);
     @(negedge clk);
     func_ce = 1'b1;
@@ -202,6 +238,17 @@ module mbist_tb;
     // March C- ends with every row read as zero
     func_check(8'd9, 64'd0);
 
+    // a write in the first free cycle after a run is kept
+    @(negedge clk);
+    bist_active = 1'b1;
+    repeat (2) @(negedge clk);
+    while (!done) begin
+      @(negedge clk);
+    end
+    bist_active = 1'b0;
+    func_write_when_free(8'd11, 64'h1111_2222_3333_4444);
+    func_check(8'd11, 64'h1111_2222_3333_4444);
+
     // stuck-at-1 in data bank 5, stuck-at-0 in the second code bank
     fault_set = 1;
     run_bist(10'b10_0010_0000);
@@ -223,6 +270,14 @@ module mbist_tb;
     end
     func_write(8'd3, 64'h5555_aaaa_5555_aaaa);
     func_check(8'd3, 64'h5555_aaaa_5555_aaaa);
+
+    // and in the first free cycle after a cut run
+    @(negedge clk);
+    bist_active = 1'b1;
+    repeat (300) @(negedge clk);
+    bist_active = 1'b0;
+    func_write_when_free(8'd4, 64'h6666_7777_8888_9999);
+    func_check(8'd4, 64'h6666_7777_8888_9999);
 
     if (errors == 0) begin
       $display("BENCH PASS");
