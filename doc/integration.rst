@@ -152,9 +152,8 @@ array on ``clk``, balance to the same figure.
 
 The table gives the insertion from each clock pin to the registers behind
 each block's pins, flat across the tiles with every net extracted (``make
-edge-clock`` at commit ``6d07564`` on the routed top and tiles of run
-``closure_2``). *Nominal* is
-the earliest and latest arrival without derates, and *Window* the spread
+edge-clock`` at commit ``e85310e`` on the routed top and tiles of run
+``bist_hold``). *Nominal* is the earliest and latest arrival without derates, and *Window* the spread
 with the SDC's 5% early and late derates. The port budgets count from the
 mean arrival over every register of the array, tiles included, given in the
 last row for each corner.
@@ -169,93 +168,93 @@ last row for each corner.
      - Window with derates
    * - SS
      - ``w0_*`` (337)
-     - 442.9 to 488.6
-     - 471.6
-     - 420.7 to 513.1
+     - 430.7 to 470.3
+     - 453.7
+     - 409.2 to 493.8
    * - SS
      - ``w1_*`` (337)
-     - 445.5 to 485.9
-     - 469.6
-     - 423.2 to 510.2
+     - 431.7 to 468.7
+     - 454.7
+     - 410.1 to 492.1
    * - SS
      - ``e0_*`` (337)
-     - 445.2 to 490.8
-     - 474.0
-     - 423.0 to 515.3
+     - 430.0 to 473.3
+     - 457.0
+     - 408.5 to 497.0
    * - SS
      - ``e1_*`` (337)
-     - 442.7 to 480.3
-     - 466.3
-     - 420.5 to 504.3
+     - 426.0 to 478.9
+     - 458.8
+     - 404.7 to 502.8
    * - SS
      - ``rp_*`` on ``rp_clk`` (88)
-     - 161.4 to 173.7
-     - 166.9
-     - 153.3 to 182.4
+     - 200.1 to 214.6
+     - 206.9
+     - 190.1 to 225.3
    * - SS
      - every ``clk`` register
      -
-     - 454.7
+     - 444.7
      -
    * - TT
      - ``w0_*``
-     - 321.5 to 354.5
-     - 343.0
-     - 305.4 to 372.2
+     - 309.8 to 338.2
+     - 326.6
+     - 294.3 to 355.1
    * - TT
      - ``w1_*``
-     - 323.0 to 352.3
-     - 340.9
-     - 306.8 to 369.9
+     - 313.2 to 339.9
+     - 330.1
+     - 297.6 to 356.9
    * - TT
      - ``e0_*``
-     - 318.2 to 355.8
-     - 341.7
-     - 302.3 to 373.6
+     - 308.4 to 338.8
+     - 326.3
+     - 293.0 to 355.7
    * - TT
      - ``e1_*``
-     - 318.2 to 345.1
-     - 334.7
-     - 302.3 to 362.4
+     - 300.4 to 338.0
+     - 324.4
+     - 285.4 to 354.9
    * - TT
      - ``rp_*`` on ``rp_clk``
-     - 111.9 to 119.5
-     - 115.6
-     - 106.3 to 125.5
+     - 141.2 to 153.1
+     - 147.0
+     - 134.2 to 160.8
    * - TT
      - every ``clk`` register
      -
-     - 327.0
+     - 319.5
      -
    * - FF
      - ``w0_*``
-     - 250.5 to 279.1
-     - 268.4
-     - 238.0 to 293.1
+     - 239.0 to 261.2
+     - 252.6
+     - 227.1 to 274.2
    * - FF
      - ``w1_*``
-     - 251.5 to 274.4
-     - 266.0
-     - 238.9 to 288.1
+     - 244.1 to 266.3
+     - 258.4
+     - 231.9 to 279.7
    * - FF
      - ``e0_*``
-     - 244.8 to 278.2
-     - 265.9
-     - 232.6 to 292.1
+     - 238.1 to 261.5
+     - 251.0
+     - 226.2 to 274.5
    * - FF
      - ``e1_*``
-     - 245.0 to 267.8
-     - 259.4
-     - 232.8 to 281.2
+     - 228.2 to 256.3
+     - 247.1
+     - 216.8 to 269.1
    * - FF
      - ``rp_*`` on ``rp_clk``
-     - 83.7 to 89.9
-     - 86.6
-     - 79.5 to 94.4
+     - 107.6 to 118.6
+     - 112.8
+     - 102.2 to 124.6
    * - FF
      - every ``clk`` register
      -
-     - 254.0
+     - 247.7
      -
 
 The registers behind a block's pins are the relay FIFO entries that its
@@ -264,7 +263,7 @@ its reset output. The SDC's 440 ps outside each edge pin count from the
 array's mean arrival, so a chip whose clock reaches the array's ``clk`` pin
 at time ``T`` should clock an I/O or DMA block's link registers at about
 ``T`` plus that mean, within the window of the block's edge registers. For
-example, at SS the ``w0`` block clocked at ``T + 454`` ps has 440 ps from
+example, at SS the ``w0`` block clocked at ``T + 445`` ps has 440 ps from
 that edge to launch a word and carry it to the array's ``w0_*_in`` pins, and
 the array's ``w0_*_out`` pins are stable 440 ps before the block's next edge,
 for its wires and its input registers. A block clocked 20 ps later gives up
@@ -347,7 +346,7 @@ behind each tile's scan output. Chain 64 holds the 96 ``rp_clk`` flops alone
 and is timed on ``rp_clk``. Every scan flop inverts (the kit's scan flop has
 only an inverted output), so a chain gives back its pattern true for an
 even length and inverted for an odd one. The stitch in the top's placement
-log gives each chain's length. On the routed top of run ``closure_2``
+log gives each chain's length. On the routed top of run ``bist_hold``
 chains 0 to 63 hold 955 to 964 flops, and ``make check-scan-top`` shifted
 through all 65 on its final netlists in 2,184 cycles.
 No test patterns are delivered.
@@ -392,11 +391,15 @@ bank accesses, and dynamic requests, refills and streams wait.
 What is not signed off
 ----------------------
 
-Release 1.1 (commit ``cc88b98``), with the bank arbiters' clock gates,
-passed the sign-off command with the release bars at both levels, with
-nothing open, and every project check on its final netlists (run record
-Release 1.1); its layouts are those of the working run ``closure_2``,
-rebuilt byte for byte. Release 1.0 (commit ``25528d4``) passed the same way
+The layouts of commit ``e85310e``, whose top waits for the BIST collars
+to hand the SRAMs back, passed the sign-off command at both levels in the
+working run ``bist_hold``, with nothing open, and every project check on
+their final netlists (run record BIST hold). No release run has been made
+of them. Release 1.1 (commit ``cc88b98``), with the bank arbiters' clock
+gates, passed the sign-off command with the release bars at both levels,
+with nothing open, and every project check on its final netlists (run
+record Release 1.1); its layouts are those of the working run
+``closure_2``, rebuilt byte for byte. Release 1.0 (commit ``25528d4``) passed the same way
 (run record Release 1.0). What the sign-off rests on, or
 leaves out, is this. The SRAM views are the kit's stand-ins, so every figure
 that includes them stays an estimate until the chip's memories replace them.

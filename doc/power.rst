@@ -9,10 +9,10 @@ the array top with its tiles, and the static drop on each supply net, for the
 three loads that integration plans for: full load, idle, and two tiles running
 with six idle. Figures are at SS (0.63 V, 100 C), where the targets stand and
 the drop is signed off, and at TT (0.70 V, 25 C). Every figure comes from the
-final routed netlists of run ``closure_2`` (commit ``80e2fc6``; release 1.1, run
-``release_1.1``, rebuilt them byte for byte), whose top has
-the bank arbiters' core clock gates and the clock balance on the routed wires
-(run record Clock gates for the bank arbiters, and run record Closure 2).
+final routed netlists of run ``bist_hold`` (commit ``e85310e``), whose top has
+the bank arbiters' core clock gates, the clock balance on the routed wires
+and the units' wait for the BIST collars (run records Clock gates for the
+bank arbiters and BIST hold).
 
 Bench runs
 ----------
@@ -69,12 +69,12 @@ their own.
 
 Both ratios pass at both corners and are higher at SS, where leakage is
 about seven times that at TT: by the estimate, idle cells draw 6.2% of full
-load at SS and 4.3% at TT, and two tiles with six idle 15.5% and 13.6%. An
+load at SS and 4.3% at TT, and two tiles with six idle 15.4% and 13.5%. An
 idle tile draws 0.50 mW at SS, 0.23 mW of it leakage and most of the rest in
 its clock tree. The FPU draws three fifths of a tile at full load. The top's
-own cells draw 13.4 mW at SS in ``workload``, most of it in the bank wrappers
-and arbiters (7.0 mW) and in the clock tree and buffers (4.6 mW); idle, the
-arbiters' core gates hold the wrappers and arbiters to 0.79 mW.
+own cells draw 13.7 mW at SS in ``workload``, most of it in the bank wrappers
+and arbiters (7.0 mW) and in the clock tree and buffers (4.8 mW); idle, the
+arbiters' core gates hold the wrappers and arbiters to 0.81 mW.
 
 The estimate is high for deep logic. The sign-off command's power check,
 which simulates the routed netlist, gives ``u_tile_0`` 5.46 mW at SS in
@@ -93,9 +93,9 @@ tile runs, and the idle tile's where it doesn't (two running and six idle in
 ``two_tiles``). The SRAMs stand at the same figures as in the estimate, and
 full load is ``check-full-load``'s on this basis.
 
-By simulation the idle array draws 6.42 mW of cells at SS, 2.40 mW of them
-in the top's own cells, against 67.24 mW at full load: 9.5%, and 6.7% at TT.
-Two tiles with six idle come to 18.8% at SS and 16.9% at TT. Those are the
+By simulation the idle array draws 6.51 mW of cells at SS, 2.49 mW of them
+in the top's own cells, against 66.94 mW at full load: 9.7%, and 6.7% at TT.
+Two tiles with six idle come to 19.0% at SS and 17.0% at TT. Those are the
 larger of the two bases at both corners, and pass. On the layouts of release
 1.0, before the arbiters' core gates (run ``power_bases_1.0``), the idle
 array drew 9.55 mW at SS, 5.53 mW of it in the top's own cells: 14.3%, where
@@ -112,7 +112,7 @@ dynamic network's power against the link words of ``workload`` and
 ratio of that full load to the power that sign-off takes (Project checks of
 the targets that sign-off does not measure, Full load for the drop limits).
 
-.. list-table:: R on the final netlists of run ``closure_2``
+.. list-table:: R on the final netlists of run ``bist_hold``
    :header-rows: 1
 
    * - Corner, basis
@@ -121,24 +121,24 @@ the targets that sign-off does not measure, Full load for the drop limits).
      - Array at full load
    * - SS, estimate
      - 1.146
-     - 1.095
-     - 160.3 mW
+     - 1.094
+     - 160.5 mW
    * - SS, simulation
      - 1.180
-     - 1.112
-     - 113.2 mW
+     - 1.108
+     - 112.9 mW
    * - TT, estimate
      - 1.174
-     - 1.110
-     - 191.8 mW
+     - 1.109
+     - 191.9 mW
    * - TT, simulation
      - 1.191
-     - 1.128
-     - 127.8 mW
+     - 1.124
+     - 127.3 mW
 
 The larger R of each level and corner stands: the simulation's at both. At
 SS it sets the drop limits at the workload's power to 0.6% / 1.180 = 0.51%
-for the tile and 1.8% / 1.112 = 1.62% for the top, which are the locked
+for the tile and 1.8% / 1.108 = 1.62% for the top, which are the locked
 limits, so the sign-off command's own drop check holds the design to them
 (``check-full-load`` confirms it on the drop runs).
 
@@ -167,18 +167,19 @@ the top 1.8% at full load, and the two add.
 
 .. include:: drop_tables.inc
 
-At SS, the sign-off corner, the top's drop at full load is 1.473% (VSS)
-against its 1.8% share, and the tile's 0.497% against 0.6%. The two levels
-add to 1.97% against 2.4%, and 1.25 times full load gives 2.46% against the
-3% limit. At the workload's power, where the limits in force stand, the
-tile's 0.421% and the top's 1.324% are within 0.51% and 1.62%. The top's
-worst pins at SS are at the data banks' supply pins, where each SRAM's
-current comes up through its own M5 and M6 straps. At TT the tile drops
-0.418% (VSS) and the top 1.067% (VDD, at a hold buffer by the W edge) and
-1.249% (VSS), so SS gives the larger drop at the workload's power at both
-levels. At full load the tile's TT figure, 0.498%, is slightly above its SS
-figure, because R is higher at TT; the top's, 1.409% (VSS), stays below its
-SS figure.
+At SS, the sign-off corner, the top's drop at full load is 1.483% (VDD)
+against its 1.8% share, and the tile's 0.497% (VSS) against 0.6%. The two
+levels add to 1.98% against 2.4%, and 1.25 times full load gives 2.48%
+against the 3% limit. At the workload's power, where the limits in force
+stand, the tile's 0.421% and the top's 1.338% are within 0.51% and 1.62%.
+The top's worst pins at SS lie by the data banks: on VDD at a buffer of
+bank 4's SRAM clock gate beside that SRAM, and on VSS at bank 2's SRAM
+supply pins, where each SRAM's current comes up through its own M5 and M6
+straps. At TT the tile drops 0.418% (VSS) and the top 1.317% (VDD) and
+1.299% (VSS, at a clock buffer by the W edge), so SS gives the larger drop
+at the workload's power at both levels. At full load the tile's TT figure,
+0.498%, is slightly above its SS figure, because R is higher at TT; the
+top's, 1.480% (VDD), stays below its SS figure.
 
 The SRAM figure of the drop analysis is each macro's Liberty power plus the
 specification's figure, 6.4 mW for a data bank and 7.1 mW for a code bank
@@ -190,14 +191,15 @@ draw a running tile's power, so that row bounds the drop of two running tiles
 from above.
 
 The idle drops fall far less than the power does. At the top the SRAMs keep
-their fixed figures, so the idle array still draws 53.7 mW at SS and drops
-0.966% (VDD) at a code bank's pins. In the idle tile the clock tree draws 0.30 mW
+their fixed figures, so the idle array still draws 53.8 mW at SS and drops
+0.967% (VDD) at a code bank's pins and 1.103% (VSS) at a clock buffer by the
+W edge. In the idle tile the clock tree draws 0.30 mW
 of its 0.50 mW through a few buffers, and the drop there is 0.174% (VDD)
 next to a leaf buffer, against 0.391% in ``workload`` at eleven times the
 power.
 
 The picture shows the top's drop at full load at SS, run
-``drop-array_top-SS-workload`` scaled by R = 1.112, VDD on the left and the
+``drop-array_top-SS-workload`` scaled by R = 1.108, VDD on the left and the
 VSS rise on the right, each 4 um bin coloured by its worst pin from blue (no
 drop) to red (1.8%, the top's share at full load). The tiles and SRAMs are
 grey, because the top's analysis sees each of them as one block at its supply
@@ -211,13 +213,8 @@ Runs
 ----
 
 All sixteen runs of ``make drop-runs`` (four bench runs at two corners for
-each level) were made as a step of run ``closure_2``, on its layouts, two
-jobs each and three at a time beside the sign-off runs of both levels: a
-tile's run took 23 to 34 minutes and a run of the top 31 to 38, 180 minutes
-in all. None was left out.
-
-The release run ``release_1.1`` (commit ``cc88b98``) rebuilt the same
-layouts byte for byte and made all sixteen runs again as a step of its
-``make signoff``, three at a time, in 177 minutes: every figure of their
-reports equals that of run ``closure_2``, so the tables stand for release
-1.1.
+each level) were made as a step of run ``bist_hold``, on its layouts, two
+jobs each and three at a time beside the sign-off runs of both levels, in
+91 minutes in all. None was left out. The runs of release 1.1 (run
+``release_1.1``) are in its run record; the tile's figures here equal them,
+since the tile's layout is the same.

@@ -34,11 +34,11 @@ closure_1,tile,final,61.2,0.0,12.2,,0,4564.8,28304,closure_1.rst,make signoff of
 closure_1,array_top,final,153.7,0.0,12.3,,0,7847.2,49889,closure_1.rst,make signoff of a clean checkout of cb239b2; SIGNOFF PASS; SRAM clock balance; project checks pass
 release_1.0,tile,final,61.2,0.0,12.2,,0,4564.8,28304,release_1.0.rst,make signoff RELEASE=1 of a clean checkout of 25528d4; SIGNOFF PASS with the release bars; layout as closure_1
 release_1.0,array_top,final,153.7,0.0,12.3,,0,7848.3,49889,release_1.0.rst,make signoff RELEASE=1 of a clean checkout of 25528d4; SIGNOFF PASS with the release bars; project checks pass; layout as closure_1
-power_bases_1.0,array_top,final,,,,,,7847.2,49889,power_bases_1.0.rst,sign-off power of every bench run at SS and TT on the release 1.0 layouts; idle 14.3% (SS) and 11.5% (TT) of full load by simulation, 8.9% and 6.9% estimate; R by simulation 1.180 and 1.110 at SS, 1.191 and 1.126 at TT
+power_bases_1.0,array_top,final,,,,,,7847.2,49889,power_bases_1.0.rst,"sign-off power of every bench run at SS and TT on the release 1.0 layouts; idle 14.3% (SS) and 11.5% (TT) of full load by simulation, 8.9% and 6.9% estimate; R by simulation 1.180 and 1.110 at SS, 1.191 and 1.126 at TT"
 gating_trial_a,array_top,route,,,,,,8013.6,51461,idle_power_gating.rst,every arbiter register behind its core gate with the inferred gates below it; tree depth 5 to 13 and every latency about 70 ps later (592.8 ps at routing with derates); dropped
-gating_trial_e,array_top,finish,106.9,0.0,12.6,,0,8021.1,51425,idle_power_gating.rst,load-enabled wide registers on the free clock; insertion 515.4 ps, global skew 63.2 ps, path skew 93.2 and 92.3 ps; idle top cells 2.62 mW at SS
+gating_trial_e,array_top,finish,106.9,0.0,12.6,,0,8021.1,51425,idle_power_gating.rst,"load-enabled wide registers on the free clock; insertion 515.4 ps, global skew 63.2 ps, path skew 93.2 and 92.3 ps; idle top cells 2.62 mW at SS"
 gating_trial_raise_all,array_top,cts,-18.6,-118.1,-91.3,,,8363.9,56004,idle_power_gating.rst,362 other gates raised 685 levels; latency 386.8 to 778.9 ps; dropped
-gating_1,array_top,final,104.6,0.0,9.0,,0,7969.4,51292,idle_power_gating.rst,8c915b6; sign-off slack,clocks,electrical pass; idle 9.5% of full load at SS by simulation (6.2% estimate); check-clock-top fails path skew 118.8 and 121.3 ps; flat timing passes; ECO took 7 rounds after 6522 router markers
+gating_1,array_top,final,104.6,0.0,9.0,,0,7969.4,51292,idle_power_gating.rst,"8c915b6; sign-off slack,clocks,electrical pass; idle 9.5% of full load at SS by simulation (6.2% estimate); check-clock-top fails path skew 118.8 and 121.3 ps; flat timing passes; ECO took 7 rounds after 6522 router markers"
 balance_trial_raise,array_top,balance,,,,,,,,idle_power_gating.rst,post-route clock balance with raises onto the buffers' input nets; top sinks drifted from 437.9-519.9 to 445.3-548.4 ps over six rounds; dropped
 balance_trial_narrow,array_top,balance,,,,,,,,idle_power_gating.rst,resize and pad in a window 40 ps wide; 451.7-507.7 ps with 368 sinks outside and no move left; dropped
 closure_2,tile,final,61.2,0.0,12.2,,0,4564.8,28304,closure_2.rst,make signoff at 80e2fc6 in the working checkout (layouts already built); SIGNOFF PASS; layout as release 1.0
@@ -46,3 +46,8 @@ closure_2,array_top,final,105.7,0.0,12.8,,0,8017.7,51876,closure_2.rst,make sign
 release_1.1_start_2,array_top,final,,,,,,,,release_1.1.rst,make signoff RELEASE=1 at b0d1a0c; tile SIGNOFF PASS; the top's sign-off run killed out of memory after 62 minutes beside four drop runs; stopped; three drop runs at a time again in cc88b98
 release_1.1,tile,final,61.2,0.0,12.2,,0,4564.8,28304,release_1.1.rst,make signoff RELEASE=1 at cc88b98 on a clean checkout; SIGNOFF PASS with the release bars; layout of closure_2 byte for byte
 release_1.1,array_top,final,105.7,0.0,12.8,,0,8017.7,51876,release_1.1.rst,make signoff RELEASE=1 at cc88b98 on a clean checkout; SIGNOFF PASS with the release bars; every project check passes; layout of closure_2 byte for byte
+bist_hold_build_1,array_top,eco,105.4,0.0,12.4,,0,7960.8,51143,bist_hold.rst,top with bist_hold and the balance stage of release 1.1; a round read open nets and the rounds drifted (669 sinks outside after six); not judged
+bist_hold_build_2,array_top,final,114.4,0.0,13.1,,0,7937.4,50905,bist_hold.rst,balance repairs each round's route; closed in three rounds; check-clock-top FAIL path skew at SS 100.7 ps setup and 103.9 ps hold
+bist_hold_build_3,array_top,eco,,,,,,,,bist_hold.rst,balance window ends at the tiles' latest register; a repair around 1498 whole-die M1 markers rerouted 12651 nets; ECO stopped with 116 pin stubs crossed
+bist_hold,tile,final,61.2,0.0,12.2,,0,4564.8,28304,bist_hold.rst,make signoff at e85310e in the working checkout (both levels built on a new machine); SIGNOFF PASS; layout of release 1.1 (final DEF checksum of release_1.0)
+bist_hold,array_top,final,126.2,0.0,7.9,,0,7897.5,50387,bist_hold.rst,make signoff at e85310e; SIGNOFF PASS; every project check passes; build 4 (many markers routed again as they are); path skew 96.1 ps; idle 9.7% and two tiles 19.0% at SS by simulation

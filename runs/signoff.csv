@@ -5,19 +5,19 @@ array_top,bench_link_words_per_kcycle,1000
 array_top,bench_power_from_ns,36414
 array_top,bench_power_to_ns,37664
 array_top,bench_refill_overhead_cycles,8
-array_top,cell_area_um2,8017.7
+array_top,cell_area_um2,7897.53
 array_top,core_area_um2,132388
 array_top,die_area_um2,132388
 array_top,excepted_endpoints,534
 array_top,exceptions,27
-array_top,hold_slack_ns,0.012797
+array_top,hold_slack_ns,0.007853
 array_top,max_delays_ns,1.25
 array_top,period_ns,1.25
-array_top,power_mw,121.125
-array_top,setup_slack_ns,0.105676
-array_top,synth_cells,39863
-array_top,timed_endpoints,79103
-array_top,wire_length_um,528305
+array_top,power_mw,121.078
+array_top,setup_slack_ns,0.126192
+array_top,synth_cells,39516
+array_top,timed_endpoints,79109
+array_top,wire_length_um,521036
 tile,bench_cycles,4070
 tile,bench_hop_latency_cycles,4
 tile,bench_link_words_per_kcycle,1000

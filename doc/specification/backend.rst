@@ -327,17 +327,29 @@ on the routed wires of run ``gating_1`` the top's sinks came at 437.9 to
 521.0 ps at SS without derates, the SRAMs earliest and the link receivers of
 bank 5 latest, and path skew missed its limit. Each round of the stage reads
 the routed arrivals at SS without derates, and sets a window for the top's
-sinks that ends 8 ps after the tiles' latest register by their views and is
-46 ps wide. From the root down, a branch (the tree behind one buffer or gate,
+sinks that ends at the tiles' latest register by their views and is 46 ps
+wide. From the root down, a branch (the tree behind one buffer or gate,
 or an SRAM's clock pin) that lies wholly outside the window and is no wider
 than it either has its buffer or gate resized, to the size of the same kind
 and threshold voltage that the timer finds puts its registers most inside
 the window, or, if early, gets a BUFx4 ahead of it. The changed nets are then
-routed again and extracted, for at most five rounds. Taking a branch's
+routed again and extracted, for at most five rounds. A round's reading is
+only as good as its route: a route that left seven opens once made the
+next round read the tiles' registers 29 ps early, and its moves put an
+SRAM's clock 155 ps late. So the nets around a few markers left by a
+round's route are routed again, up to four times, and a marker that remains
+ends the rounds. Many markers are the M1 spacing that the router can meet
+over the whole die after a small reroute, and those are routed again as they
+are, since taking up the nets around 1,498 of them rerouted 12,651 nets and
+left 116 pin stubs crossed. Taking a branch's
 clock from the input of the buffer above it was tried as well, and dropped:
 the nets up the tree are long and near their slew limit, every added load
 made their other branches later, and the rounds drifted apart. A window
-40 ps wide left bank 5's request receivers beyond reach of any size.
+40 ps wide left bank 5's request receivers beyond reach of any size. One
+that ended 8 ps after the tiles' latest register put the stream registers
+of banks 3 and 6 at 492 ps, and their pairs with the N link registers of
+tiles 3 and 6, some 70 ps earlier, missed the path skew limit by up to
+3.9 ps.
 
 Clock wires are estimated as M6 along the channel and strips and M7 across
 them, and route on M5 to M7. The tree's skew is bounded at 50 ps as in the
@@ -345,7 +357,7 @@ tile. A limit of 60 um between the tree's buffers made the tree deeper (16 to
 23 levels) and its latency 200 ps longer, so the tree builder keeps its own
 spacing.
 
-.. list-table:: Clock figures of the routed top of run ``closure_2``, flat with its eight tiles, func, shift and bist alike
+.. list-table:: Clock figures of the routed top of run ``bist_hold``, flat with its eight tiles, func, shift and bist alike
    :header-rows: 1
 
    * - Figure
@@ -354,31 +366,32 @@ spacing.
      - FF
    * - Insertion, latest
      - at most 600 ps
-     - 516.9 ps
-     - 304.4 ps
+     - 507.1 ps
+     - 288.5 ps
    * - Global skew
      - at most 100 ps
-     - 49.4 ps
-     - 50.5 ps
+     - 55.7 ps
+     - 43.3 ps
    * - Path skew, setup and hold
      - at most 100 ps
-     - 90.9 and 90.9 ps
-     - 60.3 and 65.5 ps
+     - 88.4 and 96.1 ps
+     - 58.2 and 58.3 ps
    * - Latest late less earliest early arrival (information)
      -
-     - 113.3 ps
-     - 84.7 ps
+     - 117.8 ps
+     - 75.4 ps
 
 ``make check-clock-top`` measured these figures against the specification's
-targets (Floorplan and constraints, Clock). Both path skews at SS are within
-10 ps of the limit, and both pairs run through bank 1's data SRAM, which the
-balance left at the window's early end (409.7 ps with the early derate): the
-setup pair from an entry of that bank's request receiver (late launch at
-516.0 ps), the hold pair to a register port flop (516.0 ps), each with
-15.4 ps of CRPR. At FF the pairs run between tile 5's N link stages and bank
-5's arbiter. Release 1.0's top gave 507.4 ps, 58.9 ps and 95.2 and 86.5 ps at
-SS. The limit holds for every pair, and flat timing of the same layout
-passes setup and hold in every mode.
+targets (Floorplan and constraints, Clock). The hold path skew at SS is
+within 4 ps of the limit. It runs from tile 2's N link transmitter, whose
+clock comes first (391.8 ps with the early derate), to bank 2's write
+stream receiver (503.1 ps late), with 15.1 ps of CRPR. The setup pair runs
+from bank 5's data SRAM (late launch at 507.1 ps) to that bank's reply
+buffer (403.6 ps). At FF the pairs run between bank 5's SRAM, its write
+stream receiver and the register port. Release 1.1's top gave 516.9 ps,
+49.4 ps and 90.9 and 90.9 ps at SS, and release 1.0's 507.4 ps, 58.9 ps and
+95.2 and 86.5 ps. The limit holds for every pair, and flat timing of the
+same layout passes setup and hold in every mode.
 
 The flow's own figures at each stage rest on the tile's timing view for the
 tile's registers and print the earliest early and latest late arrival, so
