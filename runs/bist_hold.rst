@@ -250,6 +250,17 @@ document. ``make handoff`` and ``make handoff-check`` then passed on these
 layouts (16 files of the tile and 19 of the top, 15 SDCs read alone, the
 LEF and Liberty pins as the pin order gives them).
 
+A clean clone of commit ``44ade20`` (the design of ``e85310e``), built in an
+empty build folder by ``make tile-backend`` at four threads and ``make
+array_top-backend`` at six, gave final DEF, netlist and SPEF of both levels
+byte for byte those that this run signed off, so the four builds above
+leave no trace in the result::
+
+    2183fdc2285c75c2723ffff0bc88479bdab1638042a4d27bfa381168adce486a  build/tile/final.def
+    5efd09102a7d022f60a236899a2d13ea029f6c62599a7fea03d3850d21ad1f49  build/array_top/final.def
+    0723d10e3337102fb1fb6559467ea62365ab97fbf0d33e570db2f85e209b6fbb  build/array_top/final.v
+    dcea55863aef2d2fe3cabf187e050b37471c46ab01dc9caafd73c216ab72178f  build/array_top/final.spef
+
 Not run, and notes
 ------------------
 
