@@ -127,3 +127,11 @@ top = "array_tb"
 files = ["tb/edge_link.sv", "tb/reg_port_host.sv", "tb/array_tb.sv"]
 defines = ["SRAM_FAULT_HOOK"]
 plusargs = ["+test=bist_fault +sram_stuck=_bank"]
+
+# An outside stop, and a reset, while tile 0's fdiv to x31 is in flight, then
+# a program whose first port write is an ALU write to x31 (core specification,
+# FPU results); read at the top's ports
+[[extra_bench]]
+top = "array_stop_tb"
+files = ["tb/reg_port_host.sv", "tests/unit/array_stop_tb.sv"]
+plusargs = ["+test=stop_x31"]

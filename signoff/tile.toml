@@ -94,3 +94,11 @@ model = ["tb/models/fakeram_256x128.sv"]
 top = "tile_tb"
 files = ["tb/edge_link.sv", "tb/tile_tb.sv"]
 plusargs = ["+test=alu", "+test=memory", "+test=fpu_arith", "+test=fpu_misc", "+test=fpu_divsqrt", "+test=network", "+test=fault"]
+
+# An outside stop, and a reset, while tile 0's fdiv to x31 is in flight, then
+# a program whose first port write is an ALU write to x31 (core specification,
+# FPU results); the array around the tile is its RTL, as in the design's bench
+[[extra_bench]]
+top = "array_stop_tb"
+files = ["rtl/top/*.sv", "tb/reg_port_host.sv", "tests/unit/array_stop_tb.sv"]
+plusargs = ["+test=stop_x31"]

@@ -498,7 +498,7 @@ reset outputs.
 Verification
 ------------
 
-Three unit testbenches print ``BENCH PASS`` or ``BENCH FAIL``. Each is built
+Four unit testbenches print ``BENCH PASS`` or ``BENCH FAIL``. Each is built
 with Verilator from the RTL, the SRAM models in ``tb/models`` and the clock
 gate's model, for example::
 
@@ -529,13 +529,22 @@ The register port bench also needs the host model ``tb/reg_port_host.sv``.
    * - ``tests/unit/mbist_tb.sv``
      - a clean run, stuck-at faults in a data and a code bank, coupled rows,
        an aborted run, and the functional port around the runs
+   * - ``tests/unit/array_stop_tb.sv``
+     - the whole array: tile 0 stopped, and the array reset, while its
+       ``fdiv`` to x31 is in flight, at eight moments, then a program whose
+       first port write is an ALU write to x31, which must end with
+       ``ecall`` and leave its marker in data bank 0 (core specification,
+       FPU issue and results)
 
 The bank arbiter bench prints ``FIGURE refill_arbiter_cycles 21`` (from the
 request's first word to the tile popping the last word) and
 ``FIGURE dynamic_wait_max_cycles``. Each bench was seen to fail on a fault put
 into the design: a missing ``busy`` check in the register port, a write
-stream that never writes a lone word, a store that ignores its byte mask, and
-a wrong March address order.
+stream that never writes a lone word, a store that ignores its byte mask, a
+wrong March address order, and an x31 reservation that a stop or a reset
+leaves set. The array bench ``array_stop_tb`` is also an extra bench of both
+levels' sign-off configurations, so their mutant and coverage checks count it
+in working runs; a release counts only the design's bench.
 
 Size
 ----

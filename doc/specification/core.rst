@@ -264,7 +264,13 @@ A returning result writes rd (x1 to x27), pushes its port (x28 to x31) or is
 dropped (x0), and its flags are ORed into ``fflags``. A result whose epoch bit
 differs from the core's, or that returns while the core is stopped, is
 dropped. The epoch bit flips at every start, so operations left in flight by an
-outside stop cannot write into the next run.
+outside stop cannot write into the next run. Nor can they hold it up: the
+reservation that an FPU push to x30 or x31 holds (Ports) is cleared by
+start, stop, halt and reset, as is the in-flight count.
+``tests/unit/core_tb.sv`` stops the core, and resets it, with an ``fdiv`` to
+x30 or x31 in flight and then runs ALU writes to both ports, and
+``tests/unit/array_stop_tb.sv`` does the same to tile 0 from the register
+port and reads the outcome at the top's ports.
 
 CSRs
 ----

@@ -1441,6 +1441,75 @@ module core_tb;
     expect_value("fault cleared by stop", 32'(fault), 32'd0);
   endtask
 
+  // An outside stop, and a reset, each while an FPU push to x30 or x31 is in
+  // flight: that result is dropped, so the reservation it held must go with
+  // it, and the next program's ALU writes to x30 and x31 must push at once
+  task automatic test_stop_drops_reservation();
+    int earlier [4];
+    string name;
+    clear_code();
+    at = 0;
+    emit(addi(1, 0, 3));
+    emit(addi(2, 0, 5));
+    emit(fp(5'b00011, 31, 1, 2, 3'b000));
+    emit(jal(0, -4));
+    at = 32;
+    emit(addi(1, 0, 3));
+    emit(addi(2, 0, 5));
+    emit(fp(5'b00011, 30, 1, 2, 3'b000));
+    emit(jal(0, -4));
+    at = 64;
+    emit(addi(30, 0, 12'h3c));
+    emit(addi(31, 0, 12'h5a));
+    emit(ECALL);
+    for (int scenario = 0; scenario < 4; scenario++) begin
+      logic [4:0] port;
+      bit by_reset;
+      port = (scenario % 2 == 0) ? 5'd31 : 5'd30;
+      by_reset = scenario >= 2;
+      if (by_reset) begin
+        name = $sformatf("reset with an FPU push to x%0d in flight", port);
+      end else begin
+        name = $sformatf("stop with an FPU push to x%0d in flight", port);
+      end
+      quiet_models();
+      reset_core();
+      pulse_start((port == 5'd31) ? 0 : 32);
+      repeat (40) @(posedge clk);
+      for (int wait_cycles = 0; !(fpu_valid && (fpu_op == FPU_FDIV) && (fpu_tag[4:0] == port)); wait_cycles++) begin
+        if (wait_cycles == 100) begin
+          fail($sformatf("%s: no fdiv issued", name));
+          break;
+        end
+        @(posedge clk);
+      end
+      repeat (2) @(posedge clk);
+      if (by_reset) begin
+        @(negedge clk);
+        rst <= 1'b1;
+        repeat (4) @(negedge clk);
+        rst <= 1'b0;
+        @(negedge clk);
+      end else begin
+        pulse_stop();
+      end
+      repeat (20) @(posedge clk);
+      if (running) begin
+        fail($sformatf("%s: the core did not stop", name));
+      end
+      for (int k = 2; k < 4; k++) begin
+        earlier[k] = sink_logged[k];
+      end
+      pulse_start(64);
+      repeat (40) @(posedge clk);
+      expect_value($sformatf("%s: second program ended with ecall", name), 32'(running | fault), 32'd0);
+      expect_value($sformatf("%s: x30 pushes", name), 32'(sink_logged[2] - earlier[2]), 32'd1);
+      expect_value($sformatf("%s: x31 pushes", name), 32'(sink_logged[3] - earlier[3]), 32'd1);
+      expect_value($sformatf("%s: x30 word", name), sink_log[2][earlier[2]], 32'h3c);
+      expect_value($sformatf("%s: x31 word", name), sink_log[3][earlier[3]], 32'h5a);
+    end
+  endtask
+
   // Delivers words to an input port one at a time, each only after the port
   // has stood empty for a while, so that the reader is waiting in EX
   task automatic starve_and_feed(input int k, input int words);
@@ -2036,6 +2105,7 @@ module core_tb;
       test_stops();
       test_port_shadow();
       test_start_stop();
+      test_stop_drops_reservation();
       test_forward_hold();
       test_reservation();
       test_write_after_fpu();
