@@ -51,3 +51,5 @@ bist_hold_build_2,array_top,final,114.4,0.0,13.1,,0,7937.4,50905,bist_hold.rst,b
 bist_hold_build_3,array_top,eco,,,,,,,,bist_hold.rst,balance window ends at the tiles' latest register; a repair around 1498 whole-die M1 markers rerouted 12651 nets; ECO stopped with 116 pin stubs crossed
 bist_hold,tile,final,61.2,0.0,12.2,,0,4564.8,28304,bist_hold.rst,make signoff at e85310e in the working checkout (both levels built on a new machine); SIGNOFF PASS; layout of release 1.1 (final DEF checksum of release_1.0)
 bist_hold,array_top,final,126.2,0.0,7.9,,0,7897.5,50387,bist_hold.rst,make signoff at e85310e; SIGNOFF PASS; every project check passes; build 4 (many markers routed again as they are); path skew 96.1 ps; idle 9.7% and two tiles 19.0% at SS by simulation
+stop_reservation,tile,final,61.2,0.0,12.2,,0,4564.8,28304,stop_reservation.rst,make signoff at 2509bb0 (tests and extra bench for an x31 reservation kept through stop or reset); both levels rebuilt on a new machine byte for byte as bist_hold; SIGNOFF PASS
+stop_reservation,array_top,final,126.2,0.0,7.9,,0,7897.5,50387,stop_reservation.rst,make signoff at 2509bb0; SIGNOFF PASS; every project check passes; figures equal bist_hold
